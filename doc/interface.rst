@@ -1,0 +1,191 @@
+=========================
+QR array interface
+=========================
+
+This page gives what is seen at the ports and registers of the QR array
+(``qra_top``) and of its tile (``qra_tile``). How the block computes is in the
+specification.
+
+Top-level ports
+===============
+
+All data ports are sampled and driven on the rising edge of their clock.
+
+Clocks and resets
+-----------------
+
+===========  ====  =====================================================
+port         dir   description
+===========  ====  =====================================================
+clk          in    compute clock, 133 MHz
+rst_n        in    compute reset, active low, asynchronous assertion
+hclk         in    fabric clock, 66 MHz, asynchronous to ``clk``
+hresetn      in    fabric reset, active low, deasserted on an ``hclk`` edge
+===========  ====  =====================================================
+
+Factor rows (``clk``)
+---------------------
+
+================  ====  ==========================================================
+port              dir   description
+================  ====  ==========================================================
+factor_valid      in    a beat is offered
+factor_data[31:0] in    two elements: column 2k in 15:0, column 2k + 1 in 31:16
+factor_ready      out   the block takes the beat in this cycle
+================  ====  ==========================================================
+
+A beat is transferred in each cycle with ``factor_valid`` and ``factor_ready``
+both high. ``factor_ready`` is high only in the load phase of an update, while
+the factor FIFO has room, and is low while ``rst_n`` is asserted. The load
+phase takes exactly N x 24 beats, the prior rows first, 24 beats a row. Beats
+offered outside the load phase are not taken and stay on the port. The sender
+may leave gaps and may change or withdraw a beat that has not been taken.
+
+Prior rows (``clk``)
+--------------------
+
+================  ====  ==========================================================
+port              dir   description
+================  ====  ==========================================================
+prior_valid       out   a read-out beat is offered
+prior_data[31:0]  out   column M + 2b in 15:0, column M + 2b + 1 in 31:16
+prior_ready       in    the receiver takes the beat in this cycle
+================  ====  ==========================================================
+
+Once ``prior_valid`` is high, it stays high and ``prior_data`` stays unchanged
+until the beat is taken. The read-out sends (48 - M) rows of ceil((48 - M) / 2)
+beats, row M first, with no marker between rows. ``prior_valid`` is low while
+``rst_n`` is asserted. ``prior_ready`` may be held low for any time.
+
+AHB-Lite (``hclk``)
+-------------------
+
+==================  ====  ========================================================
+port                dir   description
+==================  ====  ========================================================
+ahb_hsel            in    slave select
+ahb_haddr[11:0]     in    byte address, bits 1:0 ignored
+ahb_htrans[1:0]     in    transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite          in    write
+ahb_hsize[2:0]      in    ignored: every transfer is taken as a word
+ahb_hwdata[31:0]    in    write data, in the data phase
+ahb_hready          in    the previous transfer is ending
+ahb_hrdata[31:0]    out   read data, in the data phase
+ahb_hreadyout       out   always 1: no wait states
+ahb_hresp           out   always 0 (OKAY)
+==================  ====  ========================================================
+
+A transfer starts in an address phase with ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` high. A write takes effect at the end of its data phase, so a
+read in the next transfer sees it. Unmapped addresses read as zero and ignore
+writes.
+
+Test
+----
+
+===============  ====  ========================================================
+port             dir   description
+===============  ====  ========================================================
+test_mode        in    1 in every test mode: resets come straight from the ports
+scan_en          in    1 to shift the chains; opens every clock gate
+scan_in[5:0]     in    chain inputs: 3:0 through the tiles, 4 top ``clk``,
+                       5 top ``hclk``
+scan_out[5:0]    out   chain outputs, matching ``scan_in``
+===============  ====  ========================================================
+
+In functional use ``test_mode`` and ``scan_en`` are tied low.
+
+Registers
+=========
+
+All registers are 32 bits wide. Bits not listed read as zero and ignore
+writes.
+
+=======  ========  ======  ===================================================
+offset   name      access  fields
+=======  ========  ======  ===================================================
+0x000    CONTROL   W       0: START, write 1 to start an update; reads as 0
+0x004    STATUS    R       0: BUSY, 1: DONE, 2: ERROR, 3: RESET
+0x008    SIZES     R/W     7:0 P, 15:8 F, 23:16 M
+0x00C    CONFIG    R       7:0 NUM_TILES, 15:8 columns (48)
+0x010    CYCLES    R       23:0 ``update_cycles`` of the last update
+=======  ========  ======  ===================================================
+
+STATUS fields:
+
+======  =====================================================================
+field   meaning
+======  =====================================================================
+BUSY    an update was started and has not ended; set from the cycle after an
+        accepted start
+DONE    the last update ended normally; cleared by an accepted start and by
+        ``hresetn``
+ERROR   a start or a size write was refused; cleared by an accepted start and
+        by ``hresetn``
+RESET   the compute domain is in reset
+======  =====================================================================
+
+SIZES holds all 8 bits of each field, so out-of-range values can be written.
+They are checked when START is written. CYCLES saturates at 0xFFFFFF. It is
+loaded when an update ends normally and keeps its value until the next one
+ends.
+
+Where requests meet
+===================
+
+=====================================================  ==========================================
+case                                                   outcome
+=====================================================  ==========================================
+START while BUSY                                       ERROR set, nothing started, the running
+                                                       update is not disturbed
+START while RESET                                      ERROR set, nothing started
+START with N = 0, P > 48, F > 32 or M > 48             ERROR set, nothing started
+START and a second START in the next transfer          the second sees BUSY and sets ERROR
+SIZES write while BUSY                                 ignored, ERROR set
+SIZES write in the transfer right after START          ignored, ERROR set (BUSY is already set)
+STATUS read in the transfer right after START          BUSY = 1, DONE = 0
+``rst_n`` during an update                             update abandoned, BUSY falls, DONE stays 0
+``hresetn`` during an update                           update goes on, BUSY seen again after the
+                                                       reset, DONE set at its end
+START in the same cycle as ``rst_n`` asserts           refused with ERROR if RESET is already
+                                                       seen, else taken and then abandoned
+bank read and write in one cycle                       cannot occur: reads and writes use
+                                                       alternate cycles during passes
+factor beat offered before START or after the load     not taken, ``factor_ready`` low
+``prior_ready`` low                                    read-out stalls, nothing lost or repeated
+gaps in ``factor_valid``                               load waits; results unchanged
+=====================================================  ==========================================
+
+The order of events across the two clocks is free within the synchronizer
+latency: the compute domain sees a start two to three ``clk`` edges after the
+write, and the slave sees the end of an update two to three ``hclk`` edges
+after the last beat is taken.
+
+Tile ports
+==========
+
+=================  ====  ====  ==========================================
+port               dir   edge  description
+=================  ====  ====  ==========================================
+clk                in    N     compute clock
+rst_n              in    N     reset, active low, deasserted synchronously
+scan_en            in    N     scan shift; opens the clock gates
+test_mode          in    N     test mode; opens the clock gates
+in_valid           in    W     beat valid
+in_data[15:0]      in    W     element, Q3.12
+in_first           in    W     first element of a row
+in_last            in    W     last element of a row
+in_kind[1:0]       in    W     0 row, 1 marker, 2 R row
+out_valid          out   E     as ``in_valid``
+out_data[15:0]     out   E     as ``in_data``
+out_first          out   E     as ``in_first``
+out_last           out   E     as ``in_last``
+out_kind[1:0]      out   E     as ``in_kind``
+scan_in[3:0]       in    W     chain inputs
+scan_out[3:0]      out   E     chain outputs, each behind a lockup latch
+=================  ====  ====  ==========================================
+
+Every ``in_*`` pin goes straight into a flop and every ``out_*`` pin comes
+straight from a flop. The tile's behaviour on each kind is given in the
+specification. Its input must be idle for L + 1 cycles after a marker when it
+holds an R row of L elements.

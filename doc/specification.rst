@@ -1,0 +1,445 @@
+=============================
+QR array block specification
+=============================
+
+The QR array is the marginalization engine of the odometry chip. It takes a
+stacked matrix of 48 columns, up to 48 rows of the square-root prior above up
+to 32 new factor rows, and triangularizes it with Givens rotations. The
+marginalized states' columns come first, so once the matrix is upper
+triangular, the lower-right part of R (rows and columns ``M`` to 47) is the new
+square-root prior, which the block sends out on its prior port.
+
+The rows are loaded into eight SRAM banks, streamed in passes through a chain of
+``NUM_TILES`` identical tiles (``qra_tile``), written back, and finally read out.
+Each tile is one folded row of the triangular systolic array. It holds one row
+of R in flops and annihilates one column per pass. The top level (``qra_top``)
+holds the memories, the pass sequencer, the two streaming ports and an
+AHB-Lite slave on the fabric clock.
+
+The ports and registers are listed in the interface description. This document
+explains how the block works and gives every rule that verification needs.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Operation
+=========
+
+Software writes the three sizes into ``SIZES`` over AHB-Lite and writes 1 to
+``CONTROL.START``:
+
+=====  ===============================  ===========
+size   meaning                          legal range
+=====  ===============================  ===========
+P      prior rows                       0 to 48
+F      factor rows                      0 to 32
+M      marginalized columns             0 to 48
+N      rows in all, P + F               1 to 80
+=====  ===============================  ===========
+
+A start with a size out of range (N = 0 included), a start while the block is
+busy and a start while the compute domain is in reset set ``STATUS.ERROR`` and
+start nothing. An accepted start clears ``STATUS.DONE`` and ``STATUS.ERROR``
+and sets ``STATUS.BUSY``.
+
+An update then runs in three phases on the compute clock ``clk``.
+
+1. **Load.** The block accepts N rows on the factor port, prior rows first.
+   Each row is 24 beats of two elements. Beat k of a row carries column 2k in
+   bits 15:0 and column 2k + 1 in bits 31:16. Row r is stored in slot r.
+2. **Passes.** The rows stream through the tiles in passes, as described under
+   `Pass scheduling`_. Each pass annihilates ``NUM_TILES`` columns.
+3. **Read-out.** Rows M to 47 of R are sent on the prior port, as described
+   under `Read-out`_.
+
+``STATUS.BUSY`` falls and ``STATUS.DONE`` rises once the last read-out beat has
+been taken by the prior port. The number of ``clk`` cycles from the first SRAM
+read of pass 0 to that point is kept in the ``CYCLES`` register. This is the
+figure ``update_cycles``.
+
+Arithmetic
+==========
+
+Elements are Q3.12: 16-bit two's complement with 12 fraction bits, from -8.0 to
+8.0 - 2^-12. Inside the CORDICs we work in Q5.13, 19 bits with 13 fraction bits.
+An element enters the datapath sign-extended and shifted left by one. The
+format needs 6 integer bits with sign because a vector of two full-scale
+elements times the CORDIC gain reaches 8 x 1.414 x 1.647 = 18.6. Every CORDIC
+input is a 16-bit value, so no internal step can overflow.
+
+Each rotation runs 16 micro-rotations, i = 0 to 15. Every shift ``v >> i`` is
+an arithmetic shift (rounding toward minus infinity), and all updates of one
+step use the values from before the step.
+
+Vectoring (boundary cell)
+  On the pair (x, y) = (stored diagonal, incoming pivot): if y >= 0 then
+  d\ :sub:`i` = 1, x' = x + (y >> i), y' = y - (x >> i); otherwise
+  d\ :sub:`i` = 0, x' = x - (y >> i), y' = y + (x >> i). The result is x after
+  step 15 and the 16 direction bits d\ :sub:`0` to d\ :sub:`15`.
+
+Rotation (rotation cell)
+  On each pair (a, b) = (stored R[j], incoming element j), with the row's
+  direction bits: if d\ :sub:`i` = 1 then a' = a + (b >> i), b' = b - (a >> i);
+  otherwise a' = a - (b >> i), b' = b + (a >> i). After step 15, a is the new
+  R[j] and b is the rotated element that is sent on.
+
+Gain compensation and rounding
+  Each of the three results (new diagonal, new R[j], rotated element) is
+  multiplied by the fixed constant 39797, which is 1/K = 0.6072529 with 16
+  fraction bits, K being the gain of 16 micro-rotations. The product has 29
+  fraction bits. It is rounded to 12 fraction bits, to nearest with ties away
+  from zero, as q = (\|p\| + 2^16) >> 17 with the sign of p put back, and then
+  saturated to the range of Q3.12.
+
+Loading and negation
+  The first row that reaches a tile in a pass is stored as its R row. If its
+  pivot is negative, the whole row is negated with saturation, so -8.0
+  (0x8000) becomes 0x7FFF and the stored diagonal is never negative. Vectoring
+  with x >= 0 only ever increases x, so the diagonal stays non-negative.
+
+The C model (``model/``) is the reference for all of this, and the RTL is
+bit-exact against it. Because every tile sees the rows of a pass in slot order,
+and every row has passed the earlier columns first, the result equals a plain
+column-by-column sweep: for each column c, load slot c, then rotate slots c + 1
+to N - 1 against it in order. The model computes it that way.
+
+Tile
+====
+
+A tile receives a stream of elements on its west edge (``in_*``) and sends a
+stream on its east edge (``out_*``), at most one element per cycle. There is no
+back-pressure inside the chain. Each beat has a kind:
+
+=======  ============  ===============================================
+kind     name          meaning
+=======  ============  ===============================================
+0        row           a matrix row, pivot first, one element a cycle
+1        marker        the unload marker that ends a pass (one beat)
+2        R row         a finished R row on its way to the SRAMs
+=======  ============  ===============================================
+
+``in_first`` and ``in_last`` mark the first and last element of a row. A marker
+has both set and data 0. A row that enters a tile with L elements starts at
+column c = 48 - L, and its first element is the pivot for that tile. The tile
+therefore needs no index of its own: its R row is stored by position in the
+row, so position 0 is the diagonal.
+
+What the tile does with each kind:
+
+- A row when the tile holds no R row is loaded. Its L elements are written to
+  R positions 0 to L - 1, negated as described above, and L is kept. Nothing is
+  sent on.
+- A row when the tile holds an R row is rotated. The pivot goes to the boundary
+  cell, which updates the diagonal. Positions 1 to L - 1 go to the rotation
+  cell, which updates R and sends the rotated elements on as a row of L - 1
+  elements (first flag on position 1, last flag on position L - 1). A row of
+  one element sends nothing.
+- An R row from upstream is passed through the rotation cell's pipeline without
+  change, with the same latency as a rotated element, so it can never overtake
+  a row.
+- A marker when the tile holds an R row makes the tile send its R row (kind 2,
+  positions 0 to L - 1, with first and last flags) and then the marker, and
+  drop the row. A tile that loaded nothing in the pass forwards the marker
+  alone.
+
+At the end of the chain a pass therefore gives, in order: the rotated rows,
+then the R rows of the tiles that loaded one, tile 0 first, then the marker.
+
+Pipeline
+--------
+
+Cycles are counted at the rising edges of ``clk``. Edge 0 is the edge at which
+an element is captured in the tile's ``in_*`` flops.
+
+=======  =======================================================================
+edge     what is captured
+=======  =======================================================================
+0        ``in_*`` flops (no logic in front of them)
+1        read stage: position count, R[position] through the 48-way read mux,
+         operands in Q5.13, load writes to R
+2 to 17  micro-rotations 0 to 15, one a cycle, in the boundary cell for a pivot
+         and in the rotation cell for the other positions; direction bit
+         d\ :sub:`i` is captured at edge 2 + i
+18       gain multiply, partial products reduced
+19       gain multiply, final sum
+20       round and saturate into the ``out_*`` flops; R[position] or the new
+         diagonal written back
+=======  =======================================================================
+
+L_ELEM, from an element entering the tile (edge 0) to its rotated value leaving
+(``out_*`` captured), is therefore **20 cycles**. L_PIVOT, from the pivot
+entering to the new diagonal being usable by the next row, is also **20
+cycles**: the diagonal is written at edge 20, and a pivot captured at edge 20
+reads it during the following cycle, for edge 21. Both are below the limit of
+21.
+
+The direction bits are passed between the two CORDICs skewed by one stage: the
+rotation cell's stage i uses d\ :sub:`i` from the boundary cell's stage i, which
+is captured at edge 2 + i and is next overwritten at edge S + 2 + i when the
+next row's pivot arrives S cycles later. Position j of a row uses it during the
+cycle ending at edge j + 2 + i, so every position of a row of L <= S elements
+sees its own row's directions.
+
+For position j of a row whose pivot enters at edge 0, R[j] is read in the cycle
+ending at edge j + 1 and written at edge j + 20. The same position of the next
+row, entering at edge S, reads it in the cycle ending at edge S + j + 1. The
+read sees the write when S >= 20. The top therefore spaces row starts by
+S = max(L, L_PIVOT, L_ELEM) = max(L, 20) cycles (see `Pass scheduling`_).
+
+Unload
+------
+
+When a marker is captured at edge m and the tile holds an R row of L elements,
+the tile puts R positions 0 to L - 1 into its pipeline at edges m + 1 to m + L
+as kind 2, and the marker at edge m + L + 1. They leave 20 cycles later. The
+tile's input must be idle from edge m + 1 to m + L + 1, which the sequencer
+ensures. Its unload reads R[j] at least S cycles after the last row entered, so
+it sees that row's write.
+
+Clock gating
+------------
+
+Each of the 48 R positions has its own clock gate, opened only in the cycle
+that writes it. The stages of each CORDIC, the gain stages and the direction
+registers have clock gates opened by their stage's valid bit. Every gate is a
+``qra_clock_gate``, whose test enable is ``scan_en`` or ``test_mode``.
+
+SRAM address map and slot rule
+==============================
+
+The matrix lives in eight banks of 256 words by 32 bits
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``, each behind a ``qra_sram`` wrapper that
+ties ``A_DLY`` to 1 and the BIST pins inactive). Each word holds two elements,
+the even column in bits 15:0.
+
+Row r lives in bank r mod 8 at word (r div 8) x 24 + column / 2, so 80 rows
+use 240 of the 256 words of each bank. For example, element (row 13, column
+31) is in bank 5, word 24 + 15 = 39, bits 31:16.
+
+A row that starts on an odd column writes its first word with the bit mask set
+on bits 31:16 only. This happens for R row c whenever c is odd (at every tile
+count) and for the rotated rows of every pass whose first column after the
+chain is odd (only when ``NUM_TILES`` is odd). Every row ends at column 47, in
+bits 31:16 of word 23, so the last word is always whole.
+
+During the passes each row needs one word every two cycles, so the banks read
+on even cycles and write on odd cycles of a free-running phase bit. A read and
+a write can never meet in one bank in one cycle. The load phase only writes
+and the read-out only reads, at up to one word a cycle.
+
+Pass scheduling
+===============
+
+In pass p, with T = ``NUM_TILES``, tile k owns column c = p x T + k, and the
+rows in slots p x T to N - 1 stream through the chain in slot order, each
+starting at column p x T. Passes run for p = 0, 1, ... while p x T < min(N,
+48). A pass with no rows is never started.
+
+Row spacing
+  Row starts are spaced by S = max(48 - p x T, 20) cycles, the row length or
+  the tile latency, whichever is longer. The marker that ends the pass follows
+  the last row by S cycles too, so that every tile has written the last row's
+  results before it unloads.
+
+Unload gap
+  After the marker the sequencer leaves the stream idle for the sum of the
+  lengths of the R rows unloaded in this pass, plus one cycle a tile. Tile k
+  loads a row in pass p only if slot p x T + k exists, so the gap is the sum
+  of 48 - c + 1 over c = p x T .. min(N, 48, p x T + T) - 1. The gap lets each
+  tile put its R row into the stream in turn.
+
+Read-after-write count
+  The rows of pass p + 1 are exactly the rotated rows of pass p, in the same
+  order. The return path counts each rotated row once its last word is written.
+  The sequencer reads a row of pass p + 1 only when this count is ahead of the
+  rows it has read. For long passes this costs nothing, but for short passes
+  (for example N = 43 or N = 37 at six tiles) it holds reads back until the
+  slot has been written.
+
+Return path
+  Rows leave the last tile, are registered at its east edge and twice more on
+  the way west, packed into words and written back. Rotated rows of pass p go
+  to slots p x T + T, p x T + T + 1, ... from column p x T + T. The R row of
+  tile k goes to slot p x T + k from column p x T + k. When the marker comes
+  back, the pass has been written completely.
+
+Cycle budget
+------------
+
+At six tiles and N = 80, the passes stream 80 x 48 + 74 x 42 + 68 x 36 +
+62 x 30 + 56 x 24 + 50 x 20 + 44 x 20 + 38 x 20 = 15,220 cycles of rows. The
+R rows add 1,176 + 48 = 1,224 cycles of unload gap and the markers 8 x S. The
+last pass's marker takes about 6 x 20 cycles through the chain plus the return
+path, and the read-out of M = 0 is 48 x 24 = 1,152 beats. The total is near
+17,900 cycles, below the goal of 18,900. With fewer tiles the count grows a
+little less than in proportion to 6 / ``NUM_TILES``.
+
+Read-out
+========
+
+After the last pass, rows M to 47 of R are sent on the prior port, row M
+first. Each row is ceil((48 - M) / 2) beats. Beat b of row r carries column
+M + 2b in bits 15:0 and column M + 2b + 1 in bits 31:16. When 48 - M is odd,
+bits 31:16 of the last beat are zero. Column M is therefore always in the low
+half of the first beat, whether M is even or odd.
+
+The read-out sends zero for every column below the diagonal (j < r), since the
+SRAM still holds annihilated values there, and an all-zero row for every row
+r >= N, which was never written. For M = 48 nothing is sent. For example, with
+M = 15 each row is 17 beats: the first holds columns 15 and 16, and the last
+holds column 47 and a zero.
+
+During the read-out a bank reads on every cycle. For odd M a beat combines the
+high half of one word with the low half of the next.
+
+The prior FIFO holds 8 beats, and the read-out issues a read only while the
+FIFO has room for every read in flight. Back-pressure on ``prior_ready`` stops
+the read-out without loss.
+
+Clocks, resets and crossings
+============================
+
+The compute clock ``clk`` runs at 133 MHz (7.5 ns) and the fabric clock
+``hclk`` at 66 MHz (15 ns), asynchronous to it. The AHB-Lite slave and its
+registers run on ``hclk``. Everything else runs on ``clk``.
+
+Crossings
+---------
+
+======================  ===========  =====================================
+signal                  direction    scheme
+======================  ===========  =====================================
+start toggle            hclk to clk  toggle through a two-flop synchronizer
+busy                    clk to hclk  level through a two-flop synchronizer
+sizes                   hclk to clk  held stable, sampled under the start
+cycle count             clk to hclk  held stable, sampled at busy's fall
+``rst_n``               into hclk    reset synchronizer, asserts at once
+``hresetn``             into clk     reset synchronizer, asserts at once
+======================  ===========  =====================================
+
+An accepted start flips the start toggle and sets a start-pending flag in the
+``hclk`` domain in the same cycle. ``STATUS.BUSY`` is the pending flag or the
+synchronized busy level. The pending flag clears when the synchronized busy is
+seen high, or when the compute domain enters reset. So from the cycle after the
+start write, software sees busy, with done cleared, and a second start or a
+size write is refused. ``STATUS.DONE`` is set when the synchronized busy falls
+outside a compute reset, and the cycle count is captured in the same cycle.
+
+Resets
+------
+
+Both resets are active low. ``rst_n`` asserts asynchronously and deasserts
+through a two-flop synchronizer on ``clk``. ``hresetn`` is used as the fabric
+delivers it, deasserted on an ``hclk`` edge, and timed for recovery and
+removal, so the slave answers the first transfer after reset. Each reset is
+also synchronized into the other domain, asserting at once, and either reset
+clears both ends of the start and busy crossings.
+
+``rst_n`` alone
+  The compute domain stops at once: the sequencer, tiles, FIFOs and counters
+  return to idle, and a running update is abandoned. ``factor_ready`` and
+  ``prior_valid`` are low during the reset. The AHB slave keeps running.
+  ``STATUS.RESET`` shows the compute domain in reset, ``STATUS.BUSY`` falls
+  without setting ``STATUS.DONE``, and a start written then is refused with
+  ``STATUS.ERROR``. The SRAM contents are lost for the update. ``rst_n`` must
+  be held low for at least 4 ``hclk`` cycles (60 ns), which covers the
+  synchronizers of both clocks.
+
+``hresetn`` alone
+  The slave and its registers return to their reset values (sizes 0, done and
+  error clear), and the ``hclk`` ends of the crossings are cleared. The compute
+  side of the start crossing is cleared too, so no start is created. A running
+  update goes on: after the reset, ``STATUS.BUSY`` shows it through the
+  synchronized busy level, and ``STATUS.DONE`` rises when it ends. ``hresetn``
+  must be held low for at least 2 ``hclk`` cycles (30 ns).
+
+Both together
+  The block returns to idle. The minimum is the longer of the two, 60 ns.
+
+After ``hresetn`` rises, the slave accepts a transfer in the first address
+phase. After ``rst_n`` rises, the compute domain leaves reset within 3 ``clk``
+edges and ``STATUS.RESET`` clears within 3 ``hclk`` edges. A start written
+while ``STATUS.RESET`` is still set is refused.
+
+In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and every
+flop takes its reset straight from its port.
+
+Floorplan
+=========
+
+Tile
+  The tile is about twice as tall as wide at 60% utilization. Utilization is
+  cell area (buffers, clock tree and scan included, fill and taps left out)
+  over the core. The stream pins sit at mid-height, ``in_*`` on the west edge
+  and ``out_*`` on the east edge, on Metal3 at matching offsets, so that any
+  tile fits any slot in the chain. ``scan_in`` and ``scan_out`` follow them at
+  matching offsets. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` are on
+  the north edge.
+
+Top
+  The top is about 2.5 times as wide as tall at 52% utilization, where the
+  SRAMs and tile outlines count as occupied. The tiles stand in one row from
+  west to east, tile 0 at the west, with channels of 10 um (15 um at most).
+  West of tile 0 the eight SRAMs stand in two columns of four, mirrored in
+  pairs so that their pins face shared channels toward the feeder. The factor
+  and prior ports are on the west edge, AHB-Lite and test ports on the south
+  edge, and ``clk`` with ``rst_n`` on the north edge at the east corner. The
+  FIFOs sit at the west edge, the AHB slave and synchronizers at the south
+  edge near the west, and the return path runs along the south strip.
+
+Both outlines are fixed at RTL freeze from the measured cell areas.
+
+Clocking
+========
+
+The clock enters at the northeast corner. A trunk runs west along the north
+strip above the tiles, with taps down to each tile's ``clk`` pin on its north
+edge, and ends at the SRAMs, feeder, FIFOs and sequencer in the far west.
+Insertion from the port to any flop or SRAM is at most 4.6 ns and skew at most
+0.7 ns. The skew is shared out as follows:
+
+- inside a tile, clock pin to flop, 1.1 to 1.5 ns, with ``in_*`` flops clocked
+  no later than ``out_*`` flops,
+- the tile clock pins within 0.1 ns of each other,
+- every top flop and SRAM within 0.1 ns of the mean tile flop arrival.
+
+That sums to 0.6 ns. The tile pins are planned at about 2.0 ns and every flop
+and SRAM at about 3.3 ns, which the 5.3 mm route from the port to the far
+SRAMs needs.
+
+Abutted stream paths
+  Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer
+  and about 10 um of wire. Their hold margin at the fast corner is small, so
+  the tile's minimum input delay on ``in_*`` is derived from the ``out_*``
+  clock-to-output, less the allowed skew of 0.1 ns between tile clock pins and
+  5% on-chip variation of the top-level branches the two pins do not share.
+  Hold repair inside the tile then adds the delay that the worst neighbour
+  needs, before the tile is hardened.
+
+Power grid
+==========
+
+The tile routes signals on Metal1 to Metal4. Its grid is the Metal1 rails,
+narrow vertical Metal4 straps and horizontal Metal5 straps, which are the
+tile's supply pins. The top routes signals on Metal1 to Metal5 outside the
+tiles. Its grid is Metal1 rails, horizontal Metal5 straps over its own area and
+across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps
+over the whole block, crossing the tiles' Metal5 pins. The top's supply pins
+are its TopMetal1 straps. TopMetal2 is left to the chip. Of the 3% static drop
+allowed on each rail (36 mV at 1.2 V), the tile takes 2.0% and the top 1.0%.
+
+Scan and test
+=============
+
+Scan is full, with mux-D flops (``sg13g2_sdfrbpq_1``) swapped in after the
+floorplan and stitched by location after the first global placement. Each tile
+has four chains from its west edge to its east edge, each with a lockup latch
+(``qra_lockup``) at both ends, so the row of tiles forms four chains, on
+``scan_in[3:0]`` and ``scan_out[3:0]`` of the top. The top's own flops form two
+more chains, separate for the two clocks: ``scan_in[4]`` to ``scan_out[4]`` on
+``clk`` and ``scan_in[5]`` to ``scan_out[5]`` on ``hclk``. ``scan_en`` is
+buffered as a tree.
+
+In the ``shift`` mode both clocks run at 25 MHz (40 ns), ``scan_en`` opens
+every clock gate, and ``test_mode`` holds the resets at their ports.
