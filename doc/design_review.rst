@@ -1,0 +1,161 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and once more later on the same terms. Each finding
+below is named by its failing case. The last column gives the bench run (of
+``tb/qra_top_tb.sv`` unless a tile run is named) or the flow run that covers
+it. Runs and their results are listed in ``runs/``.
+
+Serious
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M = 12, row 20: the read-out sends columns 12 to 19, which still hold
+       values from earlier passes, and rows at or beyond N, which were never
+       written.
+     - serious
+     - The read-out sends zero below the diagonal and an all-zero row for
+       every row at or beyond N.
+     - runs ``readout`` (M = 12) and ``sizes`` (N = 1, N = 20, M above N)
+   * - Six tiles, pass 0: tile 1 writes R row 1 from column 1, the high half
+       of word 0, and a packer that pairs elements in arrival order shifts the
+       row by one column.
+     - serious
+     - R row c is written from column c, with a masked half-word when c is
+       odd, at every tile count.
+     - every full update checks all rows, odd ones included (``workload``,
+       ``passes``)
+   * - Six tiles, N = 43: pass 7 starts reading slot 42 before pass 6 has
+       written it back (also N = 37).
+     - serious
+     - A count of rotated rows written against rows read holds each read of
+       the next pass until its slot is written.
+     - run ``passes`` (N = 43, N = 37, N = 48)
+   * - P = 30, F = 10: in pass 6 tiles 4 and 5 receive no row but unload
+       their pass-5 rows into slots that belong to other rows, and pass 7 has
+       no rows at all.
+     - serious
+     - A tile that loaded nothing sends only the marker, and a pass with no
+       rows is never started.
+     - runs ``passes`` (P = 0, F = 10, M = 20 and P = 30, F = 10) and tile
+       run ``tile_idle``
+   * - After one update, ``rst_n`` alone clears the compute end of the start
+       toggle, which then differs from the synchronized start and launches an
+       update nobody asked for (``hresetn`` alone does the mirror).
+     - serious
+     - Each reset is synchronized into the other domain and clears both ends
+       of each crossing, STATUS shows the compute domain in reset, a start
+       then is refused, and busy crosses as a level.
+     - runs ``reset_compute``, ``reset_fabric`` and ``reset_both``, each reset
+       at its minimum length, in mid-update and in each cycle of the start
+       handshake
+   * - A write in the first address phase after ``hresetn`` is lost while a
+       local synchronizer still holds the slave, but is answered OKAY.
+     - serious
+     - ``hresetn`` is used as delivered and timed for recovery and removal.
+     - run ``reset_fabric`` (write and read in the first address phase);
+       recovery and removal in the timing sign-off
+   * - 2,500 scan flops at 63.5 um2 leave 4.6 um2 for every other cell of an
+       18,000-cell tile, below the smallest cell.
+     - serious
+     - About 330,000 um2 of cells and a core near 525 x 1,050 um, sized from
+       the area after the scan swap plus about 10%.
+     - first synthesis and scan swap (``runs/``)
+   * - Six corrected tiles with channels take 3.2 mm and the SRAM field 0.85
+       mm, wider than the first top outline.
+     - serious
+     - A top of about 7.5 mm2, near 4.35 x 1.75 mm.
+     - top floorplan from the measured tile outline (``runs/``)
+   * - SRAMs clocked 0.4 ns early and the latest tile flop at 3.35 ns give
+       0.75 ns of skew, over the limit of 0.7 ns.
+     - serious
+     - No early SRAM clock; tile latency 1.1 to 1.5 ns, tile pins within
+       0.1 ns, top sinks within 0.1 ns of the mean tile flop arrival.
+     - clock measurement on the first routed top (not built yet)
+   * - Software writes START at ``hclk`` edge 0, and busy returns from the
+       compute domain only around edge 3 or 4. A STATUS read at edge 1 or 2
+       shows idle with the old DONE, a SIZES write at edge 1 changes the
+       sizes while they are sampled, and a second START at edge 2 reaches a
+       running sequencer.
+     - serious
+     - A start-pending flag is set in the cycle of the START write and is
+       ORed into BUSY. It clears DONE and blocks starts and size writes until
+       the synchronized busy is seen or a compute reset ends the update.
+     - run ``errors`` (STATUS read, SIZES write and second START in the
+       transfers right after START)
+   * - Tile k + 1's clock pin may arrive 0.1 ns after tile k's, and the top's
+       unshared clock branches add OCV, so the abutted ``out_*`` to ``in_*``
+       hold check loses more than its margin. Tile sign-off still passes and
+       the miss shows only at the top, where the tile must be hardened again.
+     - serious
+     - The tile's minimum input delay on ``in_*`` includes the 0.1 ns of pin
+       skew and the OCV of the unshared top branches, so the tile's own hold
+       repair adds the delay before it is hardened.
+     - tile SDC derivation; flat hold across each boundary (not built yet)
+   * - M = 15: a row carries 33 elements in 17 beats. Read with the even
+       column in the low half, column 15 lands in the high half of the first
+       beat; read as columns M to 47 two a beat, it lands in the low half. A
+       receiver built to the other reading is one column off.
+     - serious
+     - Column M is always in the low half of the first beat, and the high
+       half of the last beat is zero when 48 - M is odd. The specification,
+       the interface page and the model state it.
+     - runs ``sizes`` and ``readout`` (M = 15)
+
+Minor
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SRAM input hold is 0.85 to 1.0 ns at the slow corner, so about 576
+       address, data, mask and enable pins need a delay cell.
+     - minor
+     - Shared address and data registers, padded once before the fan-out
+       where possible.
+     - hold at both corners in the timing sign-off (not built yet)
+   * - ``in_*`` flops clocked 50 ps after ``out_*`` flops fail hold on every
+       tile boundary, and the fix lies inside the hardened tile.
+     - minor
+     - The tile clocks ``in_*`` flops no later than ``out_*`` flops, and its
+       SDC derives the ``in_*`` minimum input delay from ``out_*`` timing.
+     - flat hold across each boundary (not built yet)
+   * - The 5% derate on the tile's internal clock path can take 75 to 90 ps
+       of the 100 ps allowed between the models and flat timing.
+     - minor
+     - The offset is measured at the first tile model, and the derate is
+       carried into the models if it exceeds about 50 ps.
+     - model check script (not built yet)
+   * - At one read every two cycles the read-out of M = 0 takes the update
+       over its goal.
+     - minor
+     - A bank reads every cycle during the read-out.
+     - run ``workload`` (``FIGURE update_cycles``)
+   * - The cycle count grows less than in proportion to 6 / ``NUM_TILES``,
+       so the normalized goal is easier below six tiles.
+     - minor
+     - None in the limits. The README gives the raw count.
+     - run ``workload``
+   * - A pivot of -8.0 negated in 16 bits stays -8.0 and leaves a negative
+       diagonal outside the CORDIC's range.
+     - minor
+     - Saturating negation in the RTL and the model.
+     - run ``pivots`` and tile run ``tile_neg8``
+   * - At five tiles two tiles, not one, are idle in the last pass.
+     - minor
+     - Covered by the idle-tile rule above.
+     - run ``passes`` when five tiles are built
