@@ -1,0 +1,159 @@
+// AHB-Lite slave on hclk with the registers and the hclk ends of the
+// crossings. A start is checked against the sizes, busy and the compute reset
+// when its write ends, and an accepted start flips the start toggle and sets
+// the pending flag that holds BUSY until the synchronized busy is seen. DONE
+// and the cycle count are taken when the synchronized busy falls.
+module qra_ahb
+  import qra_pkg::*;
+(
+  input  logic hclk,
+  input  logic hresetn,
+  input  logic compute_reset_n,
+
+  input  logic ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0] ahb_htrans,
+  input  logic ahb_hwrite,
+  input  logic [31:0] ahb_hwdata,
+  input  logic ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic ahb_hreadyout,
+  output logic ahb_hresp,
+
+  // crossings
+  output logic start_toggle,
+  output logic [23:0] sizes,
+  input  logic busy,
+  input  logic [23:0] update_cycles
+);
+
+  localparam logic [9:0] CONTROL = 10'h000;
+  localparam logic [9:0] STATUS = 10'h001;
+  localparam logic [9:0] SIZES = 10'h002;
+  localparam logic [9:0] CONFIG = 10'h003;
+  localparam logic [9:0] CYCLES = 10'h004;
+
+  logic crossing_reset_n;
+  logic data_phase;
+  logic data_write;
+  logic [9:0] data_index;
+
+  logic busy_sync;
+  logic busy_seen;
+  logic busy_fall;
+  logic pending;
+  logic done;
+  logic error;
+  logic [23:0] cycles;
+
+  logic status_busy;
+  logic sizes_legal;
+  logic start_write;
+  logic start_accept;
+  logic sizes_write;
+
+  // Either reset clears the hclk ends of the start and busy crossings.
+  assign crossing_reset_n = hresetn && compute_reset_n;
+
+  // address phase
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+      data_write <= 1'b0;
+      data_index <= '0;
+    end else if (ahb_hready) begin
+      data_phase <= ahb_hsel && ahb_htrans[1];
+      data_write <= ahb_hwrite;
+      data_index <= ahb_haddr[11:2];
+    end
+  end
+
+  // busy from the compute domain
+  qra_sync u_busy_sync (
+    .clk(hclk),
+    .reset_n(crossing_reset_n),
+    .d(busy),
+    .q(busy_sync)
+  );
+
+  always_ff @(posedge hclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= busy_sync;
+    end
+  end
+
+  assign busy_fall = busy_seen && !busy_sync;
+  assign status_busy = pending || busy_sync;
+
+  // writes
+  assign sizes_legal = sizes[7:0] <= 8'(MAX_PRIOR_ROWS)
+                    && sizes[15:8] <= 8'(MAX_FACTOR_ROWS)
+                    && sizes[23:16] <= 8'(COLUMNS)
+                    && sizes[15:0] != '0;
+  assign start_write = data_phase && data_write && data_index == CONTROL && ahb_hwdata[0];
+  assign start_accept = start_write && !status_busy && compute_reset_n && sizes_legal;
+  assign sizes_write = data_phase && data_write && data_index == SIZES;
+
+  always_ff @(posedge hclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      start_toggle <= 1'b0;
+      pending <= 1'b0;
+    end else if (start_accept) begin
+      start_toggle <= !start_toggle;
+      pending <= 1'b1;
+    end else if (busy_sync) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      sizes <= '0;
+      done <= 1'b0;
+      error <= 1'b0;
+      cycles <= '0;
+    end else begin
+      if (sizes_write && !status_busy) begin
+        sizes <= ahb_hwdata[23:0];
+      end
+
+      // an accepted start wins over a busy fall in the same cycle
+      if (start_accept) begin
+        done <= 1'b0;
+      end else if (busy_fall) begin
+        done <= 1'b1;
+      end
+
+      if (start_accept) begin
+        error <= 1'b0;
+      end else if (start_write || (sizes_write && status_busy)) begin
+        error <= 1'b1;
+      end
+
+      // update_cycles has been still since busy fell in the compute domain
+      if (busy_fall) begin
+        cycles <= update_cycles;
+      end
+    end
+  end
+
+  // reads
+  always_comb begin
+    ahb_hrdata = '0;
+    if (data_phase && !data_write) begin
+      case (data_index)
+        STATUS: ahb_hrdata = {28'd0, !compute_reset_n, error, done, status_busy};
+        SIZES: ahb_hrdata = {8'd0, sizes};
+        CONFIG: ahb_hrdata = {16'd0, 8'(COLUMNS), 8'(NUM_TILES)};
+        CYCLES: ahb_hrdata = {8'd0, cycles};
+        default: ahb_hrdata = '0;
+      endcase
+    end
+  end
+
+  assign ahb_hreadyout = 1'b1;
+  assign ahb_hresp = 1'b0;
+
+endmodule

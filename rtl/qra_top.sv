@@ -1,0 +1,354 @@
+// QR array top level: SRAM banks, pass sequencer, feeder, tile chain, return
+// path, read-out, the two streaming ports and the AHB-Lite slave. The slave
+// runs on hclk and everything else on clk, joined by the start toggle, the
+// busy level and the held sizes and cycle count.
+module qra_top
+  import qra_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hclk,
+  input  logic hresetn,
+
+  // factor rows
+  input  logic factor_valid,
+  input  logic [31:0] factor_data,
+  output logic factor_ready,
+
+  // prior rows
+  output logic prior_valid,
+  output logic [31:0] prior_data,
+  input  logic prior_ready,
+
+  // AHB-Lite
+  input  logic ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0] ahb_htrans,
+  input  logic ahb_hwrite,
+  input  logic [2:0] ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic ahb_hreadyout,
+  output logic ahb_hresp,
+
+  // test
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic [5:0] scan_in,
+  output logic [5:0] scan_out
+);
+
+  localparam int WORD_BITS = 2 * ELEMENT_BITS;
+  localparam int FIFO_DEPTH = 8;
+
+  // resets
+  logic compute_reset_n;
+  logic compute_reset_hclk_n;
+  logic start_reset_n;
+
+  qra_reset_sync u_compute_reset (
+    .clk(clk),
+    .reset_n(rst_n),
+    .test_mode(test_mode),
+    .sync_reset_n(compute_reset_n)
+  );
+
+  qra_reset_sync u_compute_reset_hclk (
+    .clk(hclk),
+    .reset_n(rst_n),
+    .test_mode(test_mode),
+    .sync_reset_n(compute_reset_hclk_n)
+  );
+
+  // Either reset clears the clk end of the start crossing.
+  qra_reset_sync u_start_reset (
+    .clk(clk),
+    .reset_n(rst_n && hresetn),
+    .test_mode(test_mode),
+    .sync_reset_n(start_reset_n)
+  );
+
+  // AHB slave and crossings
+  logic start_toggle;
+  logic start_toggle_sync;
+  logic start_toggle_seen;
+  logic start_request;
+  logic [23:0] sizes;
+  logic busy;
+  logic [23:0] update_cycles;
+
+  qra_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .compute_reset_n(compute_reset_hclk_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .start_toggle(start_toggle),
+    .sizes(sizes),
+    .busy(busy),
+    .update_cycles(update_cycles)
+  );
+
+  qra_sync u_start_sync (
+    .clk(clk),
+    .reset_n(start_reset_n),
+    .d(start_toggle),
+    .q(start_toggle_sync)
+  );
+
+  always_ff @(posedge clk or negedge start_reset_n) begin
+    if (!start_reset_n) begin
+      start_toggle_seen <= 1'b0;
+    end else begin
+      start_toggle_seen <= start_toggle_sync;
+    end
+  end
+
+  assign start_request = start_toggle_sync != start_toggle_seen;
+
+  // factor FIFO
+  logic factor_enable;
+  logic factor_space;
+  logic factor_taken;
+  logic load_valid;
+  logic load_pop;
+  logic [WORD_BITS-1:0] load_data;
+
+  assign factor_ready = factor_enable && factor_space;
+  assign factor_taken = factor_valid && factor_ready;
+
+  qra_fifo #(
+    .WIDTH(WORD_BITS),
+    .DEPTH(FIFO_DEPTH)
+  ) u_factor_fifo (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .push_valid(factor_valid && factor_enable),
+    .push_ready(factor_space),
+    .push_data(factor_data),
+    .pop_valid(load_valid),
+    .pop_ready(load_pop),
+    .pop_data(load_data)
+  );
+
+  // sequencer
+  logic load_write;
+  logic [2:0] load_bank;
+  logic [7:0] load_address;
+  logic read_turn;
+  logic pass_read_valid;
+  logic [2:0] pass_read_bank;
+  logic [7:0] pass_read_address;
+  logic pass_read_accept;
+  logic feed_valid;
+  logic feed_marker;
+  logic feed_skip;
+  logic feed_high;
+  logic feed_first;
+  logic feed_last;
+  logic feed_late;
+  logic return_start;
+  logic rotated_row_written;
+  logic marker_returned;
+  logic readout_start;
+  logic [6:0] rows_total;
+  logic [5:0] marginal;
+  logic readout_last_beat;
+
+  qra_sequencer u_sequencer (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .start_request(start_request),
+    .prior_rows(sizes[5:0]),
+    .factor_rows(sizes[13:8]),
+    .marginal_columns(sizes[21:16]),
+    .factor_enable(factor_enable),
+    .factor_taken(factor_taken),
+    .load_valid(load_valid),
+    .load_pop(load_pop),
+    .load_write(load_write),
+    .load_bank(load_bank),
+    .load_address(load_address),
+    .read_turn(read_turn),
+    .pass_read_valid(pass_read_valid),
+    .pass_read_bank(pass_read_bank),
+    .pass_read_address(pass_read_address),
+    .pass_read_accept(pass_read_accept),
+    .feed_valid(feed_valid),
+    .feed_marker(feed_marker),
+    .feed_skip(feed_skip),
+    .feed_high(feed_high),
+    .feed_first(feed_first),
+    .feed_last(feed_last),
+    .feed_late(feed_late),
+    .return_start(return_start),
+    .rotated_row_written(rotated_row_written),
+    .marker_returned(marker_returned),
+    .readout_start(readout_start),
+    .rows_total(rows_total),
+    .marginal(marginal),
+    .readout_last_beat(readout_last_beat),
+    .busy(busy),
+    .update_cycles(update_cycles)
+  );
+
+  // memory
+  logic readout_read;
+  logic [2:0] readout_bank;
+  logic [7:0] readout_address;
+  logic pass_write_valid;
+  logic [2:0] pass_write_bank;
+  logic [7:0] pass_write_address;
+  logic [WORD_BITS-1:0] pass_write_data;
+  logic pass_write_low;
+  logic pass_write_accept;
+  logic [WORD_BITS-1:0] read_word;
+
+  qra_memory u_memory (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .load_write(load_write),
+    .load_bank(load_bank),
+    .load_address(load_address),
+    .load_data(load_data),
+    .readout_read(readout_read),
+    .readout_bank(readout_bank),
+    .readout_address(readout_address),
+    .pass_read_valid(pass_read_valid),
+    .pass_read_bank(pass_read_bank),
+    .pass_read_address(pass_read_address),
+    .pass_read_accept(pass_read_accept),
+    .pass_write_valid(pass_write_valid),
+    .pass_write_bank(pass_write_bank),
+    .pass_write_address(pass_write_address),
+    .pass_write_data(pass_write_data),
+    .pass_write_low(pass_write_low),
+    .pass_write_accept(pass_write_accept),
+    .read_turn(read_turn),
+    .read_word(read_word)
+  );
+
+  // tile chain
+  logic [NUM_TILES:0] stream_valid;
+  logic [NUM_TILES:0][ELEMENT_BITS-1:0] stream_data;
+  logic [NUM_TILES:0] stream_first;
+  logic [NUM_TILES:0] stream_last;
+  logic [NUM_TILES:0][1:0] stream_kind;
+  logic [NUM_TILES:0][3:0] scan_chain;
+
+  qra_feeder u_feeder (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .feed_valid(feed_valid),
+    .feed_marker(feed_marker),
+    .feed_skip(feed_skip),
+    .feed_high(feed_high),
+    .feed_first(feed_first),
+    .feed_last(feed_last),
+    .feed_late(feed_late),
+    .read_word(read_word),
+    .tile_valid(stream_valid[0]),
+    .tile_data(stream_data[0]),
+    .tile_first(stream_first[0]),
+    .tile_last(stream_last[0]),
+    .tile_kind(stream_kind[0])
+  );
+
+  assign scan_chain[0] = scan_in[3:0];
+
+  for (genvar k = 0; k < NUM_TILES; k++) begin : g_tile
+    qra_tile u_tile (
+      .clk(clk),
+      .rst_n(compute_reset_n),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .in_valid(stream_valid[k]),
+      .in_data(stream_data[k]),
+      .in_first(stream_first[k]),
+      .in_last(stream_last[k]),
+      .in_kind(stream_kind[k]),
+      .out_valid(stream_valid[k+1]),
+      .out_data(stream_data[k+1]),
+      .out_first(stream_first[k+1]),
+      .out_last(stream_last[k+1]),
+      .out_kind(stream_kind[k+1]),
+      .scan_in(scan_chain[k]),
+      .scan_out(scan_chain[k+1])
+    );
+  end
+
+  // The top's own chains are stitched after placement.
+  assign scan_out = {2'b00, scan_chain[NUM_TILES]};
+
+  // return path
+  qra_return u_return (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .start(return_start),
+    .east_valid(stream_valid[NUM_TILES]),
+    .east_data(stream_data[NUM_TILES]),
+    .east_first(stream_first[NUM_TILES]),
+    .east_last(stream_last[NUM_TILES]),
+    .east_kind(stream_kind[NUM_TILES]),
+    .write_valid(pass_write_valid),
+    .write_bank(pass_write_bank),
+    .write_address(pass_write_address),
+    .write_data(pass_write_data),
+    .write_low(pass_write_low),
+    .write_accept(pass_write_accept),
+    .rotated_row_written(rotated_row_written),
+    .marker_returned(marker_returned)
+  );
+
+  // read-out and prior FIFO
+  logic beat_valid;
+  logic [WORD_BITS-1:0] beat_data;
+  logic beat_taken;
+  logic prior_space;
+
+  qra_readout #(
+    .FIFO_DEPTH(FIFO_DEPTH)
+  ) u_readout (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .start(readout_start),
+    .rows_total(rows_total),
+    .marginal(marginal),
+    .read_valid(readout_read),
+    .read_bank(readout_bank),
+    .read_address(readout_address),
+    .read_word(read_word),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_taken(beat_taken),
+    .last_beat_taken(readout_last_beat)
+  );
+
+  assign beat_taken = prior_valid && prior_ready;
+
+  qra_fifo #(
+    .WIDTH(WORD_BITS),
+    .DEPTH(FIFO_DEPTH)
+  ) u_prior_fifo (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .push_valid(beat_valid),
+    .push_ready(prior_space),
+    .push_data(beat_data),
+    .pop_valid(prior_valid),
+    .pop_ready(prior_ready),
+    .pop_data(prior_data)
+  );
+
+  // the read-out issues only what the prior FIFO has room for
+  assert property (@(posedge clk) disable iff (!compute_reset_n) beat_valid |-> prior_space);
+
+endmodule
