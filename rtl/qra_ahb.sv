@@ -85,7 +85,9 @@ module qra_ahb
   end
 
   assign busy_fall = busy_seen && !busy_sync;
-  assign status_busy = pending || busy_sync;
+  // BUSY holds through the cycle of the fall, so that DONE is set before BUSY
+  // reads low and no read sees both clear.
+  assign status_busy = pending || busy_sync || busy_seen;
 
   // writes
   assign sizes_legal = sizes[7:0] <= 8'(MAX_PRIOR_ROWS)
@@ -119,7 +121,6 @@ module qra_ahb
         sizes <= ahb_hwdata[23:0];
       end
 
-      // an accepted start wins over a busy fall in the same cycle
       if (start_accept) begin
         done <= 1'b0;
       end else if (busy_fall) begin

@@ -13,3 +13,23 @@ sdc = ["constraints/qra_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qra_tile.sdc"]
+
+# port budgets of the tile, derived in the specification (Abutted stream paths)
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 0.8]
+output_ns = [0.0, 1.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.08, 1.7]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [-0.2, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.05, 0.8]

@@ -1,0 +1,215 @@
+# QR array: synthesis, layout, equivalence and checks
+
+LEVEL ?= qra_tile
+BUILD_ROOT ?= build
+RESULTS = $(BUILD_ROOT)/$(LEVEL)
+LOGS = $(RESULTS)/logs
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth floorplan scan pdn gpl stitch place views ci-flow stage-checks eq equivalence early \
+	signoff-quick check-floorplan test versions clean FORCE
+
+all: place
+
+# Kit
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+
+# Levels
+# The tile's slow timing view, once it is written, replaces the black box at the top.
+TILE_VIEW = $(wildcard $(BUILD_ROOT)/qra_tile/views/qra_tile_slow.lib)
+DESIGN_qra_tile = designs/qra_tile.json
+DESIGN_qra_top = design.json
+MACRO_LIBS_qra_top = $(SRAM_LIB_SLOW) $(TILE_VIEW)
+MACRO_LEFS_qra_top = $(SRAM_LEF) $(wildcard $(BUILD_ROOT)/qra_tile/views/qra_tile.lef)
+BLACKBOXES_qra_top = $(if $(TILE_VIEW),,qra_tile)
+
+# Sources while the design descriptions are not written yet
+RTL_qra_tile = rtl/qra_pkg.sv rtl/qra_clock_gate.sv rtl/qra_lockup.sv \
+	rtl/qra_boundary.sv rtl/qra_rotator.sv rtl/qra_gain.sv rtl/qra_tile.sv
+RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
+
+DESIGN ?= $(DESIGN_$(LEVEL))
+RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) files),$(RTL_$(LEVEL)))
+RTL_INCLUDES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) inc))
+SDC = constraints/$(LEVEL).sdc
+
+# Synthesis
+NETLIST = $(RESULTS)/synth/$(LEVEL).v
+SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$(LEVEL) SYNTH_DIR=$(RESULTS)/synth \
+	SYNTH_FILES=$(RESULTS)/synth/files.f SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC=$(SDC) SYNTH_STDCELL_LIB=$(STDCELL_LIB_SLOW) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STDCELL_LEF=$(STDCELL_LEF) \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(LEVEL))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(LEVEL))"
+
+synth: $(NETLIST)
+
+$(RESULTS)/synth/inputs.stamp: FORCE
+	@scripts/stamp $@ $(RTL_FILES) $(wildcard $(DESIGN)) $(SDC) tools/synth.tcl \
+		$(MACRO_LIBS_$(LEVEL)) '=$(SYNTHESIZE) $(SYNTH_ENV)'
+
+$(NETLIST): $(RESULTS)/synth/inputs.stamp
+	@mkdir -p $(@D) $(LOGS)
+	@printf '%s\n' $(RTL_FILES) > $(@D)/files.f
+	@echo "synthesis of $(LEVEL), log in $(LOGS)/synth.log"
+	@$(SYNTH_ENV) $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }
+	@cat $(RESULTS)/synth/$(LEVEL).rpt
+
+# Layout
+# Each stage is a script in flow/ that reads the previous stage's database
+# and writes its own. A stage redoes when the hash of its inputs changes.
+STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place
+SCRIPT_1_floorplan = flow/floorplan.tcl
+SCRIPT_2_scan = flow/scan_swap.tcl
+SCRIPT_3_pdn = flow/pdn.tcl
+SCRIPT_4_gpl = flow/global_place.tcl
+SCRIPT_5_stitch = flow/scan_stitch.tcl
+SCRIPT_6_place = flow/detail_place.tcl
+INPUT_1_floorplan = $(NETLIST)
+INPUT_2_scan = $(RESULTS)/1_floorplan.odb
+INPUT_3_pdn = $(RESULTS)/2_scan.odb
+INPUT_4_gpl = $(RESULTS)/3_pdn.odb
+INPUT_5_stitch = $(RESULTS)/4_gpl.odb
+INPUT_6_place = $(RESULTS)/5_stitch.odb
+STAGE_ENV = LEVEL=$(LEVEL) BUILD=$(RESULTS) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC))
+FLOW_COMMON = flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC)
+
+floorplan: $(RESULTS)/1_floorplan.odb
+scan: $(RESULTS)/2_scan.odb
+pdn: $(RESULTS)/3_pdn.odb
+gpl: $(RESULTS)/4_gpl.odb
+stitch: $(RESULTS)/5_stitch.odb
+place: $(RESULTS)/6_place.odb
+
+.SECONDEXPANSION:
+$(RESULTS)/%.stamp: $$(INPUT_$$*) FORCE
+	@scripts/stamp $@ $(SCRIPT_$*) $(FLOW_COMMON) $(INPUT_$*) '=$(PLACE_ROUTE) $(STAGE_ENV)'
+
+$(RESULTS)/%.odb: $(RESULTS)/%.stamp
+	@mkdir -p $(LOGS)
+	@echo "$* of $(LEVEL), log in $(LOGS)/$*.log"
+	@$(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/$*.log $(SCRIPT_$*) > /dev/null 2>&1 || \
+		{ tail -n 30 $(LOGS)/$*.log; exit 1; }
+	@test -f $@ || { echo "$* wrote no $@"; exit 1; }
+
+# Views of a placed level for the level above
+# Each corner is written in a session of its own.
+VIEW_CORNERS = slow typ fast
+VIEW_STAGE = 6_place
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(LEVEL)_$(corner).lib)
+
+views: $(VIEWS)
+
+$(RESULTS)/views/%.hash: $(RESULTS)/$(VIEW_STAGE).odb FORCE
+	@scripts/stamp $@ flow/abstract.tcl $(FLOW_COMMON) $< '=$(PLACE_ROUTE) $(STAGE_ENV)'
+
+$(RESULTS)/views/$(LEVEL)_%.lib: $(RESULTS)/views/%.hash
+	@mkdir -p $(LOGS)
+	@echo "$* view of $(LEVEL), log in $(LOGS)/views_$*.log"
+	@VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/views_$*.log \
+		flow/abstract.tcl > /dev/null 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+
+# The top places the tiles by their views, so its floorplan waits for them.
+TILE_VIEW_FILES = $(foreach corner,slow fast,$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \
+	$(BUILD_ROOT)/qra_tile/views/qra_tile.lef
+ifeq ($(LEVEL),qra_top)
+INPUT_1_floorplan += $(TILE_VIEW_FILES)
+
+$(TILE_VIEW_FILES):
+	@$(MAKE) --no-print-directory LEVEL=qra_tile views
+endif
+
+# CI flow
+# The tile is laid out through stitching, and the stage checks read the logs.
+CI_LEVEL = qra_tile
+CI_STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch
+CI_STAGE = $(lastword $(CI_STAGES))
+
+ci-flow:
+	@$(MAKE) --no-print-directory LEVEL=$(CI_LEVEL) $(BUILD_ROOT)/$(CI_LEVEL)/$(CI_STAGE).odb
+	@$(MAKE) --no-print-directory LEVEL=$(CI_LEVEL) stage-checks
+
+stage-checks:
+	@mkdir -p $(LOGS)
+	@echo "stage checks of $(LEVEL) at $(CI_STAGE), log in $(LOGS)/checks.log"
+	@$(STAGE_ENV) STAGE=$(CI_STAGE) $(PLACE_ROUTE) -log $(LOGS)/checks.log scripts/stage_checks.tcl \
+		> /dev/null 2>&1 || { tail -n 30 $(LOGS)/checks.log; echo "stage checks could not run"; exit 1; }
+	@scripts/check_logs $(LOG_MESSAGES) $(LOGS)/checks.log $(foreach stage,$(CI_STAGES),$(LOGS)/$(stage).log)
+
+# Equivalence
+# The last netlist of the CI flow against the RTL, with scan held off.
+EQ_HOLD_qra_tile = scan_en=0
+EQ_REMOVE_qra_tile = scan_out
+EQ_CLOCKS_qra_tile = clk
+EQ_HOLD_qra_top = scan_en=0
+EQ_REMOVE_qra_top = scan_out
+EQ_CLOCKS_qra_top = clk hclk
+EQ_STAGE ?= $(CI_STAGE)
+EQ_ENV = THREADS=$(THREADS) EQ_TOP=$(LEVEL) EQ_LIBERTY="$(STDCELL_LIB_SLOW) $(MACRO_LIBS_$(LEVEL))" \
+	EQ_CLOCKS="$(EQ_CLOCKS_$(LEVEL))" EQ_HOLD="$(EQ_HOLD_$(LEVEL))" EQ_REMOVE="$(EQ_REMOVE_$(LEVEL))" \
+	EQ_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" EQ_BUDGET=1200
+
+eq:
+	@$(MAKE) --no-print-directory LEVEL=$(CI_LEVEL) equivalence
+
+equivalence: $(RESULTS)/$(EQ_STAGE).odb
+	@echo "equivalence of $(LEVEL) at $(EQ_STAGE), job in $(RESULTS)/eq"
+	@$(EQ_ENV) $(EQUIVALENCE) $(RESULTS)/eq $(RESULTS)/$(EQ_STAGE).v $(RESULTS)/synth/stages $(RESULTS)/synth/files.f
+
+# Early sign-off
+# The tile is judged on its placed DEF, the top on its synthesized netlist,
+# which sees the tiles through their views.
+SIGNOFF_qra_tile ?= signoff/qra_tile.toml
+SIGNOFF_qra_top ?= signoff/qra_top.toml
+SIGNOFF_ONLY ?= lock,design,bench
+
+early:
+	@$(MAKE) --no-print-directory LEVEL=qra_tile $(BUILD_ROOT)/qra_tile/$(CI_STAGE).odb views
+	@$(MAKE) --no-print-directory LEVEL=qra_top synth
+	signoff run $(SIGNOFF_qra_tile) --early $(BUILD_ROOT)/qra_tile/$(CI_STAGE).def
+	signoff run $(SIGNOFF_qra_top) --early $(BUILD_ROOT)/qra_top/synth/qra_top.v
+
+signoff-quick:
+	signoff run $(SIGNOFF_qra_tile) --only $(SIGNOFF_ONLY)
+	signoff run $(SIGNOFF_qra_top) --only $(SIGNOFF_ONLY)
+
+# Floorplan and scan targets of the placed tile
+check-floorplan:
+	@$(MAKE) --no-print-directory LEVEL=$(CI_LEVEL) $(BUILD_ROOT)/$(CI_LEVEL)/$(CI_STAGE).odb
+	LEVEL=$(CI_LEVEL) BUILD=$(BUILD_ROOT)/$(CI_LEVEL) DEF=$(BUILD_ROOT)/$(CI_LEVEL)/$(CI_STAGE).def \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# What CI runs
+# Each step runs even when an earlier one fails, and the last line counts them.
+TEST_STEPS = signoff-quick ci-flow eq early check-floorplan
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$step"; \
+		fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:
