@@ -42,8 +42,14 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 if {$mode eq "flow"} {
-    # test_mode only changes between test sessions, so the flow leaves its paths untimed.
-    set_false_path -from [get_ports test_mode]
+    # The flow times the functional reset paths. test_mode only changes between
+    # test sessions, and with it high the reset bypass would time rst_n
+    # straight to the STATUS read data.
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+    # The tester holds both resets inactive while it shifts.
+    set_case_analysis 1 [get_ports {rst_n hresetn}]
 }
 
 # Drivers and loads

@@ -1,0 +1,196 @@
+# Floorplan: outline, rows, tracks, macros and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_verilog $build/synth/$level.v
+link_design $level
+read_sdc $sdc_file
+set_dont_use $dont_use
+
+# cell area after the scan swap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_area [get_property [lindex [get_lib_cells */$scan_flop] 0] area]
+set flops [flop_insts]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach flop $flops {
+  set master [$flop getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $scan_area - $area}]
+}
+puts [format "cells %.0f um2 with scan flops (%d flops), macros %.0f um2" \
+  $cell_area [llength $flops] $macro_area]
+
+# outline
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site_object [$lib findSite $site]] != "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site_object getWidth]) / $dbu}]
+set row_height [expr {double([$site_object getHeight]) / $dbu}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area * (1.0 + $core_allowance) + $macro_area) / $core_utilization}]
+  set core_width [expr {sqrt($core_area / $core_aspect)}]
+  set core_height [expr {$core_width * $core_aspect}]
+}
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set die_width [expr {$margin_left + $core_width + $margin_right}]
+set die_height [expr {$margin_bottom + $core_height + $margin_top}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_left $margin_bottom \
+    [expr {$margin_left + $core_width}] [expr {$margin_bottom + $core_height}]]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% of the core taken" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# tracks
+# The cells' pins sit on a 0.48 um grid across the rows and 0.42 um along
+# them, which the layers' own pitches miss on Metal1, Metal3 and Metal5.
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] != "ROUTING"} {
+    continue
+  }
+  set name [$layer getName]
+  if {[dict exists $track_pitch $name]} {
+    lassign [dict get $track_pitch $name] x_pitch y_pitch
+    make_tracks $name -x_pitch $x_pitch -y_pitch $y_pitch -x_offset 0 -y_offset 0
+  } else {
+    make_tracks $name
+  }
+}
+
+# macros
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+if {$place_macros} {
+  set srams {}
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lappend srams [$inst getName]
+    } else {
+      lappend tiles [$inst getName]
+    }
+  }
+  set srams [lsort -dictionary $srams]
+  set tiles [lsort -dictionary $tiles]
+  set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set core_x1 [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+
+  # SRAM field, the lower SRAM of each pair mirrored
+  set master [[ord::get_db] findMaster $sram_master]
+  set sram_width [expr {double([$master getWidth]) / $dbu}]
+  set sram_height [expr {double([$master getHeight]) / $dbu}]
+  set field_height [expr {4 * $sram_height + 2 * $sram_pin_channel + $sram_pair_gap}]
+  set field_y [snap [expr {$core_y0 + ($core_height - $field_height) / 2}] $row_height]
+  set index 0
+  foreach name $srams {
+    set column [expr {$index / 4}]
+    set pair [expr {($index % 4) / 2}]
+    set upper [expr {$index % 2}]
+    set x [snap [expr {$core_x0 + $sram_field_west + $column * ($sram_width + $sram_column_gap)}] $site_width]
+    set y [expr {$field_y + $pair * (2 * $sram_height + $sram_pin_channel + $sram_pair_gap) +
+      $upper * ($sram_height + $sram_pin_channel)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$upper ? "R0" : "MX"}] -exact
+    set box [[$block findInst $name] getBBox]
+    set halo [expr {round($sram_halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+
+    # Only buffers may stand in a pin channel, which the pins' wires need.
+    if {$upper} {
+      set channel [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - round($sram_pin_channel * $dbu)}] \
+        [$box xMax] [$box yMin]]
+      $channel setSoft
+    }
+    incr index
+  }
+
+  # tiles in one row from west to east
+  set master [[$block findInst [lindex $tiles 0]] getMaster]
+  set tile_width [expr {double([$master getWidth]) / $dbu}]
+  set tile_height [expr {double([$master getHeight]) / $dbu}]
+  set row_width [expr {[llength $tiles] * $tile_width + ([llength $tiles] - 1) * $tile_channel}]
+  set x [snap [expr {$core_x1 - $tile_east_margin - $row_width}] $site_width]
+  set y [snap [expr {$core_y0 + ($core_height - $tile_height) / 2}] $row_height]
+  foreach name $tiles {
+    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    set x [expr {$x + $tile_width + $tile_channel}]
+  }
+
+  # No rows under the macros, their halos and the channels between tiles
+  cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+}
+
+# pins
+foreach {side layer fraction patterns} $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_full_name $port]
+    }
+    if {[llength $matched] == 0} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  lassign [dict get $track_pitch $layer] x_pitch y_pitch
+  if {$side in {west east}} {
+    set step $y_pitch
+    set length $die_height
+  } else {
+    set step $x_pitch
+    set length $die_width
+  }
+  set pitch [expr {round($pin_pitch / $step) * $step}]
+  set first [expr {$fraction * $length - ([llength $names] - 1) * $pitch / 2.0}]
+  set first [expr {round($first / $step) * $step}]
+  set index 0
+  foreach name $names {
+    set offset [expr {$first + $index * $pitch}]
+    switch $side {
+      west  { set location [list 0 $offset] }
+      east  { set location [list $die_width $offset] }
+      south { set location [list $offset 0] }
+      north { set location [list $offset $die_height] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# ties
+foreach tie $tie_cells {
+  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
+}
+
+save_stage 1_floorplan

@@ -1,0 +1,76 @@
+# Layout settings of the tile
+
+# libraries
+set macro_lefs {}
+set macro_libs {slow {} fast {}}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# routing
+set signal_layers Metal2-Metal4
+set clock_layers Metal2-Metal4
+set max_signal_layer Metal4
+set max_supply_layer Metal5
+
+# floorplan
+# The core is sized from the cell area with every flop counted as a scan
+# flop, plus room for the clock tree and hold cells.
+set core_utilization 0.60
+set core_aspect 2.0
+set core_allowance 0.10
+set core_margin {3.78 3.78 4.80 4.80}
+set core_size {}
+set site CoreSite
+set place_macros 0
+set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}}
+
+# pins
+# Each group stands as a column centred at the given fraction of its edge.
+# The west and east groups list their ports in the same order, so each out_
+# pin leaves at the height of its in_ pin and any tile fits any slot.
+set pin_pitch 1.68
+set pin_groups {
+  west  Metal3 0.5 {in_valid in_first in_last in_kind* in_data* scan_in*}
+  east  Metal3 0.5 {out_valid out_first out_last out_kind* out_data* scan_out*}
+  north Metal4 0.5 {test_mode scan_en clk rst_n}
+}
+set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+
+# scan
+set scan_flop sg13g2_sdfrbpq_1
+set scan_enable_port scan_en
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set tile_chains {}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_column_width 20.0
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set supply_pins {VDD {^VDD$} VSS {^VSS$}}
+set rail_width 0.44
+set grid_straps {
+  Metal4 1.00 50.0 10.0
+  Metal5 3.00 50.0 12.0
+}
+set grid_connects {{Metal1 Metal4} {Metal4 Metal5}}
+set grid_pin_layers Metal5
+set macro_grids {}
+
+# placement
+set place_density 0.65
+set place_timing_driven 1
+set place_routability_driven 0
+
+# Ideal clocks at placement carry the middle of the planned latency from the
+# tile's clock pin to its flops. The clock gates' own pins come earlier, by
+# about the two buffer levels between a gate and its flops.
+set clock_latency_estimate {clk 1.3}
+set clock_gate_early 0.3
+
+# repair
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0.0

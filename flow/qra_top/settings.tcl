@@ -1,0 +1,110 @@
+# Layout settings of the top level
+
+# libraries
+# The tiles are placed as the abstract and timing views of the placed tile.
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_dir $kit_dir/sg13g2_sram
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+} else {
+  set tile_views [file dirname $build]/qra_tile/views
+}
+set macro_lefs [list $sram_dir/lef/$sram_master.lef $tile_views/qra_tile.lef]
+set macro_libs [list \
+  slow [list $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib $tile_views/qra_tile_slow.lib] \
+  fast [list $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib $tile_views/qra_tile_fast.lib]]
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set max_signal_layer Metal5
+set max_supply_layer TopMetal1
+
+# floorplan
+# The SRAMs and the tile outlines count as taken area.
+set core_utilization 0.52
+set core_aspect 0.4
+set core_allowance 0.10
+set core_margin {7.56 7.56 9.60 9.60}
+set core_size {}
+set site CoreSite
+set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}}
+
+# macros
+# Two columns of four SRAMs at the west. Each pair is mirrored so that both
+# rows of pins face the channel between them, which leads east to the
+# feeder. The tiles stand in one row, east of the SRAMs.
+set place_macros 1
+set sram_field_west 40.0
+set sram_column_gap 20.0
+set sram_pin_channel 60.0
+set sram_pair_gap 30.0
+set sram_halo 10.0
+
+# The channel is 10 um on the 0.48 um site grid. East of the last tile stay
+# the first registers of the return path.
+set tile_channel 10.08
+set tile_east_margin 60.0
+
+# pins
+# The scan inputs stand near tile 0 and the outputs near the last tile, so
+# that the chains through the tiles run straight from west to east.
+set pin_pitch 1.92
+set pin_groups {
+  west  Metal3 0.85 {factor_valid factor_ready factor_data* prior_valid prior_ready prior_data*}
+  south Metal4 0.15 {hclk hresetn ahb_hsel ahb_hready ahb_hwrite ahb_htrans* ahb_hsize* ahb_haddr*
+                     ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp}
+  south Metal4 0.26 {test_mode scan_en scan_in*}
+  south Metal4 0.96 {scan_out*}
+  north Metal4 0.97 {rst_n clk}
+}
+set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+
+# scan
+# The tiles' chains are joined in the netlist. The top's own flops form one
+# chain on each clock.
+set scan_flop sg13g2_sdfrbpq_1
+set scan_enable_port scan_en
+set scan_chains {4 clk 5 hclk}
+set tile_chains {0 1 2 3}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_column_width 100.0
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# power grid
+# The Metal1 rails reach the Metal5 straps through narrow Metal4 straps, as
+# in the tile, because stacked vias from the rails straight up to TopMetal1
+# do not pass the Metal5 straps (PDN-0179). The Metal5 straps also cross the
+# SRAMs' upright Metal4 supply pins, and the tiles' Metal5 pins are joined
+# from the TopMetal1 straps above them.
+set power_net VDD
+set ground_net VSS
+set supply_pins {VDD {^VDD$ ^VDD!$ ^VDDARRAY!$} VSS {^VSS$ ^VSS!$}}
+set rail_width 0.44
+set grid_straps {
+  Metal4 1.00 50.0 10.0
+  Metal5 3.00 50.0 12.0
+  TopMetal1 4.00 40.0 10.0
+}
+set grid_connects {{Metal1 Metal4} {Metal4 Metal5} {Metal5 TopMetal1}}
+set grid_pin_layers TopMetal1
+set macro_grids [list \
+  sram RM_IHPSG13_.* {2.0 2.0 2.0 2.0} {Metal5 2.00 20.0 6.0} {{Metal4 Metal5} {Metal5 TopMetal1}} \
+  tile qra_tile {0.0 0.0 0.0 0.0} {} {{Metal5 TopMetal1}}]
+
+# placement
+set place_density 0.60
+set place_timing_driven 1
+set place_routability_driven 0
+
+# Ideal clocks at placement carry the planned insertion delay to the flops.
+set clock_latency_estimate {clk 3.3 hclk 3.3}
+set clock_gate_early 0.3
+
+# repair
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 0.0

@@ -1,0 +1,723 @@
+# Floorplan and scan check of a placed level
+#
+# Run from the project's root as: LEVEL=qra_tile openroad -no_init -exit scripts/check_floorplan.tcl
+# DEF, SETTINGS and SDC_FILE name other inputs than the level's placed DEF,
+# layout settings and constraints. The script exits with 1 on any failure,
+# also when an input is missing or cannot be read.
+
+set failures 0
+set passes 0
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc pass {message} {
+  puts "ok   $message"
+  incr ::passes
+}
+
+proc finish {} {
+  puts "floorplan: $::passes passed, $::failures failed"
+  exit [expr {$::failures > 0 ? 1 : 0}]
+}
+
+# A failure also prints the detail, such as the first offending items.
+proc expect {condition message {detail ""}} {
+  if {[uplevel 1 [list expr $condition]]} {
+    pass $message
+  } elseif {$detail ne ""} {
+    fail "$message: $detail"
+  } else {
+    fail $message
+  }
+}
+
+# Targets by level: outline, pin edges and layers, stream pairs that must
+# leave at the same offset, and macro rules.
+set targets {
+  qra_tile {
+    utilization 0.60
+    aspect 2.0
+    pins {
+      {in_*} west Metal3
+      {out_*} east Metal3
+      {scan_in*} west Metal3
+      {scan_out*} east Metal3
+      {clk rst_n scan_en test_mode} north {}
+    }
+    pairs {in_ out_ scan_in scan_out}
+    corner_pins {}
+    srams 0
+    tiles 0
+  }
+  qra_top {
+    utilization 0.52
+    aspect 0.4
+    pins {
+      {factor_* prior_*} west {}
+      {ahb_* hclk hresetn scan_* test_mode} south {}
+      {clk rst_n} north {}
+    }
+    pairs {}
+    corner_pins {clk rst_n}
+    srams 8
+    tiles 1
+  }
+}
+
+if {[catch {
+  set level $::env(LEVEL)
+  set project_dir [file dirname [file dirname [file normalize [info script]]]]
+  set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$project_dir/build/$level"}]
+  set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/6_place.def"}]
+  set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$project_dir/flow/$level/settings.tcl"}]
+  set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$project_dir/constraints/$level.sdc"}]
+  set target [dict get $targets $level]
+  source $settings
+
+  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach lib [dict get $macro_libs slow] {
+    read_liberty $lib
+  }
+  read_def $def_file
+  read_sdc $sdc_file
+
+  set limits_file $project_dir/signoff/$level.limits.toml
+  set handle [open $limits_file]
+  set limits [read $handle]
+  close $handle
+  if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
+      ![regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer]} {
+    error "no routing layers in $limits_file"
+  }
+} message]} {
+  fail "inputs could not be read: $message"
+  finish
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc level_of {layer_name} {
+  set layer [$::tech findLayer $layer_name]
+  if {$layer == "NULL"} {
+    error "unknown layer $layer_name"
+  }
+  return [$layer getRoutingLevel]
+}
+
+proc lib_cell {inst} {
+  return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+}
+
+proc is_kind {inst property} {
+  set cell [lib_cell $inst]
+  return [expr {$cell ne "" && [get_property $cell $property]}]
+}
+
+proc is_latch {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] == "NULL" &&
+    ([$master findMTerm GATE_N] != "NULL" || [$master findMTerm GATE] != "NULL")}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# routing layers
+set top_level [level_of $top_layer]
+set supply_level [level_of $top_supply_layer]
+expect {$max_signal_layer eq $top_layer} "settings: highest signal layer $max_signal_layer, limit $top_layer"
+foreach range [list $signal_layers $clock_layers] {
+  set upper [lindex [split $range -] 1]
+  expect {[level_of $upper] <= $top_level} "settings: routing range $range, limit $top_layer"
+}
+set grid_layers [concat Metal1 $grid_pin_layers]
+foreach {layer width pitch offset} $grid_straps {
+  lappend grid_layers $layer
+}
+foreach {name cells halo straps connects} $macro_grids {
+  foreach {layer width pitch offset} $straps {
+    lappend grid_layers $layer
+  }
+  lappend grid_layers {*}[concat {*}$connects]
+}
+foreach layers $grid_connects {
+  lappend grid_layers {*}$layers
+}
+foreach layer [lsort -unique $grid_layers] {
+  expect {[level_of $layer] <= $supply_level} "settings: grid layer $layer, limit $top_supply_layer"
+}
+
+set high_wires 0
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  set limit [expr {$supply ? $supply_level : $top_level}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via == "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$wire getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $limit} {
+        incr high_wires
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 11} {
+      set layer [$decoder getLayer]
+      if {$layer != "NULL" && [$layer getRoutingLevel] > $limit} {
+        incr high_wires
+        break
+      }
+    }
+  }
+}
+expect {$high_wires == 0} "design: no wire above $top_layer (signals) or $top_supply_layer (supply), $high_wires found"
+
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+        incr high_pins
+      }
+    }
+  }
+}
+expect {$high_pins == 0} "design: no pin above its layer limit, $high_pins found"
+
+# outline and utilization
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_height / $core_width}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *fill* [$master getName]] ||
+      [string match *decap* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+set target_utilization [dict get $target utilization]
+set target_aspect [dict get $target aspect]
+expect {abs($core_utilization - $target_utilization) < 1e-6} \
+  "settings: utilization target $core_utilization is $target_utilization"
+expect {abs($core_aspect - $target_aspect) < 1e-6} "settings: aspect $core_aspect is $target_aspect"
+expect {abs($utilization - $target_utilization) <= 0.06} \
+  [format "design: utilization %.1f%% within 6 points of %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+expect {abs($aspect / $target_aspect - 1.0) <= 0.15} \
+  [format "design: core %.1f x %.1f um, height over width %.2f within 15%% of %.2f" $core_width $core_height $aspect $target_aspect]
+
+# pins
+proc pin_box {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+    }
+  }
+  return [lindex $boxes 0]
+}
+
+proc pin_side {box} {
+  lassign $box x0 y0 x1 y1
+  set die [$::block getDieArea]
+  if {$x0 <= [$die xMin]} { return west }
+  if {$x1 >= [$die xMax]} { return east }
+  if {$y0 <= [$die yMin]} { return south }
+  if {$y1 >= [$die yMax]} { return north }
+  return inside
+}
+
+proc settings_side {name} {
+  foreach {side layer fraction patterns} $::pin_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return [list $side $layer]
+      }
+    }
+  }
+  return {}
+}
+
+set unplaced {}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    lappend unplaced $name
+    continue
+  }
+  foreach {patterns side layer} [dict get $target pins] {
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} {
+        continue
+      }
+      if {[pin_side $box] ne $side || ($layer ne "" && [lindex $box 4] ne $layer)} {
+        lappend misplaced "$name on [pin_side $box] [lindex $box 4]"
+      }
+      set planned [settings_side $name]
+      if {[lindex $planned 0] ne $side || ($layer ne "" && [lindex $planned 1] ne $layer)} {
+        lappend misplaced "$name set to $planned"
+      }
+    }
+  }
+}
+expect {[llength $unplaced] == 0} "design: every port has a pin" \
+  "[llength $unplaced] without, such as [join [lrange $unplaced 0 4] {, }]"
+expect {[llength $misplaced] == 0} "design and settings: pins on their edges and layers" \
+  "[llength $misplaced] wrong, such as [join [lrange $misplaced 0 4] {, }]"
+
+foreach {from to} [dict get $target pairs] {
+  set unmatched {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ${from}* $name]} {
+      continue
+    }
+    set partner [$block findBTerm $to[string range $name [string length $from] end]]
+    if {$partner == "NULL"} {
+      lappend unmatched "$name has no partner"
+      continue
+    }
+    lassign [pin_box $bterm] x0 y0 x1 y1 layer
+    lassign [pin_box $partner] u0 v0 u1 v1 partner_layer
+    if {$y0 + $y1 != $v0 + $v1 || $layer ne $partner_layer} {
+      lappend unmatched $name
+    }
+    incr count
+  }
+  expect {$count > 0 && [llength $unmatched] == 0} "design: $count ${from}* pins at the offsets and layers of ${to}*" \
+    "[llength $unmatched] apart, such as [join [lrange $unmatched 0 4] {, }]"
+}
+
+foreach name [dict get $target corner_pins] {
+  lassign [pin_box [$block findBTerm $name]] x0 y0 x1 y1
+  expect {$x0 >= [$die xMin] + 0.8 * [$die dx]} "design: $name at the east corner of the north edge"
+}
+
+# macros: keep-outs, orientation and channels
+proc pin_edge {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  return [expr {$count > 0 && $sum / $count > $middle ? "top" : "bottom"}]
+}
+
+set srams {}
+set tiles {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    lappend srams $inst
+  } else {
+    lappend tiles $inst
+  }
+}
+expect {[llength $srams] == [dict get $target srams]} "design: [llength $srams] SRAMs, [dict get $target srams] planned"
+if {[dict get $target tiles]} {
+  expect {[llength $tiles] >= 4 && [llength $tiles] <= 6} "design: [llength $tiles] tiles, 4 to 6 planned"
+} else {
+  expect {[llength $tiles] == 0} "design: no hard macro in the tile"
+}
+
+set outside 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+}
+expect {$outside == 0} "design: every macro inside the core" "$outside outside"
+
+if {[llength $srams] > 0} {
+  set intruders 0
+  set halo [expr {round($sram_halo * $dbu)}]
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+        incr intruders
+      }
+    }
+  }
+  expect {$intruders == 0} "design: no cell within the $sram_halo um halo of an SRAM" "$intruders found"
+
+  # two columns of four, each pair with its pins facing the channel between
+  set columns {}
+  foreach sram $srams {
+    dict lappend columns [[$sram getBBox] xMin] $sram
+  }
+  expect {[dict size $columns] == 2} "design: SRAMs in two columns"
+  set facing 0
+  dict for {x column} $columns {
+    set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column]
+    foreach {lower upper} $column {
+      set lower_pins [pin_edge $lower]
+      set upper_pins [pin_edge $upper]
+      if {$lower_pins eq "top" && $upper_pins eq "bottom"} {
+        incr facing
+      }
+    }
+  }
+  expect {$facing == 4} "design: SRAMs mirrored in pairs with their pins facing a shared channel" \
+    "$facing of 4 pairs"
+}
+
+if {[llength $tiles] > 0} {
+  set tiles [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles]
+  set rows [lsort -unique [lmap tile $tiles {[$tile getBBox] yMin}]]
+  set orients [lsort -unique [lmap tile $tiles {$tile getOrient}]]
+  expect {[llength $rows] == 1} "design: tiles in one row"
+  expect {$orients eq "R0"} "design: tiles unturned (orientations $orients)"
+  set channels {}
+  for {set index 1} {$index < [llength $tiles]} {incr index} {
+    lappend channels [um [expr {[[[lindex $tiles $index] getBBox] xMin] - [[[lindex $tiles [expr {$index - 1}]] getBBox] xMax]}]]
+  }
+  set widest [tcl::mathfunc::max {*}$channels]
+  set narrowest [tcl::mathfunc::min {*}$channels]
+  expect {$narrowest >= 9.5 && $widest <= 15.0} "design: channels between tiles $narrowest to $widest um, 10 planned and 15 at most"
+  set west_sram [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+  expect {$west_sram <= [[[lindex $tiles 0] getBBox] xMin]} "design: SRAMs west of tile 0"
+}
+
+# scan chains
+set flops {}
+set sta_cell {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isBlock]} {
+    dict set flops [$inst getName] $inst
+    dict set sta_cell [$inst getName] $cell
+  }
+}
+set plain {}
+dict for {name inst} $flops {
+  if {[$inst findITerm SCD] == "NULL"} {
+    lappend plain $name
+  }
+}
+expect {[llength $plain] == 0} "design: [dict size $flops] flops, all scan flops" \
+  "[llength $plain] plain, such as [join [lrange $plain 0 2] {, }]"
+
+# Repairs may put buffers or pairs of inverters on the scan path, so the
+# chain is followed through both, and an inverted bit counts as a fault.
+proc through_buffers {iterms {inverted 0}} {
+  set result {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[is_kind $inst is_buffer]} {
+      lappend result {*}[through_buffers [input_loads [[$inst findITerm X] getNet]] $inverted]
+    } elseif {[is_kind $inst is_inverter]} {
+      lappend result {*}[through_buffers [input_loads [[$inst findITerm Y] getNet]] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      lappend result inverted
+    } else {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc driver_through_buffers {net} {
+  set inverted 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[is_kind $inst is_buffer]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_kind $inst is_inverter]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      return [expr {$inverted ? "inverted" : $inst}]
+    }
+  }
+}
+
+# Synchronizer pairs, as the stitch finds them: a first stage feeds only the
+# D pin of a second stage, and its own D comes from a register of another
+# clock or from a constant (a D pin behind a tie cell is its own startpoint).
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clock_of [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+  }
+}
+set first_stages {}
+dict for {name inst} $flops {
+  set q [[$inst findITerm Q] getNet]
+  if {$q == "NULL" || ![dict exists $clock_of $name]} {
+    continue
+  }
+  set data {}
+  foreach iterm [input_loads $q] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend data $iterm
+    }
+  }
+  if {[llength $data] != 1 || ![dict exists $flops [[[lindex $data 0] getInst] getName]]} {
+    continue
+  }
+  set local 0
+  set foreign 0
+  foreach pin [get_pins -of_objects [dict get $sta_cell $name]] {
+    if {[get_name $pin] ne "D"} {
+      continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        set local 1
+        continue
+      }
+      set source [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+      if {$source eq $name || ![dict exists $clock_of $source]} {
+        continue
+      }
+      if {[dict get $clock_of $source] eq [dict get $clock_of $name]} {
+        set local 1
+      } else {
+        set foreign 1
+      }
+    }
+  }
+  if {$foreign || !$local} {
+    dict set first_stages $name [[[lindex $data 0] getInst] getName]
+  }
+}
+
+# The top's own chains and the tile's run between lockup latches or between
+# the ports, over flops of their clock.
+set on_chain {}
+set chain_faults {}
+set sync_faults {}
+foreach {index clock} $scan_chains {
+  set in_port [$block findBTerm "$scan_in_port\[$index\]"]
+  set out_port [$block findBTerm "$scan_out_port\[$index\]"]
+  if {$in_port == "NULL" || $out_port == "NULL"} {
+    lappend chain_faults "chain $index has no ports"
+    continue
+  }
+  set loads [through_buffers [input_loads [$in_port getNet]]]
+  set west ""
+  set net [$in_port getNet]
+  if {[llength $loads] == 1 && [lindex $loads 0] ne "inverted" && [is_latch [[lindex $loads 0] getInst]]} {
+    set west [[lindex $loads 0] getInst]
+    set net [[$west findITerm Q] getNet]
+  }
+  set order {}
+  set east ""
+  set foreign_flops 0
+  while 1 {
+    set scan_loads {}
+    foreach iterm [through_buffers [input_loads $net]] {
+      if {$iterm eq "inverted"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [is_latch $inst])} {
+        lappend scan_loads $iterm
+      }
+    }
+    if {[llength $scan_loads] == 0} {
+      break
+    }
+    if {[llength $scan_loads] > 1} {
+      lappend chain_faults "chain $index splits after [llength $order] flops"
+      break
+    }
+    set inst [[lindex $scan_loads 0] getInst]
+    if {[is_latch $inst]} {
+      set east $inst
+      break
+    }
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend chain_faults "chain $index meets [$inst getName] twice"
+      break
+    }
+    if {[dict exists $clock_of [$inst getName]] && [dict get $clock_of [$inst getName]] ne $clock} {
+      incr foreign_flops
+    }
+    dict set on_chain [$inst getName] $index
+    lappend order $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  set last [expr {$east ne "" ? $east : ($order ne "" ? [lindex $order end] : $west)}]
+  if {$last eq "" || [driver_through_buffers [$out_port getNet]] ne $last} {
+    lappend chain_faults "chain $index does not reach its scan_out"
+  }
+  if {($west eq "") != ($east eq "")} {
+    lappend chain_faults "chain $index has a lockup latch at one end only"
+  }
+  if {$foreign_flops > 0} {
+    lappend chain_faults "chain $index on $clock holds $foreign_flops flops of another clock"
+  }
+
+  # West to east, and synchronizers whole. The stitch orders flops by
+  # columns of the global placement, and legalizing moves them a little, so
+  # a step back west of up to three columns is allowed.
+  set westward {}
+  set previous {}
+  foreach inst $order {
+    set x [lindex [center $inst] 0]
+    if {$previous ne "" && $x < $previous - 3 * $scan_column_width} {
+      lappend westward [format "%s by %.0f um" [$inst getName] [expr {$previous - $x}]]
+    }
+    set previous $x
+  }
+  if {[llength $westward] > 0} {
+    lappend chain_faults "chain $index steps west at [join [lrange $westward 0 2] {, }]"
+  }
+  if {[llength $order] > 1} {
+    lassign [center [lindex $order 0]] first_x
+    lassign [center [lindex $order end]] last_x
+    if {$first_x >= $last_x} {
+      lappend chain_faults "chain $index does not run from west to east"
+    }
+  }
+  if {[llength $order] > 0 && [dict exists $first_stages [[lindex $order end] getName]]} {
+    lappend sync_faults "chain $index ends on the first stage [[lindex $order end] getName]"
+  }
+  for {set position 0} {$position < [llength $order] - 1} {incr position} {
+    set name [[lindex $order $position] getName]
+    if {[dict exists $first_stages $name] &&
+        [dict get $first_stages $name] ne [[lindex $order [expr {$position + 1}]] getName]} {
+      lappend sync_faults "chain $index goes on from the first stage $name elsewhere than to its second stage"
+    }
+  }
+  pass "chain $index: [llength $order] flops on $clock, [expr {$west eq "" ? "between the ports" : "between lockup latches"}]"
+}
+expect {[llength $chain_faults] == 0} "design: chains whole, west to east" [join $chain_faults {, }]
+set missing [expr {[dict size $flops] - [dict size $on_chain]}]
+expect {$missing == 0} "design: every flop on a chain" "$missing off"
+expect {[llength $sync_faults] == 0} "design: [dict size $first_stages] synchronizers, none split or ended by a chain" \
+  [join $sync_faults {, }]
+
+# Chains through the tiles enter tile 0 from scan_in and leave the last tile
+# to scan_out, each tile's scan_out joined to the next tile's scan_in.
+set tile_faults {}
+foreach index $tile_chains {
+  set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+  set visited {}
+  while 1 {
+    set loads [through_buffers [input_loads $net]]
+    if {[llength $loads] != 1 || [lindex $loads 0] eq "inverted"} {
+      break
+    }
+    set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "$scan_in_port\[$index\]"} {
+      break
+    }
+    lappend visited $inst
+    set net [[$inst findITerm "$scan_out_port\[$index\]"] getNet]
+  }
+  set out_net [[$block findBTerm "$scan_out_port\[$index\]"] getNet]
+  if {[llength $visited] != [llength $tiles] || [driver_through_buffers $out_net] ne [lindex $visited end]} {
+    lappend tile_faults "chain $index passes [llength $visited] of [llength $tiles] tiles on its way to scan_out"
+  }
+  if {$visited ne $tiles} {
+    lappend tile_faults "chain $index does not take the tiles from west to east"
+  }
+}
+if {[llength $tile_chains] > 0} {
+  expect {[llength $tile_faults] == 0} "design: chains [join $tile_chains {, }] through every tile from west to east" \
+    [join $tile_faults {, }]
+}
+
+# scan_en tree
+set enable [$block findBTerm $scan_enable_port]
+set wide_nets 0
+set reached 0
+set pending [list [$enable getNet] 0]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net parity]
+  if {[llength [input_loads $net]] > $scan_fanout} {
+    incr wide_nets
+  }
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_kind $inst is_buffer]} {
+      lappend pending [[$inst findITerm X] getNet] $parity
+    } elseif {[is_kind $inst is_inverter]} {
+      lappend pending [[$inst findITerm Y] getNet] [expr {1 - $parity}]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $flops [$inst getName]] && $parity == 0} {
+      incr reached
+    }
+  }
+}
+expect {$wide_nets == 0 && $reached == [dict size $flops]} "design: scan_en reaches every flop through a tree" \
+  "$reached of [dict size $flops] flops reached, $wide_nets nets over $scan_fanout loads"
+
+finish
