@@ -307,6 +307,529 @@ static void write_tile_cases(const char *directory)
         fail("tile_sat", "no result saturated");
 }
 
+/* Rounding case
+
+   The gain unit of the RTL forms value x GAIN as two partial products,
+   value x GAIN[15:8] and value x GAIN[7:0], each held in a signed 28-bit
+   register, and adds them with the rounding offset. A stuck bit there only
+   shows when its carry reaches bit 17. For the low byte of the low product
+   that takes one particular negative value of the 19-bit range, or none at
+   all, so random rows never find it. We search instead, pass by pass, until
+   every stuck bit that some value of a unit can expose changes the tile
+   output when it is forced in that unit alone. */
+
+#define PARTIAL_BITS 28
+#define GAIN_LOW (QRA_GAIN & 0xff)
+#define GAIN_HIGH (QRA_GAIN >> 8)
+#define FAULTS (2 * PARTIAL_BITS * 2)
+#define VALUES (QRA_INTERNAL_MAX - QRA_INTERNAL_MIN + 1)
+
+/* A CORDIC result stays below 8 x 1.414 x 1.647 = 18.6 (152,600 in Q5.13),
+   plus a few LSB of rounding. */
+#define CORDIC_MAX 160000
+
+#define ROUND_LENGTH 12
+#define ROUND_BEATS 600
+#define ROUND_GOALS 64
+
+enum gain_unit { UNIT_DIAGONAL, UNIT_STORED, UNIT_SENT, UNITS };
+
+static const char *const unit_names[UNITS] = { "diagonal", "R[j]", "sent" };
+
+/* fault f: product f / 56 (0 low, 1 high), bit (f % 56) / 2, stuck value f % 2 */
+struct fault_set {
+    uint64_t word[2];
+};
+
+static int fault_product(int fault)
+{
+    return fault / (2 * PARTIAL_BITS);
+}
+
+static int fault_bit(int fault)
+{
+    return fault % (2 * PARTIAL_BITS) / 2;
+}
+
+static int fault_stuck(int fault)
+{
+    return fault % 2;
+}
+
+static int has_fault(const struct fault_set *set, int fault)
+{
+    return (int)(set->word[fault / (2 * PARTIAL_BITS)] >> (fault % (2 * PARTIAL_BITS)) & 1);
+}
+
+static void add_fault(struct fault_set *set, int fault)
+{
+    set->word[fault / (2 * PARTIAL_BITS)] |= (uint64_t)1 << (fault % (2 * PARTIAL_BITS));
+}
+
+static int count_common(const struct fault_set *first, const struct fault_set *second)
+{
+    int count = 0;
+
+    for (int w = 0; w < 2; w++)
+        for (uint64_t bits = first->word[w] & second->word[w]; bits; bits &= bits - 1)
+            count++;
+    return count;
+}
+
+static void remove_faults(struct fault_set *set, const struct fault_set *removed)
+{
+    for (int w = 0; w < 2; w++)
+        set->word[w] &= ~removed->word[w];
+}
+
+static int is_empty(const struct fault_set *set)
+{
+    return set->word[0] == 0 && set->word[1] == 0;
+}
+
+static int64_t sign_extend(int64_t value, int bits)
+{
+    int64_t mask = ((int64_t)1 << bits) - 1;
+
+    value &= mask;
+    if (value >> (bits - 1))
+        value -= mask + 1;
+    return value;
+}
+
+/* gain as the RTL splits it, with one bit forced (none for a negative fault) */
+static int16_t split_gain(int32_t value, int fault)
+{
+    int64_t products[2] = {
+        sign_extend((int64_t)value * GAIN_LOW, PARTIAL_BITS),
+        sign_extend((int64_t)value * GAIN_HIGH, PARTIAL_BITS),
+    };
+
+    if (fault >= 0) {
+        int64_t *product = &products[fault_product(fault)];
+        int64_t bit = (int64_t)1 << fault_bit(fault);
+
+        *product = sign_extend(fault_stuck(fault) ? *product | bit : *product & ~bit, PARTIAL_BITS);
+    }
+
+    /* The RTL takes the sign for the offset from the high product register. */
+    uint64_t offset = ((uint64_t)1 << 16) - (uint64_t)(products[1] < 0);
+    uint64_t total = ((uint64_t)products[1] << 8) + (uint64_t)products[0] + offset;
+    int64_t rounded = sign_extend((int64_t)(total >> 17), 18);
+
+    if (rounded > INT16_MAX)
+        return INT16_MAX;
+    if (rounded < INT16_MIN)
+        return INT16_MIN;
+    return (int16_t)rounded;
+}
+
+/* faults that each internal value exposes */
+static struct fault_set exposure[VALUES];
+
+static const struct fault_set *exposed_by(int32_t value)
+{
+    if (value > CORDIC_MAX || value < -CORDIC_MAX)
+        fail("tile_round", "CORDIC result beyond its bound");
+    return &exposure[value - QRA_INTERNAL_MIN];
+}
+
+static void build_exposure(void)
+{
+    for (int32_t value = QRA_INTERNAL_MIN; value <= QRA_INTERNAL_MAX; value++) {
+        struct fault_set *set = &exposure[value - QRA_INTERNAL_MIN];
+        int16_t plain = split_gain(value, -1);
+
+        if (plain != qra_compensate(value))
+            fail("tile_round", "split gain differs from the model");
+        memset(set, 0, sizeof *set);
+        for (int fault = 0; fault < FAULTS; fault++)
+            if (split_gain(value, fault) != plain)
+                add_fault(set, fault);
+    }
+}
+
+static int32_t unit_minimum(int unit)
+{
+    return unit == UNIT_DIAGONAL ? 0 : -CORDIC_MAX;
+}
+
+/* greedy cover of the missing faults, ascending */
+static int plan_values(int unit, const struct fault_set *missing, int32_t *plan)
+{
+    struct fault_set remaining = *missing;
+    int count = 0;
+
+    while (!is_empty(&remaining) && count < ROUND_GOALS) {
+        int32_t best = 0;
+        int best_count = 0;
+
+        for (int32_t value = unit_minimum(unit); value <= CORDIC_MAX; value++) {
+            int common = count_common(exposed_by(value), &remaining);
+            if (common > best_count) {
+                best = value;
+                best_count = common;
+            }
+        }
+        if (best_count == 0)
+            fail("tile_round", "a missing fault has no value to expose it");
+        plan[count++] = best;
+        remove_faults(&remaining, exposed_by(best));
+    }
+
+    for (int i = 1; i < count; i++)
+        for (int k = i; k > 0 && plan[k - 1] > plan[k]; k--) {
+            int32_t swap = plan[k];
+            plan[k] = plan[k - 1];
+            plan[k - 1] = swap;
+        }
+    return count;
+}
+
+/* largest diagonal whose vectoring against a zero pivot stays at or below goal */
+static int16_t diagonal_below(int32_t goal)
+{
+    uint16_t directions;
+    int16_t best = 0;
+
+    for (int d = 0; d <= INT16_MAX; d++)
+        if (qra_vector_cordic((int16_t)d, 0, &directions) <= goal)
+            best = (int16_t)d;
+    return best;
+}
+
+static int magnitude(int value)
+{
+    return value < 0 ? -value : value;
+}
+
+/* A pivot that makes the vectoring give goal exactly (1), or else one that
+   brings the next row's smallest vectoring result closest below goal (2).
+   Returns 0 when goal is out of reach of this diagonal. */
+static int choose_pivot(int16_t diagonal, int32_t goal, int16_t *pivot)
+{
+    uint16_t directions;
+    int exact = 0;
+    int32_t best_next = -1;
+    int16_t approach = 0;
+
+    for (int p = INT16_MIN; p <= INT16_MAX; p++) {
+        int32_t x = qra_vector_cordic(diagonal, (int16_t)p, &directions);
+
+        if (x == goal && (!exact || magnitude(p) < magnitude(*pivot))) {
+            exact = 1;
+            *pivot = (int16_t)p;
+        }
+        if (exact || x >= goal)
+            continue;
+
+        int32_t next = qra_vector_cordic(qra_compensate(x), 0, &directions);
+        if (next > goal)
+            continue;
+        if (next > best_next || (next == best_next && magnitude(p) < magnitude(approach))) {
+            best_next = next;
+            approach = (int16_t)p;
+        }
+    }
+
+    if (exact)
+        return 1;
+    *pivot = approach;
+    return best_next < 0 ? 0 : 2;
+}
+
+struct round_tile {
+    int16_t stored[QRA_COLUMNS];
+    struct fault_set missing[UNITS];
+    int32_t goals[QRA_COLUMNS];
+};
+
+/* Element for position j that exposes the most missing faults, or else one
+   that moves R[j] toward the goal of the position. */
+static int16_t choose_element(struct round_tile *tile, int j, uint16_t directions)
+{
+    int start = (int)(next_random() & 0xffff);
+    int best_gain = 0;
+    int best_distance = 1 << 30;
+    int16_t best = 0;
+    int16_t steer = tile->goals[j] ? qra_compensate(tile->goals[j]) : 0;
+
+    for (int k = 0; k < 0x10000; k++) {
+        int16_t element = (int16_t)(uint16_t)((start + k) & 0xffff);
+        int32_t a;
+        int32_t b;
+
+        qra_rotate_cordic(tile->stored[j], element, directions, &a, &b);
+        int gain = count_common(exposed_by(a), &tile->missing[UNIT_STORED])
+                 + count_common(exposed_by(b), &tile->missing[UNIT_SENT]);
+        int distance = tile->goals[j] ? magnitude(qra_compensate(a) - steer) : 0;
+
+        if (gain > best_gain || (gain == best_gain && best_gain == 0 && distance < best_distance)) {
+            best_gain = gain;
+            best_distance = distance;
+            best = element;
+        }
+    }
+    return best;
+}
+
+static void assign_goals(struct round_tile *tile, int length)
+{
+    int32_t plan[ROUND_GOALS];
+    int count = plan_values(UNIT_STORED, &tile->missing[UNIT_STORED], plan);
+
+    for (int j = 1; j < length; j++)
+        tile->goals[j] = count ? plan[(j - 1) % count] : 0;
+}
+
+static void rotate_round_row(struct stream *input, struct round_tile *tile, int16_t pivot, int length)
+{
+    int16_t row[QRA_COLUMNS];
+    int16_t sent[QRA_COLUMNS];
+    uint16_t directions;
+    int32_t x = qra_vector_cordic(tile->stored[0], pivot, &directions);
+
+    remove_faults(&tile->missing[UNIT_DIAGONAL], exposed_by(x));
+    row[0] = pivot;
+    for (int j = 1; j < length; j++) {
+        int32_t a;
+        int32_t b;
+
+        row[j] = choose_element(tile, j, directions);
+        qra_rotate_cordic(tile->stored[j], row[j], directions, &a, &b);
+        remove_faults(&tile->missing[UNIT_STORED], exposed_by(a));
+        remove_faults(&tile->missing[UNIT_SENT], exposed_by(b));
+    }
+
+    push_row(input, QRA_KIND_ROW, row, length);
+    qra_rotate_row(tile->stored, row, length, sent);
+}
+
+static int all_empty(const struct fault_set sets[UNITS])
+{
+    for (int unit = 0; unit < UNITS; unit++)
+        if (!is_empty(&sets[unit]))
+            return 0;
+    return 1;
+}
+
+static int all_exposed(const struct round_tile *tile)
+{
+    return all_empty(tile->missing);
+}
+
+/* one pass: a load, rows toward the diagonal goals, rows for the rotation
+   faults, then the marker */
+static void search_round_pass(struct stream *input, const struct fault_set missing[UNITS], int length)
+{
+    static struct round_tile tile;
+    int32_t plan[ROUND_GOALS];
+    int16_t row[QRA_COLUMNS];
+
+    memcpy(tile.missing, missing, sizeof tile.missing);
+    int count = plan_values(UNIT_DIAGONAL, &tile.missing[UNIT_DIAGONAL], plan);
+
+    /* load */
+    assign_goals(&tile, length);
+    row[0] = count ? diagonal_below(plan[0]) : (int16_t)(next_random() & 0x3fff);
+    for (int j = 1; j < length; j++)
+        row[j] = tile.goals[j] ? qra_compensate(tile.goals[j]) : full_range_element();
+    push_row(input, QRA_KIND_ROW, row, length);
+    qra_load_row(tile.stored, row, length);
+
+    /* A goal gets a few rows to be reached, and is dropped when it is out
+       of reach, because the diagonal never shrinks within a pass. */
+    int attempts = 0;
+    for (int g = 0; g < count; ) {
+        int16_t pivot = 0;
+
+        if (count_common(exposed_by(plan[g]), &tile.missing[UNIT_DIAGONAL]) == 0 || attempts > 4
+            || choose_pivot(tile.stored[0], plan[g], &pivot) == 0) {
+            g++;
+            attempts = 0;
+            continue;
+        }
+        attempts++;
+        rotate_round_row(input, &tile, pivot, length);
+    }
+
+    /* moderate angles for the rotation faults */
+    for (int r = 0; r < 4 && !all_exposed(&tile); r++) {
+        int spread = tile.stored[0] / 2 + 1;
+        int16_t pivot = (int16_t)((int)(next_random() % (uint32_t)(2 * spread + 1)) - spread);
+
+        assign_goals(&tile, length);
+        rotate_round_row(input, &tile, pivot, length);
+    }
+
+    push_marker(input);
+    if (input->count > ROUND_BEATS)
+        fail("tile_round", "beat budget exceeded");
+}
+
+static void add_exposures(int counts[FAULTS], int32_t value)
+{
+    for (int fault = 0; fault < FAULTS; fault++)
+        counts[fault] += has_fault(exposed_by(value), fault);
+}
+
+/* Replays the stream with one fault in one unit (none for a negative fault)
+   and gives the data of every output beat but the markers. Counts, when
+   given, receive the values of each unit that expose each fault. */
+static int replay_round(const struct stream *input, int unit, int fault, int16_t *outputs,
+                        int counts[UNITS][FAULTS])
+{
+    int16_t stored[QRA_COLUMNS];
+    int16_t row[QRA_COLUMNS];
+    int loaded = 0;
+    int length = 0;
+    int count = 0;
+
+    for (int i = 0; i < input->count; ) {
+        if ((input->beats[i] >> QRA_BEAT_KIND_SHIFT) == QRA_KIND_MARKER) {
+            for (int j = 0; loaded && j < length; j++)
+                outputs[count++] = stored[j];
+            loaded = 0;
+            i++;
+            continue;
+        }
+
+        int elements = 0;
+        do
+            row[elements++] = (int16_t)(input->beats[i] & 0xffff);
+        while (!(input->beats[i++] & QRA_BEAT_LAST));
+
+        if (!loaded) {
+            qra_load_row(stored, row, elements);
+            length = elements;
+            loaded = 1;
+            continue;
+        }
+
+        int32_t values[UNITS];
+        uint16_t directions;
+
+        values[UNIT_DIAGONAL] = qra_vector_cordic(stored[0], row[0], &directions);
+        if (values[UNIT_DIAGONAL] < 0)
+            fail("tile_round", "negative diagonal");
+        stored[0] = split_gain(values[UNIT_DIAGONAL], unit == UNIT_DIAGONAL ? fault : -1);
+        if (counts)
+            add_exposures(counts[UNIT_DIAGONAL], values[UNIT_DIAGONAL]);
+
+        for (int j = 1; j < length; j++) {
+            qra_rotate_cordic(stored[j], row[j], directions, &values[UNIT_STORED], &values[UNIT_SENT]);
+            stored[j] = split_gain(values[UNIT_STORED], unit == UNIT_STORED ? fault : -1);
+            outputs[count++] = split_gain(values[UNIT_SENT], unit == UNIT_SENT ? fault : -1);
+            if (counts) {
+                add_exposures(counts[UNIT_STORED], values[UNIT_STORED]);
+                add_exposures(counts[UNIT_SENT], values[UNIT_SENT]);
+            }
+        }
+    }
+    return count;
+}
+
+/* faults of each unit that leave the tile output as it is */
+static void find_hidden(const struct stream *input, const struct fault_set needed[UNITS],
+                        struct fault_set hidden[UNITS])
+{
+    static int16_t clean[TILE_BEATS];
+    static int16_t faulty[TILE_BEATS];
+    static uint32_t output[TILE_BEATS];
+    int count = replay_round(input, UNIT_DIAGONAL, -1, clean, NULL);
+    int beats = qra_tile_run(input->beats, input->count, output, TILE_BEATS);
+    int k = 0;
+
+    /* the split gain must give what the model gives */
+    for (int i = 0; i < beats; i++) {
+        if ((output[i] >> QRA_BEAT_KIND_SHIFT) == QRA_KIND_MARKER)
+            continue;
+        if (k >= count || (int16_t)(output[i] & 0xffff) != clean[k])
+            fail("tile_round", "replay differs from the model");
+        k++;
+    }
+    if (k != count)
+        fail("tile_round", "replay differs from the model");
+
+    memset(hidden, 0, sizeof(struct fault_set) * UNITS);
+    for (int unit = 0; unit < UNITS; unit++)
+        for (int fault = 0; fault < FAULTS; fault++) {
+            if (!has_fault(&needed[unit], fault))
+                continue;
+            replay_round(input, unit, fault, faulty, NULL);
+            if (memcmp(clean, faulty, (size_t)count * sizeof *clean) == 0)
+                add_fault(&hidden[unit], fault);
+        }
+}
+
+static void write_round_case(const char *directory)
+{
+    static struct stream input;
+    static int16_t outputs[TILE_BEATS];
+    static int counts[UNITS][FAULTS];
+    struct fault_set needed[UNITS];
+    struct fault_set hidden[UNITS];
+    int possible = 0;
+    int shown = 0;
+
+    build_exposure();
+
+    /* faults that some value of the unit's range exposes */
+    for (int unit = 0; unit < UNITS; unit++) {
+        memset(&needed[unit], 0, sizeof needed[unit]);
+        for (int32_t value = unit_minimum(unit); value <= CORDIC_MAX; value++)
+            for (int w = 0; w < 2; w++)
+                needed[unit].word[w] |= exposed_by(value)->word[w];
+    }
+
+    /* passes until every fault changes the tile output */
+    state = 0x7113a007u;
+    input.count = 0;
+    memcpy(hidden, needed, sizeof hidden);
+    while (!all_empty(hidden)) {
+        search_round_pass(&input, hidden, ROUND_LENGTH);
+        find_hidden(&input, needed, hidden);
+    }
+
+    memset(counts, 0, sizeof counts);
+    replay_round(&input, UNIT_DIAGONAL, -1, outputs, counts);
+    memset(&qra_stats, 0, sizeof qra_stats);
+    write_tile_case(directory, "round", &input);
+
+    /* values that expose each fault, by unit, product, bit and stuck value */
+    printf("tile_round    values exposing each stuck partial product bit (- where no value of the unit can)\n");
+    printf("%14s", "");
+    for (int unit = 0; unit < UNITS; unit++)
+        printf(" %-28s", unit_names[unit]);
+    printf("\n%14s", "bit");
+    for (int unit = 0; unit < UNITS; unit++)
+        printf(" %-28s", "low/0  low/1  high/0 high/1");
+    printf("\n");
+    for (int bit = 0; bit < PARTIAL_BITS; bit++) {
+        printf("%14d", bit);
+        for (int unit = 0; unit < UNITS; unit++) {
+            for (int product = 0; product < 2; product++)
+                for (int stuck = 0; stuck < 2; stuck++) {
+                    int fault = (product * PARTIAL_BITS + bit) * 2 + stuck;
+                    if (!has_fault(&needed[unit], fault)) {
+                        printf(" %-6s", "-");
+                        continue;
+                    }
+                    possible++;
+                    if (counts[unit][fault] > 0 && !has_fault(&hidden[unit], fault))
+                        shown++;
+                    printf(" %-6d", counts[unit][fault]);
+                }
+            printf(" ");
+        }
+        printf("\n");
+    }
+    printf("tile_round    %d of %d stuck bits can be exposed, %d change the tile output\n",
+           possible, UNITS * FAULTS, shown);
+    if (shown != possible)
+        fail("tile_round", "a stuck bit stays hidden");
+}
+
 int main(int argc, char **argv)
 {
     if (argc != 2) {
@@ -317,5 +840,6 @@ int main(int argc, char **argv)
     for (size_t i = 0; i < sizeof top_cases / sizeof top_cases[0]; i++)
         write_top_case(argv[1], &top_cases[i]);
     write_tile_cases(argv[1]);
+    write_round_case(argv[1]);
     return 0;
 }

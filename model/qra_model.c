@@ -53,7 +53,7 @@ int16_t qra_compensate(int32_t value)
     return (int16_t)rounded;
 }
 
-int16_t qra_vector(int16_t diagonal, int16_t pivot, uint16_t *directions)
+int32_t qra_vector_cordic(int16_t diagonal, int16_t pivot, uint16_t *directions)
 {
     int32_t x = qra_internal(diagonal);
     int32_t y = qra_internal(pivot);
@@ -76,13 +76,19 @@ int16_t qra_vector(int16_t diagonal, int16_t pivot, uint16_t *directions)
     }
 
     *directions = bits;
-    return qra_compensate(x);
+    return x;
 }
 
-void qra_rotate(int16_t *stored, int16_t *incoming, uint16_t directions)
+int16_t qra_vector(int16_t diagonal, int16_t pivot, uint16_t *directions)
 {
-    int32_t a = qra_internal(*stored);
-    int32_t b = qra_internal(*incoming);
+    return qra_compensate(qra_vector_cordic(diagonal, pivot, directions));
+}
+
+void qra_rotate_cordic(int16_t stored, int16_t incoming, uint16_t directions, int32_t *stored_result,
+                       int32_t *incoming_result)
+{
+    int32_t a = qra_internal(stored);
+    int32_t b = qra_internal(incoming);
 
     for (int i = 0; i < QRA_STAGES; i++) {
         int32_t a_next;
@@ -99,6 +105,16 @@ void qra_rotate(int16_t *stored, int16_t *incoming, uint16_t directions)
         b = checked(b_next);
     }
 
+    *stored_result = a;
+    *incoming_result = b;
+}
+
+void qra_rotate(int16_t *stored, int16_t *incoming, uint16_t directions)
+{
+    int32_t a;
+    int32_t b;
+
+    qra_rotate_cordic(*stored, *incoming, directions, &a, &b);
     *stored = qra_compensate(a);
     *incoming = qra_compensate(b);
 }

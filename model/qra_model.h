@@ -39,6 +39,11 @@ int16_t qra_compensate(int32_t value);
 int16_t qra_vector(int16_t diagonal, int16_t pivot, uint16_t *directions);
 void qra_rotate(int16_t *stored, int16_t *incoming, uint16_t directions);
 
+/* CORDIC results ahead of the gain */
+int32_t qra_vector_cordic(int16_t diagonal, int16_t pivot, uint16_t *directions);
+void qra_rotate_cordic(int16_t stored, int16_t incoming, uint16_t directions, int32_t *stored_result,
+                       int32_t *incoming_result);
+
 /* row operations of one tile */
 void qra_load_row(int16_t *stored, const int16_t *row, int length);
 void qra_rotate_row(int16_t *stored, const int16_t *row, int length, int16_t *sent);
