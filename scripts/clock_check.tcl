@@ -1,0 +1,286 @@
+# Clock insertion, skew and tile latency of the built trees
+#
+# Run from the project's root in a batch session of the timer, for example
+#   sta -no_init -no_splash -threads 4 -exit scripts/clock_check.tcl
+# The layout tool of the make include runs it too, and much faster.
+# LEVELS (qra_tile qra_top by default) names the levels to check. The top is
+# timed flat at the slow corner, the rule for the stream flops at both.
+# Arrivals are midway between early and late, insertion is the late one.
+
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
+set work $build_root/own_checks/clock_check
+set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "qra_tile qra_top"}]
+
+set insertion_limit 4.6
+set skew_limit 0.7
+set latency_limit {1.0 1.6}
+set latency_plan {1.1 1.5}
+set pin_spread_limit 0.1
+set top_offset_limit 0.1
+
+proc within {instance name} {
+  return [expr {$instance eq "" || [string equal -length [string length $instance/] $instance/ $name]}]
+}
+
+proc is_sram {cell} {
+  return [string match RM_IHPSG13_* [get_property $cell ref_name]]
+}
+
+# A timer without the clock gate property knows the kit's gates by name.
+proc is_clock_gate {cell} {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {[catch {get_property $lib_cell is_clock_gate} gate]} {
+    set gate [string match *lgcp* [get_name $lib_cell]]
+  }
+  return $gate
+}
+
+# Clock pins of the flops and SRAMs of one clock, without clock gates
+proc sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_sram $cell] || ![is_clock_gate $cell]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc middle {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc extreme {pairs} {
+  set sorted [lsort -real -index 1 $pairs]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# Flops behind the stream inputs and in front of the stream outputs of one
+# instance, or of the design when instance is empty
+proc stream_flops {instance} {
+  set registers {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set prefix [expr {$instance eq "" ? "" : "$instance/"}]
+  set inputs {}
+  set outputs {}
+  set ports {in_valid in_first in_last in_kind[0] in_kind[1] out_valid out_first out_last out_kind[0] out_kind[1]}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend ports "in_data\[$bit\]" "out_data\[$bit\]"
+  }
+  foreach port $ports {
+    set net_pins [get_pins -of_objects [get_nets $prefix$port]]
+    if {[string match in_* $port]} {
+      set loads [lmap pin $net_pins {expr {[get_property $pin direction] eq "input" ? $pin : [continue]}}]
+      foreach pin [get_fanout -from $loads -endpoints_only -flat] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $registers $name]} {
+          lappend inputs $name
+        }
+      }
+    } else {
+      set drivers [lmap pin $net_pins {expr {[get_property $pin direction] eq "output" ? $pin : [continue]}}]
+      foreach pin [get_fanin -to $drivers -startpoints_only -flat] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $registers $name]} {
+          lappend outputs $name
+        }
+      }
+    }
+  }
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "no stream flops found in [expr {$instance eq "" ? "the design" : $instance}]"
+  }
+  return [list [lsort -unique $inputs] [lsort -unique $outputs]]
+}
+
+# Latest in_* flop and earliest out_* flop of one instance
+proc stream_rule {instance} {
+  lassign [stream_flops $instance] inputs outputs
+  set input_last [tcl::mathfunc::max {*}[lmap name $inputs {middle [get_pins $name/CLK]}]]
+  set output_first [tcl::mathfunc::min {*}[lmap name $outputs {middle [get_pins $name/CLK]}]]
+  return [list $input_last $output_first [llength $inputs] [llength $outputs]]
+}
+
+# Arrival at a tile's clock pin, read at the cells behind it
+proc tile_pin_arrival {tile} {
+  set values {}
+  set prefix [expr {$tile eq "" ? "" : "$tile/"}]
+  foreach pin [get_pins -of_objects [get_nets ${prefix}clk]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend values [middle $pin]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no cell behind the clock pin of $tile"
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+# Latency of every flop of an instance from its clock pin, as a range
+proc tile_latency {tile pin_arrival} {
+  set values {}
+  foreach pin [sinks clk] {
+    if {[within $tile [get_full_name $pin]]} {
+      lappend values [expr {[middle $pin] - $pin_arrival}]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# session
+if {[info exists ::env(CLOCK_SESSION)]} {
+  lassign $::env(CLOCK_SESSION) level corner
+  if {$level eq "qra_tile"} {
+    set layout [read_level qra_tile $corner func]
+    set result [dict create stage [dict get $layout stage] missing $missing_parasitics]
+    dict set result latency [tile_latency "" [tile_pin_arrival ""]]
+    dict set result stream [stream_rule ""]
+    write_result $result
+    exit 0
+  }
+
+  set design [read_flat $corner func]
+  set tiles [dict get $design tiles]
+  set result [dict create stage [dict get $design top stage] tile_stage [dict get $design tile stage] \
+    missing $missing_parasitics]
+
+  # insertion and skew of each clock over all its sinks
+  foreach clock {clk hclk} {
+    set late {}
+    set middles {}
+    foreach pin [sinks $clock] {
+      lappend late [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+      lappend middles [list [get_full_name $pin] [middle $pin]]
+    }
+    dict set result $clock insertion [lindex [extreme $late] 1]
+    dict set result $clock range [extreme $middles]
+    dict set result $clock count [llength $middles]
+  }
+
+  # tiles: clock pins, latency, stream flops
+  foreach tile $tiles {
+    set pin_arrival [tile_pin_arrival $tile]
+    dict set result tiles $tile pin $pin_arrival
+    dict set result tiles $tile latency [tile_latency $tile $pin_arrival]
+    dict set result tiles $tile stream [stream_rule $tile]
+  }
+  # top flops and SRAMs against the mean tile flop
+  set top_sinks {}
+  set tile_flop_sum 0.0
+  set tile_flop_count 0
+  foreach pin [sinks clk] {
+    set name [get_full_name $pin]
+    set in_tile 0
+    foreach tile $tiles {
+      if {[within $tile $name]} {
+        set in_tile 1
+        break
+      }
+    }
+    if {$in_tile} {
+      set tile_flop_sum [expr {$tile_flop_sum + [middle $pin]}]
+      incr tile_flop_count
+    } else {
+      lappend top_sinks [list $name [middle $pin]]
+    }
+  }
+  set mean [expr {$tile_flop_sum / $tile_flop_count}]
+  dict set result tile_mean $mean
+  dict set result top_sinks [extreme [lmap sink $top_sinks {list [lindex $sink 0] [expr {[lindex $sink 1] - $mean}]}]]
+  dict set result top_sink_count [llength $top_sinks]
+  write_result $result
+  exit 0
+}
+
+file mkdir $work
+set failures {}
+
+proc judge {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "ok   $message"
+  } else {
+    puts "FAIL $message"
+    lappend ::failures $message
+  }
+}
+
+proc short {name} {
+  return [regsub {/CLK$|/A_CLK$} $name ""]
+}
+
+foreach level $levels {
+  foreach corner {slow fast} {
+    if {[catch {run_session [info script] ${level}_$corner [dict create CLOCK_SESSION "$level $corner"]} result]} {
+      puts $result
+      lappend failures "$level at $corner could not be timed: [reason $result]"
+      continue
+    }
+    puts "$level at $corner:"
+    foreach missing [dict get $result missing] {
+      lappend failures "no parasitics of $missing"
+    }
+    foreach key {stage tile_stage} {
+      if {[dict exists $result $key] && [lsearch $flow_stages [dict get $result $key]] > [lsearch $flow_stages 7_cts]} {
+        lappend failures "[expr {$key eq "stage" ? $level : "qra_tile"}] has no clock tree (stage [dict get $result $key])"
+      }
+    }
+
+    if {$level eq "qra_tile"} {
+      lassign [dict get $result latency] first last count
+      if {$corner eq "slow"} {
+        judge {$first >= [lindex $latency_limit 0] && $last <= [lindex $latency_limit 1]} \
+          [format "latency from clk to %d flops %.3f to %.3f ns, limit %.1f to %.1f (planned %.1f to %.1f)" \
+            $count $first $last {*}$latency_limit {*}$latency_plan]
+      }
+      lassign [dict get $result stream] input_last output_first inputs outputs
+      judge {$input_last <= $output_first} [format "latest of %d in_* flops %.3f ns, earliest of %d out_* flops %.3f ns" \
+        $inputs $input_last $outputs $output_first]
+      continue
+    }
+
+    foreach tile [dict keys [dict get $result tiles]] {
+      set data [dict get $result tiles $tile]
+      lassign [dict get $data stream] input_last output_first inputs outputs
+      judge {$input_last <= $output_first} [format "%s latest in_* flop %.3f ns, earliest out_* flop %.3f ns" \
+        $tile $input_last $output_first]
+    }
+    if {$corner ne "slow"} {
+      continue
+    }
+    foreach clock {clk hclk} {
+      lassign [dict get $result $clock insertion] name late
+      judge {$late <= $insertion_limit} [format "%s insertion %.3f ns at %s, limit %.1f" $clock $late [short $name] $insertion_limit]
+      lassign [dict get $result $clock range] first last
+      set skew [expr {[lindex $last 1] - [lindex $first 1]}]
+      judge {$skew <= $skew_limit} [format "%s skew %.3f ns over %d flops and SRAMs (%s %.3f to %s %.3f), limit %.1f" \
+        $clock $skew [dict get $result $clock count] [short [lindex $first 0]] [lindex $first 1] \
+        [short [lindex $last 0]] [lindex $last 1] $skew_limit]
+    }
+    set pins {}
+    dict for {tile data} [dict get $result tiles] {
+      lassign [dict get $data latency] first last count
+      judge {$first >= [lindex $latency_limit 0] && $last <= [lindex $latency_limit 1]} \
+        [format "%s latency from its clk pin to %d flops %.3f to %.3f ns, limit %.1f to %.1f (planned %.1f to %.1f)" \
+          $tile $count $first $last {*}$latency_limit {*}$latency_plan]
+      lappend pins [dict get $data pin]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+    judge {$spread <= $pin_spread_limit} [format "tile clock pins %.3f to %.3f ns, spread %.3f, limit %.1f" \
+      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $spread $pin_spread_limit]
+    lassign [dict get $result top_sinks] low high
+    set offset [expr {max(abs([lindex $low 1]), abs([lindex $high 1]))}]
+    judge {$offset <= $top_offset_limit} [format "%d top flops and SRAMs %+.3f to %+.3f ns from the mean tile flop at %.3f, limit %.1f" \
+      [dict get $result top_sink_count] [lindex $low 1] [lindex $high 1] [dict get $result tile_mean] $top_offset_limit]
+  }
+}
+
+puts "logs in $work"
+if {[llength $failures] > 0} {
+  puts "clock_check: FAIL [join [unique $failures] {; }]"
+  exit 1
+}
+puts "clock_check: PASS"
+exit 0
