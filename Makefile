@@ -9,7 +9,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan scan pdn gpl stitch place views ci-flow stage-checks eq equivalence early \
+.PHONY: all synth floorplan scan pdn gpl stitch place cts grt route final gds views ci-flow stage-checks eq \
+	equivalence early \
 	signoff-quick check-floorplan test versions clean FORCE
 
 all: place
@@ -30,6 +31,7 @@ DESIGN_qra_tile = designs/qra_tile.json
 DESIGN_qra_top = design.json
 MACRO_LIBS_qra_top = $(SRAM_LIB_SLOW) $(TILE_VIEW)
 MACRO_LEFS_qra_top = $(SRAM_LEF) $(wildcard $(BUILD_ROOT)/qra_tile/views/qra_tile.lef)
+MACRO_GDS_qra_top = $(KIT)/sg13g2_sram/gds/$(SRAM).gds $(BUILD_ROOT)/qra_tile/10_final.gds
 BLACKBOXES_qra_top = $(if $(TILE_VIEW),,qra_tile)
 
 # Sources while the design descriptions are not written yet
@@ -67,19 +69,29 @@ $(NETLIST): $(RESULTS)/synth/inputs.stamp
 # Layout
 # Each stage is a script in flow/ that reads the previous stage's database
 # and writes its own. A stage redoes when the hash of its inputs changes.
-STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place
+STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place 7_cts 8_grt 9_route 10_final
 SCRIPT_1_floorplan = flow/floorplan.tcl
 SCRIPT_2_scan = flow/scan_swap.tcl
 SCRIPT_3_pdn = flow/pdn.tcl
 SCRIPT_4_gpl = flow/global_place.tcl
 SCRIPT_5_stitch = flow/scan_stitch.tcl
 SCRIPT_6_place = flow/detail_place.tcl
+SCRIPT_7_cts = flow/cts.tcl
+SCRIPT_8_grt = flow/global_route.tcl
+SCRIPT_9_route = flow/detail_route.tcl
+SCRIPT_10_final = flow/finish.tcl
 INPUT_1_floorplan = $(NETLIST)
 INPUT_2_scan = $(RESULTS)/1_floorplan.odb
 INPUT_3_pdn = $(RESULTS)/2_scan.odb
 INPUT_4_gpl = $(RESULTS)/3_pdn.odb
 INPUT_5_stitch = $(RESULTS)/4_gpl.odb
 INPUT_6_place = $(RESULTS)/5_stitch.odb
+INPUT_7_cts = $(RESULTS)/6_place.odb
+INPUT_8_grt = $(RESULTS)/7_cts.odb
+INPUT_9_route = $(RESULTS)/8_grt.odb
+INPUT_10_final = $(RESULTS)/9_route.odb
+HELPERS_7_cts = flow/clock_arrival.tcl
+HELPERS_10_final = flow/clock_arrival.tcl
 STAGE_ENV = LEVEL=$(LEVEL) BUILD=$(RESULTS) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC))
 FLOW_COMMON = flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC)
 
@@ -89,10 +101,14 @@ pdn: $(RESULTS)/3_pdn.odb
 gpl: $(RESULTS)/4_gpl.odb
 stitch: $(RESULTS)/5_stitch.odb
 place: $(RESULTS)/6_place.odb
+cts: $(RESULTS)/7_cts.odb
+grt: $(RESULTS)/8_grt.odb
+route: $(RESULTS)/9_route.odb
+final: $(RESULTS)/10_final.odb
 
 .SECONDEXPANSION:
 $(RESULTS)/%.stamp: $$(INPUT_$$*) FORCE
-	@scripts/stamp $@ $(SCRIPT_$*) $(FLOW_COMMON) $(INPUT_$*) '=$(PLACE_ROUTE) $(STAGE_ENV)'
+	@scripts/stamp $@ $(SCRIPT_$*) $(FLOW_COMMON) $(HELPERS_$*) $(INPUT_$*) '=$(PLACE_ROUTE) $(STAGE_ENV)'
 
 $(RESULTS)/%.odb: $(RESULTS)/%.stamp
 	@mkdir -p $(LOGS)
@@ -101,22 +117,49 @@ $(RESULTS)/%.odb: $(RESULTS)/%.stamp
 		{ tail -n 30 $(LOGS)/$*.log; exit 1; }
 	@test -f $@ || { echo "$* wrote no $@"; exit 1; }
 
-# Views of a placed level for the level above
-# Each corner is written in a session of its own.
+# Views of a routed level for the level above
+# The abstract and each corner's timing view are written in sessions of their own.
 VIEW_CORNERS = slow typ fast
-VIEW_STAGE = 6_place
-VIEWS = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(LEVEL)_$(corner).lib)
+VIEW_STAGE = 10_final
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(LEVEL)_$(corner).lib) \
+	$(RESULTS)/views/$(LEVEL).lef
 
-views: $(VIEWS)
+views: $(VIEW_FILES)
 
 $(RESULTS)/views/%.hash: $(RESULTS)/$(VIEW_STAGE).odb FORCE
 	@scripts/stamp $@ flow/abstract.tcl $(FLOW_COMMON) $< '=$(PLACE_ROUTE) $(STAGE_ENV)'
 
-$(RESULTS)/views/$(LEVEL)_%.lib: $(RESULTS)/views/%.hash
+define write_view
 	@mkdir -p $(LOGS)
-	@echo "$* view of $(LEVEL), log in $(LOGS)/views_$*.log"
-	@VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/views_$*.log \
-		flow/abstract.tcl > /dev/null 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+	@echo "$(1) view of $(LEVEL), log in $(LOGS)/views_$(1).log"
+	@VIEW=$(1) VIEW_STAGE=$(VIEW_STAGE) $(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/views_$(1).log \
+		flow/abstract.tcl > /dev/null 2>&1 || { tail -n 30 $(LOGS)/views_$(1).log; exit 1; }
+	@test -f $@ || { echo "the $(1) view wrote no $@"; exit 1; }
+endef
+
+$(RESULTS)/views/$(LEVEL)_%.lib: $(RESULTS)/views/%.hash
+	$(call write_view,$*)
+
+$(RESULTS)/views/$(LEVEL).lef: $(RESULTS)/views/abstract.hash
+	$(call write_view,abstract)
+
+# Stream
+# The final DEF goes to GDS with the kit's cell layouts merged in.
+STDCELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+STREAM = klayout -b -r scripts/stream_gds.py
+
+gds: $(RESULTS)/10_final.gds
+
+$(RESULTS)/gds.stamp: $(RESULTS)/10_final.odb FORCE
+	@scripts/stamp $@ scripts/stream_gds.py $(RESULTS)/10_final.def '=$(STREAM) $(STDCELL_GDS)'
+
+$(RESULTS)/10_final.gds: $(RESULTS)/gds.stamp
+	@mkdir -p $(LOGS)
+	@echo "GDS of $(LEVEL), log in $(LOGS)/gds.log"
+	@$(STREAM) -rd design_def=$(RESULTS)/10_final.def -rd out_gds=$@ -rd top=$(LEVEL) \
+		-rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(LEVEL))" \
+		-rd cell_gds="$(STDCELL_GDS) $(MACRO_GDS_$(LEVEL))" > $(LOGS)/gds.log 2>&1 || \
+		{ tail -n 30 $(LOGS)/gds.log; exit 1; }
 
 # The top places the tiles by their views, so its floorplan waits for them.
 TILE_VIEW_FILES = $(foreach corner,slow fast,$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \

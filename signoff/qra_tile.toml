@@ -33,3 +33,15 @@ output_ns = [-0.2, 6.0]
 [[timing.port]]
 name = "scan_in*"
 input_ns = [0.05, 0.8]
+
+# scan, added by the layout flow
+[[allow]]
+what = "latch"
+names = ["g_scan*.u_west_lockup.u_cell", "g_scan*.u_east_lockup.u_cell"]
+reason = "lockup latches of the RTL at both ends of each scan chain, transparent while clk is low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a mux-D scan flop after synthesis and stitches the chains between the lockup latches"

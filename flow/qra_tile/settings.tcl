@@ -11,6 +11,17 @@ set clock_layers Metal2-Metal4
 set max_signal_layer Metal4
 set max_supply_layer Metal5
 
+# Resistance and capacitance of each routing layer per micron, fitted to
+# extraction with the kit's rules, for estimates on global routes. The fit
+# gives Metal1 no capacitance of its own.
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+
 # floorplan
 # The core is sized from the cell area with every flop counted as a scan
 # flop, plus room for the clock tree and hold cells.
@@ -74,3 +85,45 @@ set clock_gate_early 0.3
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0.0
+set hold_margin 0.05
+
+# port buffers
+set port_buffer sg13g2_buf_4
+
+# clock tree
+# Liberty limits every pin to a fanout of 8, the tree's leaves included.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_leaf_buffer sg13g2_buf_4
+set cts_cluster_size 8
+
+# Without a bound the tree builder spends skew on the data paths.
+set cts_max_skew 0.15
+
+# The top plans for 1.1 to 1.5 ns from the tile's clk pin to its flops at the
+# slow corner. The floor applies to estimates on the placement, which run
+# about 0.14 ns above the extracted tree, so it stands for about 1.16 ns on
+# the routed tile.
+set clock_latency_floor 1.30
+set clock_root_delay sg13g2_buf_4
+set stream_clock_margin 0.03
+set stream_clock_delay sg13g2_buf_8
+
+# global route
+# Metal2 is kept emptier, because the pins on Metal1 are reached through it.
+set grt_layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set grt_congestion_iterations 100
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+# Cell pins are reached on Metal1, so the router may use it too.
+set min_signal_layer Metal1
+set droute_iterations 64
+
+# fill and extraction
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}
