@@ -26,13 +26,13 @@ hresetn      in    fabric reset, active low, deasserted on an ``hclk`` edge
 Factor rows (``clk``)
 ---------------------
 
-================  ====  ==========================================================
-port              dir   description
-================  ====  ==========================================================
-factor_valid      in    a beat is offered
-factor_data[31:0] in    two elements: column 2k in 15:0, column 2k + 1 in 31:16
-factor_ready      out   the block takes the beat in this cycle
-================  ====  ==========================================================
+=================  ====  ==========================================================
+port               dir   description
+=================  ====  ==========================================================
+factor_valid       in    a beat is offered
+factor_data[31:0]  in    two elements: column 2k in 15:0, column 2k + 1 in 31:16
+factor_ready       out   the block takes the beat in this cycle
+=================  ====  ==========================================================
 
 A beat is transferred in each cycle with ``factor_valid`` and ``factor_ready``
 both high. ``factor_ready`` is high only in the load phase of an update, while

@@ -98,6 +98,14 @@ Loading and negation
   (0x8000) becomes 0x7FFF and the stored diagonal is never negative. Vectoring
   with x >= 0 only ever increases x, so the diagonal stays non-negative.
 
+Two properties of this arithmetic are worth knowing. Because every shift
+rounds down, a new diagonal comes out about 0.8 LSB high on average at full
+scale and up to 4 LSB high for very short vectors (a pivot of -1 LSB against a
+zero diagonal gives 5 LSB). Over an update of 80 rows, R'R differs from A'A by
+about 0.7%. A zero diagonal met by a zero pivot sets all 16 direction bits, so
+the row is turned by about 100 degrees rather than left alone. That is still
+an orthogonal update, and it only happens for rank-deficient input.
+
 The C model (``model/``) is the reference for all of this, and the RTL is
 bit-exact against it. Because every tile sees the rows of a pass in slot order,
 and every row has passed the earlier columns first, the result equals a plain
@@ -191,11 +199,13 @@ Unload
 ------
 
 When a marker is captured at edge m and the tile holds an R row of L elements,
-the tile puts R positions 0 to L - 1 into its pipeline at edges m + 1 to m + L
-as kind 2, and the marker at edge m + L + 1. They leave 20 cycles later. The
-tile's input must be idle from edge m + 1 to m + L + 1, which the sequencer
-ensures. Its unload reads R[j] at least S cycles after the last row entered, so
-it sees that row's write.
+the tile feeds R positions 0 to L - 1 into its pipeline as kind 2, position 0
+in the marker's own slot, so R[j] leaves at edge m + 20 + j and the marker at
+edge m + 20 + L. The tile's input must be idle from edge m + 1 to edge m + L.
+The sequencer leaves L + 1 idle cycles a tile (see `Pass scheduling`_), one
+more than needed. The unload reads R[j] at least S cycles after the last row
+entered, so it sees that row's write. Kind 3 is not defined. A tile forwards it
+like kind 2, and an assertion in the RTL flags it.
 
 Clock gating
 ------------
@@ -269,11 +279,20 @@ Cycle budget
 
 At six tiles and N = 80, the passes stream 80 x 48 + 74 x 42 + 68 x 36 +
 62 x 30 + 56 x 24 + 50 x 20 + 44 x 20 + 38 x 20 = 15,220 cycles of rows. The
-R rows add 1,176 + 48 = 1,224 cycles of unload gap and the markers 8 x S. The
-last pass's marker takes about 6 x 20 cycles through the chain plus the return
-path, and the read-out of M = 0 is 48 x 24 = 1,152 beats. The total is near
-17,900 cycles, below the goal of 18,900. With fewer tiles the count grows a
-little less than in proportion to 6 / ``NUM_TILES``.
+marker of each pass ends the last row's period, so it adds nothing of its own.
+The R rows add 1,176 + 48 = 1,224 cycles of unload gap. The last pass's marker
+takes about 6 x 20 cycles through the chain plus the return path, and the
+read-out of M = 0 is 48 x 24 = 1,152 beats. The total is near 17,750 cycles,
+below the goal of 18,900. The RTL gives 17,762 (run ``workload``). The count
+moves by up to 2 cycles with the phase of the read and write turns at the
+start, so a check of it needs that tolerance. With fewer tiles the count grows
+a little less than in proportion to 6 / ``NUM_TILES`` (24,470 cycles at four
+tiles and 20,914 at five, measured on the RTL).
+
+At an odd tile count the rows of every odd pass start on an odd column, so a
+row of L elements touches (L + 1) / 2 words. The spacing is then rounded up to
+an even number of cycles, max(48 - p x T + (p x T mod 2), 20), so that the
+reads fit into the read turns. At four and six tiles nothing changes.
 
 Read-out
 ========
@@ -320,7 +339,8 @@ cycle count             clk to hclk  held stable, sampled at busy's fall
 
 An accepted start flips the start toggle and sets a start-pending flag in the
 ``hclk`` domain in the same cycle. ``STATUS.BUSY`` is the pending flag or the
-synchronized busy level. The pending flag clears when the synchronized busy is
+synchronized busy level, held for one more cycle after that level falls so
+that ``STATUS.DONE`` is already set when BUSY reads low. The pending flag clears when the synchronized busy is
 seen high, or when the compute domain enters reset. So from the cycle after the
 start write, software sees busy, with done cleared, and a second start or a
 size write is refused. ``STATUS.DONE`` is set when the synchronized busy falls
@@ -347,12 +367,16 @@ clears both ends of the start and busy crossings.
   synchronizers of both clocks.
 
 ``hresetn`` alone
-  The slave and its registers return to their reset values (sizes 0, done and
-  error clear), and the ``hclk`` ends of the crossings are cleared. The compute
-  side of the start crossing is cleared too, so no start is created. A running
-  update goes on: after the reset, ``STATUS.BUSY`` shows it through the
-  synchronized busy level, and ``STATUS.DONE`` rises when it ends. ``hresetn``
-  must be held low for at least 2 ``hclk`` cycles (30 ns).
+  The slave and its registers return to their reset values (sizes and
+  ``CYCLES`` 0, done and error clear), and the ``hclk`` ends of the crossings
+  are cleared. The compute side of the start crossing is cleared too, so no
+  start is created. A running update goes on: after the reset, ``STATUS.BUSY``
+  shows it through the synchronized busy level, and ``STATUS.DONE`` rises when
+  it ends. In the first two ``hclk`` cycles after the reset the synchronized
+  busy has not come back yet, so a SIZES write there is taken even during a
+  running update. It cannot disturb that update, whose sizes were sampled at
+  its start. ``hresetn`` must be held low for at least 2 ``hclk`` cycles
+  (30 ns).
 
 Both together
   The block returns to idle. The minimum is the longer of the two, 60 ns.
@@ -364,6 +388,18 @@ while ``STATUS.RESET`` is still set is refused.
 
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and every
 flop takes its reset straight from its port.
+
+Size
+====
+
+The tile count was set from the first synthesis at the slow corner. A tile
+gives 11,695 cells (2,482 flops, 8 lockup latches and 91 clock gates) and
+216,000 um2, and the top's own logic 6,463 cells (1,691 flops) beside its
+eight SRAMs. With ``NUM_TILES`` from 4 to 6 the totals are about 53,000,
+65,000 and 77,000 cells, so six tiles come nearest the planned 121,000. The
+design is smaller than the plan's estimate mainly because the CORDIC adders
+map to fewer cells than estimated. No logic was added to reach the planned
+size.
 
 Floorplan
 =========
@@ -410,12 +446,46 @@ SRAMs needs.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer
-  and about 10 um of wire. Their hold margin at the fast corner is small, so
-  the tile's minimum input delay on ``in_*`` is derived from the ``out_*``
-  clock-to-output, less the allowed skew of 0.1 ns between tile clock pins and
-  5% on-chip variation of the top-level branches the two pins do not share.
-  Hold repair inside the tile then adds the delay that the worst neighbour
-  needs, before the tile is hardened.
+  and about 10 um of wire. A scan flop with a ``sg13g2_buf_4`` behind it takes
+  0.50 ns at the slow corner and 0.22 ns at the fast one. The tile's budgets
+  follow from these figures:
+
+  ==================  ==========  ================================================
+  budget              value       derivation
+  ==================  ==========  ================================================
+  ``out_*`` late      1.5 ns      0.52 ns with 5% late derate, up to 0.4 ns for a
+                                  late ``out_*`` flop, and margin (output delay
+                                  7.5 - 1.5 = 6.0 ns)
+  ``in_*`` late       1.7 ns      1.5 ns, plus 0.1 ns of tile clock-pin skew and
+                                  0.03 ns of OCV on 2 x 0.3 ns of top-level
+                                  branches that the two pins do not share
+  ``out_*`` early     0.20 ns     0.22 ns less the early derate (output delay
+                                  -0.20 ns as the minimum)
+  ``in_*`` early      0.08 ns     0.20 ns less the 0.1 ns pin skew and 0.02 ns
+                                  of unshared OCV
+  ==================  ==========  ================================================
+
+  Hold repair inside the tile therefore pads every ``in_*`` path for the worst
+  neighbour before the tile is hardened, and the top needs no delay cells in
+  the 10 um channels. The ``out_*`` paths are padded too, because their
+  minimum output delay of -0.20 ns and the 0.05 ns hold uncertainty ask for
+  it. That costs about 0.55 ns of their setup margin at the slow corner and
+  leaves 0.22 ns.
+
+Tile clock tree
+  The tile's tree is built from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with at
+  most 8 pins on each leaf net. A ``sg13g2_buf_4`` at the root lifts the
+  shortest latency above 1.1 ns, and one ``sg13g2_buf_8`` ahead of the clock
+  pins of the 21 ``out_*`` flops clocks them after every ``in_*`` flop. On the
+  routed tile the latency from the ``clk`` pin is 1.18 to 1.35 ns at the slow
+  corner, ``in_*`` flops at 1.20 to 1.22 ns and ``out_*`` flops at 1.31 to
+  1.35 ns (0.50 to 0.52 ns and 0.56 to 0.57 ns at the fast corner).
+
+Scan ports of the tile
+  The lockup latch takes 0.42 ns from its enable with derate. ``scan_in`` may
+  arrive up to 0.8 ns after the falling edge, and ``scan_out`` must leave
+  1.1 ns before the rising edge. ``rst_n``, ``scan_en`` and ``test_mode`` get
+  2.5 ns at most and 0.2 ns at least.
 
 Power grid
 ==========
@@ -423,9 +493,13 @@ Power grid
 The tile routes signals on Metal1 to Metal4. Its grid is the Metal1 rails,
 narrow vertical Metal4 straps and horizontal Metal5 straps, which are the
 tile's supply pins. The top routes signals on Metal1 to Metal5 outside the
-tiles. Its grid is Metal1 rails, horizontal Metal5 straps over its own area and
-across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps
-over the whole block, crossing the tiles' Metal5 pins. The top's supply pins
+tiles. Its grid is Metal1 rails, narrow vertical Metal4 straps and horizontal
+Metal5 straps over its own area, Metal5 straps across the SRAMs' vertical
+Metal4 supply pins, and vertical TopMetal1 straps over the whole block,
+crossing the tiles' Metal5 pins. The Metal4 straps are not in the first plan.
+Without them the via stacks from the Metal1 rails up to TopMetal1 could not be
+placed between the signal tracks in 126 places, so the top uses the tile's
+pattern there too. The top's supply pins
 are its TopMetal1 straps. TopMetal2 is left to the chip. Of the 3% static drop
 allowed on each rail (36 mV at 1.2 V), the tile takes 2.0% and the top 1.0%.
 

@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Its record, in this folder, gives
+the reports it rests on. Slack is at the slow corner with 5% OCV and the
+specification's uncertainty. Until the clock tree is built, clocks are ideal
+with the planned latency (tile 1.3 ns at its flops, top 3.3 ns), so those
+figures are estimates.
+
+===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
+run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    area (um2)
+===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
+1    both      synthesis  n/a         n/a         n/a      n/a         n/a    216,032 (tile)
+2    qra_tile  placement  +0.658      0           not run  0 (trial)   n/a    259,131
+3    qra_top   placement  -3.839      -3.877      not run  57 (trial)  n/a    3,420,707
+3a   qra_top   placement  +0.512      0           not run  not run     n/a    3,420,707
+4    qra_tile  sign-off   +0.217 (1)  0           +0.100   0           0      273,900
+===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
+
+(1) worst flop path; the sign-off figure reads 0 because the lockup latches
+borrow time.
+
+Records:
+
+- `01_first_synthesis.rst`: cell counts and the choice of six tiles
+- `02_tile_placement.rst`: tile floorplan, scan and placement
+- `03_top_placement.rst`: top floorplan, the reset-bypass path and its fix
+- `04_tile_back_end.rst`: tile clock tree, routing and its sign-off run
