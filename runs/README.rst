@@ -15,7 +15,8 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 2    qra_tile  placement  +0.658      0           not run  0 (trial)   n/a    259,131
 3    qra_top   placement  -3.839      -3.877      not run  57 (trial)  n/a    3,420,707
 3a   qra_top   placement  +0.512      0           not run  not run     n/a    3,420,707
-4    qra_tile  sign-off   +0.217 (1)  0           +0.100   0           0      273,900
+4    qra_tile  route      +0.217 (1)  0           +0.100   0           0      273,900
+5    qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -26,4 +27,5 @@ Records:
 - `01_first_synthesis.rst`: cell counts and the choice of six tiles
 - `02_tile_placement.rst`: tile floorplan, scan and placement
 - `03_top_placement.rst`: top floorplan, the reset-bypass path and its fix
-- `04_tile_back_end.rst`: tile clock tree, routing and its sign-off run
+- `04_tile_back_end.rst`: tile clock tree, routing and its first sign-off runs
+- `05_tile_signoff.rst`: SIGNOFF PASS of the tile, figures in `signoff.csv`
