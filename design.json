@@ -14,7 +14,8 @@
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=sizes", "+test=passes", "+test=readout",
                          "+test=stalls +seed=3", "+test=pivots", "+test=random +seed=1", "+test=errors",
-                         "+test=reset_compute", "+test=reset_fabric", "+test=reset_both +seed=5"]},
+                         "+test=reset_compute", "+test=reset_busy", "+test=reset_fabric",
+                         "+test=reset_both +seed=5"]},
   "spec": "doc/specification.rst",
   "model": "model/qra_model.c",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "qra_tile"],
