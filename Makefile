@@ -213,7 +213,7 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # which sees the tiles through their views.
 SIGNOFF_qra_tile ?= signoff/qra_tile.toml
 SIGNOFF_qra_top ?= signoff/qra_top.toml
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 early:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile $(BUILD_ROOT)/qra_tile/$(CI_STAGE).odb views

@@ -401,6 +401,25 @@ design is smaller than the plan's estimate mainly because the CORDIC adders
 map to fewer cells than estimated. No logic was added to reach the planned
 size.
 
+RTL freeze
+==========
+
+The RTL is frozen from this point. The last change before the freeze held
+``STATUS.BUSY`` through the cycle in which the synchronized busy falls, asked
+for by the top-level bench (``BUSY fell without DONE in n43``). The layout runs
+of both levels called for no RTL change: the tile signed off on it, and the
+top closed timing after its tree with +0.29 ns of setup and +0.14 ns of hold
+margin. Any later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it in ``runs/``. From the freeze on, CI
+also holds both levels to 90% line and branch coverage.
+
+The tile's outline is fixed at a core of 480.96 x 963.90 um (1,002 sites by
+255 rows) and a die of 490.56 x 971.46 um. It was sized from the synthesized
+area of 216,032 um2, plus 14.5 um2 for each of the 2,482 flops that become
+scan flops (36,000 um2), plus 10% for the clock tree and hold cells, at 60%:
+(216,032 + 36,000) x 1.1 / 0.60 = 462,000 um2, at a height of twice the
+width. The routed tile fills 59.1% of it (273,900 um2 of cells).
+
 Floorplan
 =========
 

@@ -29,7 +29,7 @@ set core_utilization 0.60
 set core_aspect 2.0
 set core_allowance 0.10
 set core_margin {3.78 3.78 4.80 4.80}
-set core_size {}
+set core_size {480.96 963.90}
 set site CoreSite
 set place_macros 0
 set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}}

@@ -13,9 +13,13 @@ two streaming ports and an AHB-Lite slave on a 66 MHz fabric clock.
 The top level after detailed placement (run 3 in `runs/`): the SRAM field at
 the west, the six tiles in one row.
 
-**Status: not signed off.** Both levels are placed at full size. Clock trees,
-routing, GDS and the sign-off runs are the next work; `signoff/pending` lists
-what is open.
+**Status: not signed off.** The tile is signed off (SIGNOFF PASS, run 5 in
+`runs/`). The top is routed and its sign-off run is under way; `tb/pending`
+and `signoff/pending` list what is open.
+
+**RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
+gives the state at the freeze and the fixed outlines. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Targets
 
