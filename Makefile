@@ -167,6 +167,13 @@ TILE_VIEW_FILES = $(foreach corner,slow fast,$(BUILD_ROOT)/qra_tile/views/qra_ti
 ifeq ($(LEVEL),qra_top)
 INPUT_1_floorplan += $(TILE_VIEW_FILES)
 
+# The top builds its own clock trunk and balances it again on the global
+# routes and on the extracted layout.
+SCRIPT_7_cts = flow/clock_trunk.tcl
+HELPERS_7_cts = flow/clock_balance.tcl
+HELPERS_8_grt = flow/clock_balance.tcl
+HELPERS_10_final += flow/clock_balance.tcl
+
 $(TILE_VIEW_FILES):
 	@$(MAKE) --no-print-directory LEVEL=qra_tile views
 endif

@@ -1,12 +1,13 @@
 # Clock arrivals at the flops of a built tree
 
 # Latency of each flop's clock pin at one corner, midway between the early
-# and late arrival. Clock gates and lockup latches are left out.
+# and late arrival. Clock gates, lockup latches and macros are left out.
 proc flop_arrivals {corner} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+    if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate] ||
+        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
@@ -52,18 +53,25 @@ proc arrival_range {arrivals names} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# One line a corner: all flops, the in_* flops and the out_* flops
+# One line a corner: all flops, and on a level with stream ports the in_*
+# flops and the out_* flops
 proc clock_arrival_lines {} {
-  lassign [stream_flops] inputs outputs
+  set stream [expr {[llength [get_ports -quiet in_valid]] > 0}]
+  if {$stream} {
+    lassign [stream_flops] inputs outputs
+  }
   set lines {}
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
     set arrivals [flop_arrivals $corner]
     lassign [arrival_range $arrivals [dict keys $arrivals]] first last
-    lassign [arrival_range $arrivals $inputs] input_first input_last
-    lassign [arrival_range $arrivals $outputs] output_first output_last
-    lappend lines [format "clock arrival at %s: flops %.3f to %.3f ns (%d), in_* flops %.3f to %.3f ns (%d), out_* flops %.3f to %.3f ns (%d)" \
-      $corner $first $last [dict size $arrivals] $input_first $input_last [llength $inputs] \
-      $output_first $output_last [llength $outputs]]
+    set line [format "clock arrival at %s: flops %.3f to %.3f ns (%d)" $corner $first $last [dict size $arrivals]]
+    if {$stream} {
+      lassign [arrival_range $arrivals $inputs] input_first input_last
+      lassign [arrival_range $arrivals $outputs] output_first output_last
+      append line [format ", in_* flops %.3f to %.3f ns (%d), out_* flops %.3f to %.3f ns (%d)" \
+        $input_first $input_last [llength $inputs] $output_first $output_last [llength $outputs]]
+    }
+    lappend lines $line
   }
   return [join $lines "\n"]
 }

@@ -9,6 +9,64 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_wire_values
 
+# clock trim
+# The top reads the extraction of its routed layout. If a sink of the top
+# lies too far from the tile flops, the tiles' root and the groups' drivers
+# and delay cells are sized again, hold is repaired on the extracted wires,
+# and the nets of every cell that this changes, adds or moves are routed
+# anew.
+if {[info exists clock_balance_on_extraction] && $clock_balance_on_extraction} {
+  source $flow_dir/clock_balance.tcl
+  proc refresh {} {}
+  set channel [open $build/9_route.spef]
+  set spef [read $channel]
+  close $channel
+  foreach {corner scale} $capacitance_scale {
+    set channel [open $build/9_route_$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $build/9_route_$corner.spef
+  }
+  puts [report_balance]
+  if {[balance_error] > $clock_trim_limit} {
+    set block [ord::get_db_block]
+    set locations {}
+    foreach inst [$block getInsts] {
+      dict set locations [$inst getName] [$inst getLocation]
+    }
+    foreach {layer adjustment} $grt_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set changed [size_drivers]
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {$inst ni $changed && [dict exists $locations $name] && [$inst getLocation] eq [dict get $locations $name]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+      -droute_end_iter $droute_iterations -verbose 1
+    puts "clock trim: [llength $changed] cells sized, [dict size $nets] nets routed again, router violations: [detailed_route_num_drvs]"
+    puts [report_balance]
+  }
+}
+
 # fill
 # Only plain fill cells: the kit's decap cells break rule M1.b.
 filler_placement $fill_cells
@@ -58,6 +116,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 set channel [open $file a]
 puts $channel [clock_arrival_lines]
 close $channel
+if {[info exists clock_balance_on_extraction] && $clock_balance_on_extraction} {
+  set channel [open $file a]
+  puts $channel [report_balance]
+  close $channel
+}
 report_clock_skew >> $file
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $file
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 \

@@ -111,6 +111,7 @@ if {$place_macros} {
   set sram_height [expr {double([$master getHeight]) / $dbu}]
   set field_height [expr {4 * $sram_height + 2 * $sram_pin_channel + $sram_pair_gap}]
   set field_y [snap [expr {$core_y0 + ($core_height - $field_height) / 2}] $row_height]
+  set column_boxes {}
   set index 0
   foreach name $srams {
     set column [expr {$index / 4}]
@@ -124,15 +125,26 @@ if {$place_macros} {
     set halo [expr {round($sram_halo * $dbu)}]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    dict lappend column_boxes $column $box
 
-    # Only buffers may stand in a pin channel, which the pins' wires need.
-    if {$upper} {
-      set channel [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - round($sram_pin_channel * $dbu)}] \
-        [$box xMax] [$box yMin]]
-      $channel setSoft
-    }
+    # The SRAM draws Metal1 over 0.3 um wide right at its edge, which needs
+    # 0.22 um of space (M1.e) where the router keeps 0.2, so wires on Metal1
+    # keep off a margin around it.
+    set margin [expr {round($sram_metal1_margin * $dbu)}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal1] \
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
     incr index
   }
+
+  # The gap between the two columns is kept for wires alone. The router
+  # finds no room over the SRAMs, so the nets between the two pin channels
+  # of the west column and those that leave them northward all pass here.
+  set west_edge [tcl::mathfunc::max {*}[lmap box [dict get $column_boxes 0] {$box xMax}]]
+  set east_edge [tcl::mathfunc::min {*}[lmap box [dict get $column_boxes 1] {$box xMin}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box [dict get $column_boxes 0] {$box yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap box [dict get $column_boxes 0] {$box yMax}]]
+  odb::dbBlockage_create $block $west_edge [expr {$bottom - $halo}] $east_edge [expr {$top + $halo}]
 
   # tiles in one row from west to east
   set master [[$block findInst [lindex $tiles 0]] getMaster]

@@ -1,10 +1,21 @@
 include = "signoff/qra_top.limits.toml"
 design = "design.json"
 
+# The kit's latch-up rules alone run about an hour on the top's 6.7 mm2.
+patience = 2
+
 [files]
 synth = "build/qra_top/synth/qra_top.v"
 def = "build/qra_top/10_final.def"
 gds = "build/qra_top/10_final.gds"
+
+# The layout is made with the kit's own technology LEF. Its rule for the via
+# arrays from Metal5 to TopMetal1 under the top's supply straps
+# (viaTop1Array) has another name in the flow platform's copy, which cannot
+# read the top's DEF.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
@@ -35,3 +46,55 @@ load_ff = 20
 name = "hresetn"
 modes = ["func"]
 input_ns = [0.1, 6.8]
+
+# scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop of the top for a mux-D scan flop and stitches the top's own chains from scan_in[5:4] to scan_out[5:4], which the RTL leaves open and tied low"
+
+# AHB-Lite signals that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]",
+         "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]",
+         "ahb_hreadyout", "ahb_hresp"]
+reason = "no register is wider than 24 bits, so read data bits 31:24 are always zero, and the slave has no wait states and no error response"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every transfer is taken as a word at a word address, htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register takes write data bits 31:24"
+
+# crossings between clk and hclk, and the resets, as the specification lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.start_toggle", "u_sequencer.busy"]
+reason = "the start toggle crosses into clk and the busy level into hclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.sizes"]
+to = ["u_sequencer.factor_count", "u_sequencer.marginal", "u_sequencer.prior_count"]
+reason = "the sizes are held stable from an accepted start to the end of the update, and the sequencer samples them under the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.cycles_high", "u_sequencer.cycles_low"]
+to = ["u_ahb.cycles"]
+reason = "the cycle count is still once busy has fallen, and the slave samples it when the synchronized busy level falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_compute_reset.stages", "u_compute_reset_hclk.stages", "u_start_reset.stages"]
+reason = "rst_n asserts asynchronously and is released into clk and into hclk through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_start_reset.stages"]
+reason = "hresetn also clears the clk end of the start crossing, through a reset synchronizer on clk"

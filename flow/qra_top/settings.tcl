@@ -16,8 +16,10 @@ set macro_libs [list \
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # routing
+# Clock nets keep off Metal2, so that the long ones meet the same few
+# layers in every run and the balance of the trunk holds after routing.
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
 set max_signal_layer Metal5
 set max_supply_layer TopMetal1
 
@@ -34,13 +36,16 @@ set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4
 # macros
 # Two columns of four SRAMs at the west. Each pair is mirrored so that both
 # rows of pins face the channel between them, which leads east to the
-# feeder. The tiles stand in one row, east of the SRAMs.
+# feeder. The capture registers and hold cells stand in the channels, at
+# the pins. The gap between the columns carries the wires that cross from
+# channel to channel. The tiles stand in one row, east of the SRAMs.
 set place_macros 1
 set sram_field_west 40.0
-set sram_column_gap 20.0
+set sram_column_gap 60.0
 set sram_pin_channel 60.0
 set sram_pair_gap 30.0
 set sram_halo 10.0
+set sram_metal1_margin 1.0
 
 # The channel is 10 um on the 0.48 um site grid. East of the last tile stay
 # the first registers of the return path.
@@ -108,3 +113,69 @@ set clock_gate_early 0.3
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0.0
+
+# clock tree
+# The clock stage places the trunk and its taps itself. The tree builder
+# adds the trees of the groups of the top's sinks and of hclk, balanced for
+# skew alone, because the plan leaves no skew to spend on the data paths.
+set port_buffer sg13g2_buf_4
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.10
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_spacing 400.0
+set clock_trunk_offset 25.0
+set clock_tap_buffer sg13g2_buf_16
+set clock_tap_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
+set clock_balance_tolerance 0.02
+set clock_trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_wire_layer Metal4
+
+# Mean latency from a tile's clk pin to its flops at the slow corner, which
+# the top's sinks are balanced against
+set tile_clock_latency 1.23
+
+# hold
+# The SRAMs' inputs need about 1 ns of hold at the slow corner. They get a
+# delay cell once ahead of each fan-out, and every end keeps 0.1 ns.
+set sram_hold_cell sg13g2_dlygate4sd3_1
+set hold_margin 0.10
+
+# global route
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set grt_layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set grt_congestion_iterations 100
+
+# The global routes are the ones that detailed routing follows, so the clock
+# is balanced once more on them.
+set clock_balance_on_routes 1
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set block_diodes 1
+
+# detailed route
+set min_signal_layer Metal1
+set droute_iterations 64
+
+# Global routes still misjudge the top's trees by up to 0.1 ns, so the
+# routed layout is extracted, and the drivers of the tiles' branch and of
+# the groups are sized once more if any sink lies over 0.05 ns from the
+# tile flops.
+set clock_balance_on_extraction 1
+set clock_trim_limit 0.05
+
+# fill and extraction
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}
