@@ -9,6 +9,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
+.PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
 .PHONY: all synth floorplan scan pdn gpl stitch place cts grt route final gds views ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions clean FORCE
@@ -255,6 +256,57 @@ test:
 	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off
+# Rebuilds both levels to GDS, tile first since the top reads its views and
+# GDS, runs the sign-off command on each and then the project's own checks.
+# Every step runs even after a failure, and the target fails if any did.
+OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
+	signoff run $(SIGNOFF_qra_tile) || failed="$$failed qra_tile"; \
+	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
+	signoff run $(SIGNOFF_qra_top) || failed="$$failed qra_top"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off: every level and every own check passed"
+
+flat-timing:
+	$(PLACE_ROUTE) scripts/flat_timing.tcl
+model-check:
+	$(PLACE_ROUTE) scripts/model_check.tcl
+clock-check:
+	$(PLACE_ROUTE) scripts/clock_check.tcl
+utilization-check:
+	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/utilization_check.tcl
+scan-shift:
+	scripts/scan_shift.py
+reset-xcheck:
+	scripts/reset_xcheck.py
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py
+
+# Hand-off views
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered in one
+# folder for chip integration.
+HANDOFF = $(BUILD_ROOT)/handoff
+
+handoff:
+	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views
+	$(MAKE) --no-print-directory LEVEL=qra_top final gds views
+	mkdir -p $(HANDOFF)
+	for level in qra_tile qra_top; do \
+		cp $(BUILD_ROOT)/$$level/10_final.gds $(HANDOFF)/$$level.gds; \
+		cp $(BUILD_ROOT)/$$level/10_final.v $(HANDOFF)/$$level.v; \
+		cp $(BUILD_ROOT)/$$level/10_final_slow.spef $(HANDOFF)/$${level}_slow.spef; \
+		cp $(BUILD_ROOT)/$$level/10_final_fast.spef $(HANDOFF)/$${level}_fast.spef; \
+		cp $(BUILD_ROOT)/$$level/views/* $(HANDOFF)/; \
+		cp constraints/$$level.sdc $(HANDOFF)/; \
+	done
 
 versions:
 	@$(TOOL_VERSIONS)
