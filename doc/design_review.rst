@@ -80,7 +80,7 @@ Serious
      - serious
      - No early SRAM clock; tile latency 1.1 to 1.5 ns, tile pins within
        0.1 ns, top sinks within 0.1 ns of the mean tile flop arrival.
-     - clock measurement on the first routed top (not built yet)
+     - ``clock_check`` on the routed top (run 7 in ``runs/``): skew 0.226 ns, tile pins within 0.043 ns, top sinks within 0.09 ns
    * - Software writes START at ``hclk`` edge 0, and busy returns from the
        compute domain only around edge 3 or 4. A STATUS read at edge 1 or 2
        shows idle with the old DONE, a SIZES write at edge 1 changes the
@@ -100,7 +100,7 @@ Serious
      - The tile's minimum input delay on ``in_*`` includes the 0.1 ns of pin
        skew and the OCV of the unshared top branches, so the tile's own hold
        repair adds the delay before it is hardened.
-     - tile SDC derivation; flat hold across each boundary (not built yet)
+     - tile SDC derivation; ``flat_timing`` across each boundary at the fast corner (run 7, worst hold +0.083 ns, inside a tile)
    * - M = 15: a row carries 33 elements in 17 beats. Read with the even
        column in the low half, column 15 lands in the high half of the first
        beat; read as columns M to 47 two a beat, it lands in the low half. A
@@ -127,19 +127,19 @@ Minor
      - minor
      - Shared address and data registers, padded once before the fan-out
        where possible.
-     - hold at both corners in the timing sign-off (not built yet)
+     - hold at both corners in the top's timing sign-off (run 6, +0.145 ns)
    * - ``in_*`` flops clocked 50 ps after ``out_*`` flops fail hold on every
        tile boundary, and the fix lies inside the hardened tile.
      - minor
      - The tile clocks ``in_*`` flops no later than ``out_*`` flops, and its
        SDC derives the ``in_*`` minimum input delay from ``out_*`` timing.
-     - flat hold across each boundary (not built yet)
+     - ``flat_timing`` across each boundary (run 7)
    * - The 5% derate on the tile's internal clock path can take 75 to 90 ps
        of the 100 ps allowed between the models and flat timing.
      - minor
      - The offset is measured at the first tile model, and the derate is
        carried into the models if it exceeds about 50 ps.
-     - model check script (not built yet)
+     - ``model_check`` (run 7): derate offset up to 63 ps, largest difference 23 ps
    * - At one read every two cycles the read-out of M = 0 takes the update
        over its goal.
      - minor

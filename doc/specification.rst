@@ -408,7 +408,7 @@ The RTL is frozen from this point. The last change before the freeze held
 ``STATUS.BUSY`` through the cycle in which the synchronized busy falls, asked
 for by the top-level bench (``BUSY fell without DONE in n43``). The layout runs
 of both levels called for no RTL change: the tile signed off on it, and the
-top closed timing after its tree with +0.29 ns of setup and +0.14 ns of hold
+top closed timing after its tree with +0.30 ns of setup and +0.13 ns of hold
 margin. Any later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it in ``runs/``. From the freeze on, CI
 also holds both levels to 90% line and branch coverage.
@@ -419,6 +419,14 @@ area of 216,032 um2, plus 14.5 um2 for each of the 2,482 flops that become
 scan flops (36,000 um2), plus 10% for the clock tree and hold cells, at 60%:
 (216,032 + 36,000) x 1.1 / 0.60 = 462,000 um2, at a height of twice the
 width. The routed tile fills 59.1% of it (273,900 um2 of cells).
+
+The top's outline is fixed at a core of 4,055.04 x 1,625.40 um and a die of
+4,074.24 x 1,640.52 um, 2.5 times as wide as tall. It holds the eight SRAMs
+(8 x 416.64 x 118.78 = 395,900 um2) and the six tile outlines (6 x 490.56 x
+971.46 = 2,859,400 um2) as occupied area, plus about 156,700 um2 of the
+top's own cells after the scan swap with 10% for the tree and hold cells, at
+52%: (156,700 x 1.1 + 395,900 + 2,859,400) / 0.52 = 6,591,000 um2. The
+routed top measures 52.1%, with 10.08 um channels between the tiles.
 
 Floorplan
 =========

@@ -29,7 +29,7 @@ set core_utilization 0.52
 set core_aspect 0.4
 set core_allowance 0.10
 set core_margin {7.56 7.56 9.60 9.60}
-set core_size {}
+set core_size {4055.04 1625.40}
 set site CoreSite
 set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}}
 

@@ -1,0 +1,52 @@
+=========================
+Run 6: top back end
+=========================
+
+``make final gds LEVEL=qra_top`` against the signed-off tile's LEF, Liberty
+and GDS. The clock runs from the ``clk`` pin at the north-east corner along a
+trunk in the north strip, with a tap down to each tile's ``clk`` pin, and ends
+in three balanced groups at the west (the SRAM capture registers south and
+north of the pin channel, and the strip of sequencer and FIFO flops).
+
+Eight trunk builds were tried in scratch folders before the one kept. The
+trunk is built by script (``flow/clock_trunk.tcl`` and
+``flow/clock_balance.tcl``): its buffers stand along the north strip, the
+tile taps are balanced to each other, and each western group gets a driver
+chosen to bring it to the mean arrival of the tile flops (a delay cell for
+two of the three groups). Global routing overflowed by 8, then 6, then 1
+track in its repair passes and ended at 0.
+
+From ``build/qra_top/10_final.rpt`` (flow timing, extracted):
+
+::
+
+    Design area 3430909 um^2 52% utilization.
+    worst max slack at slow: 0.302 ns
+    worst min slack at fast: 0.132 ns
+    clock arrival at slow: flops 2.498 to 2.566 ns (1608)
+    tile clock pins at 1.300 to 1.323 ns, tile flops at 2.542 ns
+    router violations: 0
+    [INFO ANT-0002] Found 0 net violations.
+
+The top's own clock check on the same layout (``make clock-check``):
+
+::
+
+    ok   clk insertion 2.839 ns at g_tile[2].u_tile/out_data[14]$_DFF_P_, limit 4.6
+    ok   clk skew 0.226 ns over 16508 flops and SRAMs, limit 0.7
+    ok   tile clock pins 1.282 to 1.326 ns, spread 0.043, limit 0.1
+    ok   1616 top flops and SRAMs -0.090 to +0.011 ns from the mean tile flop at 2.532, limit 0.1
+    ok   g_tile[0].u_tile latency from its clk pin to 2482 flops 1.182 to 1.348 ns
+    clock_check: PASS
+
+Sign-off of the top was run in groups first. Timing and layout passed
+placement, antenna, grid, electrical, slack, corners, routing, macros,
+constrained, clocks, exceptions and sdc (setup figure +0.393 ns, hold +0.145
+ns), and failed power, ir and parasitics because clock nets of the trunk
+shared their names with instances (``clock_east_half``), which the netlist
+reader refused. In the whole run on the later layout, power and ir ran, and
+the static drop read 0.14% on VSS. The
+logic group (size, structure, equiv, crossings, rtl) passed, and LVS passed.
+The kit's DRC with its extra rules had not finished after more than 90
+minutes when this record was written, so DRC of the top is not yet judged,
+and no whole run of the top has ended.

@@ -8,14 +8,15 @@ identical hardened tiles (`qra_tile`, one folded row of the triangular array
 each) and a top level (`qra_top`) with eight 256x32 SRAMs, the pass sequencer,
 two streaming ports and an AHB-Lite slave on a 66 MHz fabric clock.
 
-![top level after placement](runs/qra_top_place.png)
+![top level after routing](runs/qra_top_final.png)
 
-The top level after detailed placement (run 3 in `runs/`): the SRAM field at
-the west, the six tiles in one row.
+The routed top level (run 6 in `runs/`): the SRAM field at the west, the six
+tiles in one row, the clock trunk along the north strip.
 
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS, run 5 in
-`runs/`). The top is routed and its sign-off run is under way; `tb/pending`
-and `signoff/pending` list what is open.
+`runs/`). The top is routed, its own checks pass and its sign-off groups pass
+but for DRC, which has not finished, so no whole run of the top has ended.
+`tb/pending` and `signoff/pending` list what is open.
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
 gives the state at the freeze and the fixed outlines. A later RTL change needs
@@ -23,18 +24,26 @@ a reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | measured | run |
-|---|---|---|---|
-| compute clock | 7.5 ns (133 MHz) | tile +0.66 ns, top +0.51 ns worst slack after placement (ideal clocks) | 2, 3 |
-| fabric clock | 15 ns (66 MHz) | met after placement | 3 |
-| `update_cycles * tiles / 6` | 18,900 | 17,762 at six tiles | bench `workload` |
-| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | tile bench |
-| tile utilization, aspect | about 60%, about 2:1 | 56% (placed), 1.98 | 2 |
-| top utilization, aspect | about 52%, about 2.5:1 | 52% (placed), 2.5 | 3 |
-| channels between tiles | 15 um at most | 10 um | 3 |
-| cells in all | about 121,000 | about 77,000 at synthesis (six tiles) | 1 |
-| clock insertion, skew, tile latency | 4.6 ns, 0.7 ns, 1.0 to 1.6 ns | not measured yet (no clock tree) | |
-| static IR drop | 3% per rail | not measured yet | |
+Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
+for setup and at the fast corner for hold.
+
+| target | limit | tile | top | run |
+|---|---|---|---|---|
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.217 ns), hold +0.100 ns | setup +0.393 ns, hold +0.145 ns | 5, 6 |
+| fabric clock | 15 ns | n/a | met | 6 |
+| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc and slack) | 6 |
+| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | bench `workload` |
+| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | tile bench |
+| utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 7 |
+| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 7 |
+| channels between tiles | 15 um at most | n/a | 10.08 um | 7 |
+| clock insertion | 4.6 ns | n/a | 2.839 ns | 7 |
+| clock skew | 0.7 ns | 0.180 ns | 0.226 ns | 5, 7 |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.348 ns in place | 7 |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 0.125% | 0.14% (VSS) | 5, 6 |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 5, 7 |
+| tile models against flat timing | 100 ps | n/a | 23 ps | 7 |
+| cells in all | about 121,000 | 11,695 | about 76,600 at synthesis (six tiles) | 1 |
 
 The raw cycle count is given because it grows a little less than in proportion
 to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
