@@ -16,7 +16,7 @@ tiles in one row, the clock trunk along the north strip.
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS, run 5 in
 `runs/`). The top is routed, its own checks pass and its sign-off groups pass
 but for DRC, which has not finished, so no whole run of the top has ended.
-`tb/pending` and `signoff/pending` list what is open.
+`signoff/pending` lists what is open.
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
 gives the state at the freeze and the fixed outlines. A later RTL change needs
