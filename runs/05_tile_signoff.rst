@@ -54,3 +54,8 @@ gave a latency of 1.165 to 1.332 ns with ``in_*`` flops no later than
 621, 620 and 621 flops that shift a pattern through unchanged. One mutant
 survives in ``qra_lockup`` (a lockup latch's input stuck at 1), which no
 functional run can reach; the scan shift simulation covers that latch.
+
+A second whole run, after the tile's outline was fixed in its settings (which
+rebuilt the same DEF and GDS byte for byte), also ended in SIGNOFF PASS, with
+28 checks passed and the record check's 14 figures within 2% of
+``signoff.csv``.
