@@ -47,6 +47,16 @@ shared their names with instances (``clock_east_half``), which the netlist
 reader refused. In the whole run on the later layout, power and ir ran, and
 the static drop read 0.14% on VSS. The
 logic group (size, structure, equiv, crossings, rtl) passed, and LVS passed.
-The kit's DRC with its extra rules had not finished after more than 90
-minutes when this record was written, so DRC of the top is not yet judged,
-and no whole run of the top has ended.
+The kit's DRC with its extra rules took 108 minutes on the first routed top
+(6,454 s) and found 5 markers of one rule:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 6454 s
+            fail rule/M1.e: 5 of 'M1.e Min. space of Metal1 lines if, at least one
+            line is wider than 0.15 um and the parallel run is more than 1.0 um is
+            0.22 um' at (68.93, 685.20), (538.28, 685.20), (457.88, 685.20) and 2 more
+
+All five lie on one row at y = 685.20 um. Their cause has not been read yet.
+A whole run on the final layout was started and had not ended when this
+record was written, so no whole run of the top has ended.

@@ -14,8 +14,9 @@ The routed top level (run 6 in `runs/`): the SRAM field at the west, the six
 tiles in one row, the clock trunk along the north strip.
 
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS, run 5 in
-`runs/`). The top is routed, its own checks pass and its sign-off groups pass
-but for DRC, which has not finished, so no whole run of the top has ended.
+`runs/`). The top is routed and its own checks pass. Its sign-off, run by groups, found
+5 Metal1 spacing markers (M1.e) in DRC, and no whole run of the top has ended
+yet.
 `signoff/pending` lists what is open.
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
