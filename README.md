@@ -30,7 +30,7 @@ for setup and at the fast corner for hold.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.217 ns), hold +0.100 ns | setup +0.393 ns, hold +0.145 ns | 5, 6 |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.217 ns), hold +0.100 ns | setup +0.30 ns, hold +0.13 ns (flow, extracted) | 5, 6 |
 | fabric clock | 15 ns | n/a | met | 6 |
 | port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc and slack) | 6 |
 | `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | bench `workload` |
