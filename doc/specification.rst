@@ -449,7 +449,9 @@ Top
   and prior ports are on the west edge, AHB-Lite and test ports on the south
   edge, and ``clk`` with ``rst_n`` on the north edge at the east corner. The
   FIFOs sit at the west edge, the AHB slave and synchronizers at the south
-  edge near the west, and the return path runs along the south strip.
+  edge near the west, and the return path runs along the south strip. On the routed top the placer put
+  the return path's east and middle stages in the north strip above tiles 0
+  and 1 instead. Timing closes there, and no placement region holds them yet.
 
 Both outlines are fixed at RTL freeze from the measured cell areas.
 
@@ -467,9 +469,11 @@ Insertion from the port to any flop or SRAM is at most 4.6 ns and skew at most
 - the tile clock pins within 0.1 ns of each other,
 - every top flop and SRAM within 0.1 ns of the mean tile flop arrival.
 
-That sums to 0.6 ns. The tile pins are planned at about 2.0 ns and every flop
-and SRAM at about 3.3 ns, which the 5.3 mm route from the port to the far
-SRAMs needs.
+That sums to 0.6 ns. The plan put the tile pins at about 2.0 ns and every
+flop and SRAM at about 3.3 ns. The built trunk runs on Metal3 to Metal5 and
+is faster: on the routed top the tile pins arrive at 1.29 to 1.32 ns, the
+mean tile flop at 2.54 ns, and every top flop and SRAM within -0.05 to +0.02
+ns of it, with an insertion of 2.83 ns and a skew of 0.20 ns.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer

@@ -57,6 +57,22 @@ The kit's DRC with its extra rules took 108 minutes on the first routed top
             line is wider than 0.15 um and the parallel run is more than 1.0 um is
             0.22 um' at (68.93, 685.20), (538.28, 685.20), (457.88, 685.20) and 2 more
 
-All five lie on one row at y = 685.20 um. Their cause has not been read yet.
-A whole run on the final layout was started and had not ended when this
-record was written, so no whole run of the top has ended.
+All five lay on one row at y = 685.20 um, where the top's Metal1 wires ran
+0.2 um below banks 1 and 5, whose edge Metal1 is wide and needs 0.22 um, a
+rule the router does not apply. A 1 um Metal1 obstruction around each SRAM
+took the count of such top Metal1 shapes from 15 to 0.
+
+The whole run on the final layout (the GDS that a clean build of the
+committed files reproduces byte for byte) then ended:
+
+::
+
+    SIGNOFF FAIL qra_top: 29 passed; failed: record; open: mutants
+    figures: setup_slack_ns=0.558545 hold_slack_ns=0.142814 drc_violations=0
+             router_violations=0 ir_drop_pct=0.143 power_mw=123.5
+             clock_skew_ns=0.0688 utilisation_pct=52.05 all_levels_cells=74907
+
+Every layout, timing, logic and deck check passed, DRC with its extra rules
+included (122 minutes). ``record`` fails only because ``signoff.csv`` has no
+row for the top; a run with ``--record`` takes about 2 h 10 min and was not
+started in this session. ``mutants`` is the listed miss of 24 of 30.

@@ -17,14 +17,13 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 3a   qra_top   placement  +0.512      0           not run  not run     n/a    3,420,707
 4    qra_tile  route      +0.217 (1)  0           +0.100   0           0      273,900
 5    qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
-6    qra_top   route      +0.302      0           +0.132   0           n/a    3,430,909 (2)
+6    qra_top   sign-off   +0.559      0           +0.143   0           0      3,430,909 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
 borrow time.
 
-(2) cell area of the top's own cells with the SRAM and tile outlines; DRC
-of the top has not finished (record 6).
+(2) design area of the top's own cells with the SRAM and tile outlines.
 
 Records:
 

@@ -1,7 +1,8 @@
 include = "signoff/qra_top.limits.toml"
 design = "design.json"
 
-# The kit's latch-up rules alone run about an hour on the top's 6.7 mm2.
+# The kit's decks with their extra rules take about two hours on the top's
+# 6.7 mm2, near the time-out of three.
 patience = 2
 
 [files]

@@ -14,9 +14,9 @@ The routed top level (run 6 in `runs/`): the SRAM field at the west, the six
 tiles in one row, the clock trunk along the north strip.
 
 **Status: not signed off.** The tile is signed off (SIGNOFF PASS, run 5 in
-`runs/`). The top is routed and its own checks pass. Its sign-off, run by groups, found
-5 Metal1 spacing markers (M1.e) in DRC, and no whole run of the top has ended
-yet.
+`runs/`). The top is routed and its own checks pass. Its whole sign-off run passed 29
+checks, DRC and LVS included, and failed only `record` (its figures are not
+recorded yet), with the mutation bar open at 24 of 30 (run 6).
 `signoff/pending` lists what is open.
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
@@ -30,7 +30,7 @@ for setup and at the fast corner for hold.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.217 ns), hold +0.100 ns | setup +0.30 ns, hold +0.13 ns (flow, extracted) | 5, 6 |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.217 ns), hold +0.100 ns | setup +0.559 ns, hold +0.143 ns | 5, 6 |
 | fabric clock | 15 ns | n/a | met | 6 |
 | port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc and slack) | 6 |
 | `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | bench `workload` |
