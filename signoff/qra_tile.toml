@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a mux-D scan flop after synthesis and stitches the chains between the lockup latches"
+
+# scan path of the RTL, from scan_in through both lockup latches to scan_out
+[[extra_bench]]
+top = "qra_tile_scanpath_tb"
+files = ["tb/qra_tile_scanpath_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

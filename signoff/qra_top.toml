@@ -99,3 +99,9 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_start_reset.stages"]
 reason = "hresetn also clears the clk end of the start crossing, through a reset synchronizer on clk"
+
+# scan path of the RTL, from scan_in[3:0] through the lockup latches of every tile to scan_out[3:0]
+[[extra_bench]]
+top = "qra_top_scanpath_tb"
+files = ["tb/qra_top_scanpath_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
