@@ -42,6 +42,15 @@ tiles from west to east, ``scan_in[4]`` covers the top's ``clk`` flops and
 ``scan_in[5]`` its ``hclk`` flops. The SRAMs' BIST pins are tied inactive
 inside the block.
 
+Fill
+====
+
+The GDS holds filler cells but no metal or active fill. Its densities
+therefore lie below the kit's minimums: over the whole block Activ is at 31%
+(minimum 35%), Metal1 at 21%, Metal2 to Metal5 at 6 to 12% (minimum 35%) and
+TopMetal1 at 20% (minimum 25%). The chip must add fill over the block at
+assembly.
+
 Views
 =====
 
