@@ -306,7 +306,7 @@ handoff:
 		cp $(BUILD_ROOT)/$$level/10_final.v $(HANDOFF)/$$level.v; \
 		cp $(BUILD_ROOT)/$$level/10_final_slow.spef $(HANDOFF)/$${level}_slow.spef; \
 		cp $(BUILD_ROOT)/$$level/10_final_fast.spef $(HANDOFF)/$${level}_fast.spef; \
-		cp $(BUILD_ROOT)/$$level/views/* $(HANDOFF)/; \
+		cp $(BUILD_ROOT)/$$level/views/*.lef $(BUILD_ROOT)/$$level/views/*.lib $(HANDOFF)/; \
 		cp constraints/$$level.sdc $(HANDOFF)/; \
 	done
 
