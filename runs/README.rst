@@ -18,6 +18,10 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 4    qra_tile  route      +0.217 (1)  0           +0.100   0           0      273,900
 5    qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
 6    qra_top   sign-off   +0.559      0           +0.143   0           0      3,430,909 (2)
+8    qra_top   sign-off   +0.559      0           +0.143   0           0      3,430,909 (2)
+10   both      sign-off   as 5 and 8  0           as 5, 8  0           0      as 5 and 8
+11   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
+11   qra_top   sign-off   +0.559      0           +0.143   0           0      3,430,909 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -34,3 +38,7 @@ Records:
 - `05_tile_signoff.rst`: SIGNOFF PASS of the tile, figures in `signoff.csv`
 - `06_top_back_end.rst`: top clock trunk, routing and its sign-off by groups
 - `07_own_checks.rst`: the project's own checks on both levels
+- `08_top_record.rst`: the top's run with ``--record``, and the antenna probe
+- `09_scan_path_benches.rst`: scan-path benches against the lockup-latch mutants
+- `10_clean_signoff.rst`: ``make signoff`` from a clone, hand-off and density probe
+- `11_final_signoff.rst`: whole runs after run 9, tile PASS and top OPEN (mutants)

@@ -13,11 +13,14 @@ two streaming ports and an AHB-Lite slave on a 66 MHz fabric clock.
 The routed top level (run 6 in `runs/`): the SRAM field at the west, the six
 tiles in one row, the clock trunk along the north strip.
 
-**Status: not signed off.** The tile is signed off (SIGNOFF PASS, run 5 in
-`runs/`). The top is routed and its own checks pass. Its whole sign-off run passed 29
-checks, DRC and LVS included, and failed only `record` (its figures are not
-recorded yet), with the mutation bar open at 24 of 30 (run 6).
-`signoff/pending` lists what is open.
+**Status: not signed off.** The tile is signed off (SIGNOFF PASS, runs 5
+and 11 in `runs/`). The top's whole sign-off run ends in SIGNOFF OPEN: 30
+checks pass, DRC and LVS included, and `mutants` stays open at 25 of 30
+caught against a bar of 26 (runs 8, 9 and 11). Its figures are recorded in
+`runs/signoff.csv`.
+`make signoff` rebuilds both levels from a clean checkout byte for byte and
+runs all of this (run 10). `signoff/pending` lists what is open, and the
+section "Open items" below the rest.
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
 gives the state at the freeze and the fixed outlines. A later RTL change needs
@@ -38,9 +41,9 @@ for setup and at the fast corner for hold.
 | utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 7 |
 | aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 7 |
 | channels between tiles | 15 um at most | n/a | 10.08 um | 7 |
-| clock insertion | 4.6 ns | n/a | 2.839 ns | 7 |
-| clock skew | 0.7 ns | 0.180 ns | 0.226 ns | 5, 7 |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.348 ns in place | 7 |
+| clock insertion | 4.6 ns | n/a | 2.832 ns | 10 |
+| clock skew | 0.7 ns | 0.180 ns | 0.202 ns | 5, 10 |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.349 ns in place | 10 |
 | static IR drop | 3% per rail (tile 2%, top 1%) | 0.125% | 0.14% (VSS) | 5, 6 |
 | routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 5, 7 |
 | tile models against flat timing | 100 ps | n/a | 23 ps | 7 |
@@ -48,6 +51,23 @@ for setup and at the fast corner for hold.
 
 The raw cycle count is given because it grows a little less than in proportion
 to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
+
+## Open items
+
+- Mutation at the top: 25 of 30 caught, bar 26 (24 of 30 at a release, where
+  the scan-path bench does not count). Five survivors drop a reset that the
+  running clock restores within one cycle of a reset of the specified length,
+  or cut `rst_n` from the start crossing's reset; no in-specification test
+  reaches them, and the proof that would set them aside stays undecided.
+- No metal or active fill: densities are below the kit's minimums (run 10); the
+  chip adds fill (integration notes, "Fill").
+- The return path's east and middle stages are placed in the north strip, not
+  the south strip of the plan; timing closes without a placement region.
+- Two Metal2 minimum-area shapes at the tiles' outer pins pass at 0.1449 um2
+  against 0.144.
+- Bench: functional behaviour in test mode (reset bypass) is not simulated;
+  `prior_data` is unknown after reset (valid-qualified data); the `CYCLES`
+  bound for M = 48 only catches an over-count of 5 cycles or more.
 
 ## Tools
 
@@ -61,8 +81,8 @@ Verilator) for pictures and the rest. The PDK is IHP SG13G2 in `$PDK_ROOT`.
 
     make test
 
-CI runs it through `.ci/run`. It runs the sign-off command's lock, design and
-bench checks at both levels, the tile's flow through stitching with its log
+CI runs it through `.ci/run`. It runs the sign-off command's lock, design,
+bench, coverage and mutants checks at both levels, the tile's flow through stitching with its log
 checks, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels and the floorplan check.
 
