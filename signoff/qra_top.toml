@@ -37,16 +37,17 @@ lib = { slow = "build/qra_tile/views/qra_tile_slow.lib", typical = "build/qra_ti
 
 # budgets of the ports that the specification sets beside the locked ones
 [[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.1, 6.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = "*"
 input_ns = [0.1, 1.5]
 output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
-
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.1, 6.8]
 
 # scan, added by the layout flow
 [[inserted]]
