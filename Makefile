@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
-.PHONY: all synth floorplan scan pdn gpl stitch place cts grt route final gds views ci-flow stage-checks eq \
+.PHONY: all synth floorplan scan pdn gpl stitch place cts grt route eco final gds views ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions clean FORCE
 
@@ -70,7 +70,7 @@ $(NETLIST): $(RESULTS)/synth/inputs.stamp
 # Layout
 # Each stage is a script in flow/ that reads the previous stage's database
 # and writes its own. A stage redoes when the hash of its inputs changes.
-STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place 7_cts 8_grt 9_route 10_final
+STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place 7_cts 8_grt 9_route 9_1_eco 10_final
 SCRIPT_1_floorplan = flow/floorplan.tcl
 SCRIPT_2_scan = flow/scan_swap.tcl
 SCRIPT_3_pdn = flow/pdn.tcl
@@ -80,6 +80,7 @@ SCRIPT_6_place = flow/detail_place.tcl
 SCRIPT_7_cts = flow/cts.tcl
 SCRIPT_8_grt = flow/global_route.tcl
 SCRIPT_9_route = flow/detail_route.tcl
+SCRIPT_9_1_eco = flow/eco.tcl
 SCRIPT_10_final = flow/finish.tcl
 INPUT_1_floorplan = $(NETLIST)
 INPUT_2_scan = $(RESULTS)/1_floorplan.odb
@@ -90,7 +91,8 @@ INPUT_6_place = $(RESULTS)/5_stitch.odb
 INPUT_7_cts = $(RESULTS)/6_place.odb
 INPUT_8_grt = $(RESULTS)/7_cts.odb
 INPUT_9_route = $(RESULTS)/8_grt.odb
-INPUT_10_final = $(RESULTS)/9_route.odb
+INPUT_9_1_eco = $(RESULTS)/9_route.odb
+INPUT_10_final = $(RESULTS)/9_1_eco.odb
 HELPERS_7_cts = flow/clock_arrival.tcl
 HELPERS_10_final = flow/clock_arrival.tcl
 STAGE_ENV = LEVEL=$(LEVEL) BUILD=$(RESULTS) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC))
@@ -105,13 +107,14 @@ place: $(RESULTS)/6_place.odb
 cts: $(RESULTS)/7_cts.odb
 grt: $(RESULTS)/8_grt.odb
 route: $(RESULTS)/9_route.odb
+eco: $(RESULTS)/9_1_eco.odb
 final: $(RESULTS)/10_final.odb
 
 .SECONDEXPANSION:
 $(RESULTS)/%.stamp: $$(INPUT_$$*) FORCE
 	@scripts/stamp $@ $(SCRIPT_$*) $(FLOW_COMMON) $(HELPERS_$*) $(INPUT_$*) '=$(PLACE_ROUTE) $(STAGE_ENV)'
 
-$(RESULTS)/%.odb: $(RESULTS)/%.stamp
+$(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)/%.stamp
 	@mkdir -p $(LOGS)
 	@echo "$* of $(LEVEL), log in $(LOGS)/$*.log"
 	@$(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/$*.log $(SCRIPT_$*) > /dev/null 2>&1 || \

@@ -16,9 +16,3 @@ puts "router violations: [detailed_route_num_drvs]"
 check_antennas -report_file $build/9_route_antenna.rpt
 report_wire_length -detailed_route -summary
 save_stage 9_route
-
-# The top's clock is trimmed on this extraction in the next stage.
-if {[info exists clock_balance_on_extraction] && $clock_balance_on_extraction} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build/9_route.spef
-}

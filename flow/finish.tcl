@@ -4,28 +4,22 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clock_arrival.tcl
 
 read_libraries
-read_db $build/9_route.odb
+read_db $build/9_1_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_wire_values
 
 # clock trim
-# The top reads the extraction of its routed layout. If a sink of the top
-# lies too far from the tile flops, the tiles' root and the groups' drivers
-# and delay cells are sized again, hold is repaired on the extracted wires,
-# and the nets of every cell that this changes, adds or moves are routed
-# anew.
+# The top reads the extraction that the ECO stage made of its layout. If a
+# sink of the top lies too far from the tile flops, the tiles' root and the
+# groups' drivers and delay cells are sized again, hold is repaired on the
+# extracted wires, and the nets of every cell that this changes, adds or
+# moves are routed anew.
 if {[info exists clock_balance_on_extraction] && $clock_balance_on_extraction} {
   source $flow_dir/clock_balance.tcl
   proc refresh {} {}
-  set channel [open $build/9_route.spef]
-  set spef [read $channel]
-  close $channel
-  foreach {corner scale} $capacitance_scale {
-    set channel [open $build/9_route_$corner.spef w]
-    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $channel
-    read_spef -corner $corner $build/9_route_$corner.spef
+  foreach corner [dict keys $capacitance_scale] {
+    read_spef -corner $corner $build/9_1_eco_$corner.spef
   }
   puts [report_balance]
   if {[balance_error] > $clock_trim_limit} {

@@ -9,7 +9,7 @@ if {[info exists ::env(BUILD_ROOT)]} {
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-set flow_stages {10_final 9_route 8_grt 7_cts 6_place 5_stitch 4_gpl 3_pdn 2_scan 1_floorplan}
+set flow_stages {10_final 9_1_eco 9_route 8_grt 7_cts 6_place 5_stitch 4_gpl 3_pdn 2_scan 1_floorplan}
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set corner_libs [dict create \
   slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

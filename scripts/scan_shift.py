@@ -20,7 +20,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_ROOT", PROJECT / "build")).resolve()
 WORK = BUILD / "own_checks" / "scan_shift"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-STAGES = ["10_final", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
+STAGES = ["10_final", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 CHAINS = {"qra_tile": 4, "qra_top": 6}
 
