@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
-.PHONY: all synth floorplan scan pdn gpl stitch place cts grt route final gds views ci-flow stage-checks eq \
+.PHONY: all synth floorplan scan pdn gpl stitch place cts grt route final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions clean FORCE
 
@@ -121,14 +121,22 @@ $(RESULTS)/%.odb: $(RESULTS)/%.stamp
 # Views of a routed level for the level above
 # The abstract and each corner's timing view are written in sessions of their own.
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
 VIEW_STAGE = 10_final
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(LEVEL)_$(corner).lib) \
 	$(RESULTS)/views/$(LEVEL).lef
+MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(RESULTS)/views/$(LEVEL)_$(mode).sdc)
+
+# The top's timing views and constraints also read the SRAMs and tiles at each corner.
+VIEW_MACRO_LIBS_qra_top = $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \
+	$(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib)
+VIEW_MACRO_LIBS = $(VIEW_MACRO_LIBS_$(LEVEL))
 
 views: $(VIEW_FILES)
+sdc: $(MODE_SDC_FILES)
 
-$(RESULTS)/views/%.hash: $(RESULTS)/$(VIEW_STAGE).odb FORCE
-	@scripts/stamp $@ flow/abstract.tcl $(FLOW_COMMON) $< '=$(PLACE_ROUTE) $(STAGE_ENV)'
+$(RESULTS)/views/%.hash: $(RESULTS)/$(VIEW_STAGE).odb $(VIEW_MACRO_LIBS) FORCE
+	@scripts/stamp $@ flow/abstract.tcl $(FLOW_COMMON) $< $(VIEW_MACRO_LIBS) '=$(PLACE_ROUTE) $(STAGE_ENV)'
 
 define write_view
 	@mkdir -p $(LOGS)
@@ -143,6 +151,18 @@ $(RESULTS)/views/$(LEVEL)_%.lib: $(RESULTS)/views/%.hash
 
 $(RESULTS)/views/$(LEVEL).lef: $(RESULTS)/views/abstract.hash
 	$(call write_view,abstract)
+
+# Constraints of each mode with the project's variables resolved, for the hand-off
+$(RESULTS)/views/%.sdc.stamp: $(RESULTS)/$(VIEW_STAGE).odb $(VIEW_MACRO_LIBS) FORCE
+	@scripts/stamp $@ flow/mode_sdc.tcl $(FLOW_COMMON) $< $(RESULTS)/$(VIEW_STAGE)_slow.spef \
+		$(RESULTS)/$(VIEW_STAGE)_fast.spef $(VIEW_MACRO_LIBS) '=$(PLACE_ROUTE) $(STAGE_ENV)'
+
+$(RESULTS)/views/$(LEVEL)_%.sdc: $(RESULTS)/views/%.sdc.stamp
+	@mkdir -p $(LOGS)
+	@echo "$* constraints of $(LEVEL), log in $(LOGS)/sdc_$*.log"
+	@SIGNOFF_MODE=$* VIEW_STAGE=$(VIEW_STAGE) $(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/sdc_$*.log \
+		flow/mode_sdc.tcl > /dev/null 2>&1 || { tail -n 30 $(LOGS)/sdc_$*.log; exit 1; }
+	@test -f $@ || { echo "the $* constraints wrote no $@"; exit 1; }
 
 # Stream
 # The final DEF goes to GDS with the kit's cell layouts merged in.
@@ -175,7 +195,7 @@ HELPERS_7_cts = flow/clock_balance.tcl
 HELPERS_8_grt = flow/clock_balance.tcl
 HELPERS_10_final += flow/clock_balance.tcl
 
-$(TILE_VIEW_FILES):
+$(TILE_VIEW_FILES) $(BUILD_ROOT)/qra_tile/views/qra_tile_typ.lib:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile views
 endif
 
@@ -293,22 +313,30 @@ tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py
 
 # Hand-off views
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered in one
-# folder for chip integration.
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered afresh in
+# one folder for chip integration, with their checksums.
 HANDOFF = $(BUILD_ROOT)/handoff
+HANDOFF_LEVELS = qra_tile qra_top
 
 handoff:
-	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views
-	$(MAKE) --no-print-directory LEVEL=qra_top final gds views
-	mkdir -p $(HANDOFF)
-	for level in qra_tile qra_top; do \
-		cp $(BUILD_ROOT)/$$level/10_final.gds $(HANDOFF)/$$level.gds; \
-		cp $(BUILD_ROOT)/$$level/10_final.v $(HANDOFF)/$$level.v; \
-		cp $(BUILD_ROOT)/$$level/10_final_slow.spef $(HANDOFF)/$${level}_slow.spef; \
-		cp $(BUILD_ROOT)/$$level/10_final_fast.spef $(HANDOFF)/$${level}_fast.spef; \
-		cp $(BUILD_ROOT)/$$level/views/*.lef $(BUILD_ROOT)/$$level/views/*.lib $(HANDOFF)/; \
-		cp constraints/$$level.sdc $(HANDOFF)/; \
+	@for level in $(HANDOFF_LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$$level final gds views sdc || exit 1; \
 	done
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@set -e; for level in $(HANDOFF_LEVELS); do \
+		from=$(BUILD_ROOT)/$$level; \
+		cp $$from/$(VIEW_STAGE).gds $(HANDOFF)/$$level.gds; \
+		cp $$from/$(VIEW_STAGE).v $(HANDOFF)/$$level.v; \
+		cp $$from/views/$$level.lef $(HANDOFF)/; \
+		for corner in $(VIEW_CORNERS); do cp $$from/views/$${level}_$$corner.lib $(HANDOFF)/; done; \
+		cp $$from/$(VIEW_STAGE).spef $(HANDOFF)/$${level}_nominal.spef; \
+		cp $$from/$(VIEW_STAGE)_slow.spef $(HANDOFF)/$${level}_slow.spef; \
+		cp $$from/$(VIEW_STAGE)_fast.spef $(HANDOFF)/$${level}_fast.spef; \
+		for mode in $(VIEW_MODES); do cp $$from/views/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	done
+	@cd $(HANDOFF) && md5sum $$(ls) > MD5SUMS
+	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)
 
 versions:
 	@$(TOOL_VERSIONS)

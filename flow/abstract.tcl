@@ -12,6 +12,14 @@ file mkdir $build/views
 
 if {$view eq "abstract"} {
   read_db $build/$stage.odb
+
+  # A port on a clock net is a clock pin in the view, so that the level
+  # above treats it as a sink of its tree. Only this session changes.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "CLOCK"} {
+      $bterm setSigType CLOCK
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 } else {
   # Each corner is timed on its own extraction, the typical one on the
@@ -23,6 +31,20 @@ if {$view eq "abstract"} {
   }
   lassign [dict get $corner_files $view] liberty suffix
   read_liberty $kit_dir/sg13g2_stdcell/lib/$liberty
+
+  # Macros at the same corner, or their clock pins and every port path
+  # through them drop out of the view. The settings name only their slow and
+  # fast libraries, and the typical ones lie beside the slow ones.
+  if {$view eq "typ"} {
+    set macro_files [lmap file [dict get $macro_libs slow] {
+      string map {_slow_1p08V_125C.lib _typ_1p20V_25C.lib _slow.lib _typ.lib} $file
+    }]
+  } else {
+    set macro_files [dict get $macro_libs $view]
+  }
+  foreach file $macro_files {
+    read_liberty $file
+  }
   read_db $build/$stage.odb
 
   # The driving cell would be counted into every arc of the view.
