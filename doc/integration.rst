@@ -2,45 +2,160 @@
 Integration notes
 =================
 
-The QR array is delivered as one hard block, ``qra_top``, with its tiles
-already inside. These notes say what the chip needs to do around it.
+The QR array is delivered as one hard block, ``qra_top``, with its six tiles
+and eight SRAMs already inside. It is 4,074.24 x 1,640.52 um and runs on two
+clocks, ``clk`` at 133 MHz for the computation and ``hclk`` at 66 MHz for its
+AHB-Lite slave. These notes say what the chip has to do around it.
 
 Placement and pins
 ==================
 
-The block is a rectangle about 2.5 times as wide as tall. The factor and prior
-ports are on the west edge, facing the front-end linearization unit. AHB-Lite,
-``hclk``, ``hresetn`` and the test ports are on the south edge, toward the
-fabric. ``clk`` and ``rst_n`` enter on the north edge at the east corner,
-nearest the chip's clock input pad. Signal pins are on Metal2 to Metal5.
+The block is placed as it is drawn, without rotation or mirroring, so that
+the factor and prior ports face the front-end linearization unit on the west
+and the AHB-Lite port faces the fabric on the south. Its pins sit on the
+boundary, 0.72 um deep, at a pitch of 1.92 um.
 
-The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``). The chip grid must join them from TopMetal2, which the block leaves
-free. The static drop inside the block is at most 1% at the top level and 2%
-inside the tiles, so the chip grid may drop at most the rest of the 3% that
-the block's supplies allow.
+=======  =========  ================  =================================================
+edge     layer      along the edge    ports
+=======  =========  ================  =================================================
+west     Metal3     y 1,324 to 1,465  ``factor_*``, ``prior_*``
+south    Metal4     x 527 to 695      ``hclk``, ``hresetn``, ``ahb_*``
+south    Metal4     x 1,052 to 1,066  ``test_mode``, ``scan_en``, ``scan_in[5:0]``
+south    Metal4     x 3,906 to 3,916  ``scan_out[5:0]``
+north    Metal4     x 3,951 to 3,953  ``rst_n``, ``clk``
+=======  =========  ================  =================================================
 
-Clocks and resets
-=================
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block,
+so the chip routes over it on TopMetal2 only. The block's own TopMetal1
+carries nothing but its supply pins.
 
-``clk`` is 133 MHz and ``hclk`` 66 MHz, with no phase relation. The block's
-insertion delay from ``clk`` to its flops and SRAMs is at most 4.6 ns, and its
-internal skew at most 0.7 ns. The port budgets are counted from the mean clock
-arrival at the port registers, so the chip's constraints should use the same
-reference.
+Supply
+======
 
-``rst_n`` may be asserted at any time and is synchronized inside. ``hresetn``
-must be deasserted on an ``hclk`` edge, as AHB-Lite fabrics do. The minimum
-lengths are 60 ns for ``rst_n`` and 30 ns for ``hresetn``.
+``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 4 um wide, 101
+of ``VDD`` and 102 of ``VSS`` at a pitch of 40 um each, from y 7.34 to
+1,633.18 um. The chip grid joins them from horizontal TopMetal2 straps,
+with vias on the straps. The obstruction on TopMetal1 overlaps these pins,
+as it does in the tiles' abstract on Metal5, where the block's own grid
+joins the tiles in the same way.
+
+The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
+tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
+ideal supplies at its own pins (run 11):
+
+=========  ===========  ==========  ======
+level      worst rail   drop        share
+=========  ===========  ==========  ======
+qra_tile   ``VDD``      1.50 mV     2.0%
+qra_top    ``VSS``      1.72 mV     1.0%
+=========  ===========  ==========  ======
+
+At a tile cell the two drops add, to at most 3.2 mV (0.27%). Measured
+against the whole 3%, that leaves 32.8 mV (2.73%) for the chip grid from
+the pads to the block's TopMetal1 pins. On the planned shares the block
+takes all of the 3%, so a chip that books its own grid against the same 3%
+should book the measured figures and not the shares.
+
+Clocks
+======
+
+``clk`` and ``hclk`` have no phase relation, and the chip must time them as
+asynchronous. Every path between them inside the block ends in a
+synchronizer or is sampled under one.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from its clock pins. That arrival is what the chip should
+give its own registers that talk to the block:
+
+=======  ======  ==========  ==========  =========
+clock    corner  mean        insertion   skew
+=======  ======  ==========  ==========  =========
+clk      slow    2.53 ns     2.83 ns     0.20 ns
+clk      typ     1.62 ns
+clk      fast    1.11 ns
+hclk     slow    0.41 ns
+hclk     typ     0.26 ns
+hclk     fast    0.17 ns
+=======  ======  ==========  ==========  =========
+
+The mean arrivals are those of run 11. Insertion and skew are measured from
+the ``clk`` pin to every flop and SRAM of the block, tiles included (run 10,
+the 4.6 ns and 0.7 ns targets). The chip therefore delivers ``clk`` to the
+block's pin about 2.5 ns ahead of its own registers on the factor and prior
+ports at the slow corner, for example by treating the pin as a clock sink
+with the insertion that the Liberty views give (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``). ``hclk`` needs the same at 0.4 ns.
+
+If the chip instead clocks the block's pin at the same time as its own
+registers, the block's insertion is taken from the chip. ``prior_data``
+then leaves the chip 2.2 ns at the slow corner rather than 3.4 ns, and every
+``clk`` input must be held for up to 2.0 ns after the pin's edge at the slow
+corner and 0.9 ns at the fast one, against the 0.1 ns that the budgets ask.
+
+Resets
+======
+
+Both resets are active low.
+
+``rst_n`` may be asserted at any time. It is taken into each domain through
+a reset synchronizer, so it needs no timing relation to either clock. It
+must be held low for at least 60 ns (4 ``hclk`` cycles), which covers the
+synchronizers of both clocks. The compute domain leaves reset within 3
+``clk`` edges of its release, and ``STATUS.RESET`` clears within 3 ``hclk``
+edges.
+
+``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite fabrics do,
+within the port budget of the other AHB inputs (6.8 ns after the edge). It
+must be held low for at least 30 ns (2 ``hclk`` cycles). Both resets
+together need 60 ns. During scan shift both are held high, and with
+``test_mode`` high every flop takes its reset straight from the port.
 
 Test
 ====
 
-Tie ``test_mode`` and ``scan_en`` low in functional use. In scan shift both
-clocks run at 25 MHz. There are six chains: ``scan_in[3:0]`` run through all
-tiles from west to east, ``scan_in[4]`` covers the top's ``clk`` flops and
-``scan_in[5]`` its ``hclk`` flops. The SRAMs' BIST pins are tied inactive
-inside the block.
+``test_mode`` and ``scan_en`` are tied low in functional use. In scan shift
+both are high, both clocks run at 25 MHz, and every clock gate is open. The
+block has six mux-D chains (run 10):
+
+=====  ===============================  =====  ======  ==========================
+chain  ports                            clock  length  contents
+=====  ===============================  =====  ======  ==========================
+0      ``scan_in[0]``, ``scan_out[0]``  clk    3,720   tiles 0 to 5, west to east
+1      ``scan_in[1]``, ``scan_out[1]``  clk    3,726   tiles 0 to 5, west to east
+2      ``scan_in[2]``, ``scan_out[2]``  clk    3,720   tiles 0 to 5, west to east
+3      ``scan_in[3]``, ``scan_out[3]``  clk    3,726   tiles 0 to 5, west to east
+4      ``scan_in[4]``, ``scan_out[4]``  clk    1,608   the top's ``clk`` flops
+5      ``scan_in[5]``, ``scan_out[5]``  hclk   69      the top's ``hclk`` flops
+=====  ===============================  =====  ======  ==========================
+
+A full load of the longest chain takes 3,726 shift cycles, 149 us at 25 MHz.
+Chains 0 to 3 leave each tile through a lockup latch that is open while
+``clk`` is low, so ``scan_out[3:0]`` change after the falling edge and must
+be strobed late in the cycle. ``scan_out[5:4]`` change after the rising
+edge.
+
+SRAM test
+---------
+
+Scan reaches the logic around the eight SRAMs but not their arrays, and the
+BIST port of each SRAM is tied inactive inside the block, so the chip has
+no structural access to them. In this release the arrays are tested through
+the block's own function. The tester runs a few full updates (N = 80, M = 0)
+whose input matrices write each used word of every bank with both values of
+each bit, for example a random matrix and its complement, and compares the
+prior output with the C model, which the block matches bit for bit. A load
+of 80 rows writes and then reads 240 of the 256 words of each bank, and the
+other 16 are never used. An update with its load takes about 19,700
+``clk`` cycles, or 150 us.
+
+This is expected to find stuck bits and address faults in the used words,
+but it is no March test, and it does not cover coupling between cells or
+retention. The chip has to give the tester access to the factor and prior
+ports and the AHB-Lite slave at speed, either through a test multiplexer or
+through its own processor, and store the expected results. A structural test
+would need the BIST ports brought out of the block for the chip's memory
+BIST controller, or a controller inside the block. Either is an RTL change
+for a later release.
 
 Fill
 ====
@@ -51,9 +166,83 @@ therefore lie below the kit's minimums: over the whole block Activ is at 31%
 TopMetal1 at 20% (minimum 25%). The chip must add fill over the block at
 assembly.
 
-Views
-=====
+Timing views
+============
 
-The hand-off holds the GDS, the LEF abstract, the netlist, Liberty at the slow
-(1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, SPEF and the SDC of
-each mode. ``make handoff`` builds them from the repository.
+The Liberty views describe each level as one cell at the slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, with the
+SRAMs and tiles inside the top timed at the same corner. They are written in
+the functional clocking with ``scan_en`` left free, so the scan ports have
+arcs too. Every arc is referred to the block's clock pin and so includes the
+insertion above.
+
+The table compares the top's port arcs with the port budgets, for the worst
+port of each group. A setup time at an input, with the mean arrival added,
+must be no larger than the period less the input budget, and a
+clock-to-output delay, with the mean arrival taken off, no larger than the
+period less the output budget. Setup and clock-to-output are read from the
+slow view and hold from the fast view, with 0.1 ns slews and 20 fF of load.
+Hold at an input, with the mean arrival taken off, must be no larger than the
+0.1 ns that the chip holds its data, and the fast clock-to-output, with the
+mean arrival taken off, at least 0.
+
+=================================  =====  ======  =====  ======  ======  ===========
+ports                              clock  budget  limit  arc     margin  hold
+                                          (ns)    (ns)   (ns)    (ns)    margin (ns)
+=================================  =====  ======  =====  ======  ======  ===========
+``factor_valid``, ``factor_data``  clk    3.0     4.5    0.57 s  +1.40   +0.28
+``factor_ready``                   clk    3.0     4.5    3.94 o  +3.09   +0.45
+``prior_ready``                    clk    3.4     4.1    0.21 s  +1.36   +0.33
+``prior_valid``, ``prior_data``    clk    3.4     4.1    5.27 o  +1.37   +0.28
+AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    1.51 s  +6.29   +0.29
+``ahb_hrdata``                     hclk   6.8     8.2    3.03 o  +5.57   +0.30
+=================================  =====  ======  =====  ======  ======  ===========
+
+(s: setup time, o: clock-to-output delay)
+
+The views leave out the block's bounds on paths between ``clk`` and
+``hclk`` and from ``hresetn`` to ``clk``, because those name a clock as
+their end. The arcs that remain between the two clocks belong to the
+synchronizers and need no timing in the chip once the clocks are declared
+asynchronous. ``rst_n`` has arcs only to its reset synchronizers.
+
+Hand-off
+========
+
+``make handoff`` builds both levels from the repository and gathers the
+hand-off into ``build/handoff``, with an ``MD5SUMS`` file. The column run
+names the run whose layout or views each file holds (see ``runs/``).
+
+=========================  =====  ===============================================  ===
+file                       level  use                                              run
+=========================  =====  ===============================================  ===
+``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it  11
+``qra_top.lef``            top    abstract for the chip floorplan and routing      11
+``qra_top.v``              top    netlist for chip timing, simulation and LVS      11
+``qra_top_slow.lib``       top    timing view, slow corner                         18
+``qra_top_typ.lib``        top    timing view, typical corner                      18
+``qra_top_fast.lib``       top    timing view, fast corner                         18
+``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)   11
+``qra_top_nominal.spef``   top    parasitics, nominal extraction                   11
+``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)   11
+``qra_top_func.sdc``       top    constraints of the functional mode               18
+``qra_top_shift.sdc``      top    constraints of scan shift                        18
+``qra_tile.gds``           tile   layout, placed six times in the top              11
+``qra_tile.lef``           tile   abstract, as the top reads it                    11
+``qra_tile.v``             tile   netlist, for flat timing of the top              11
+``qra_tile_slow.lib``      tile   timing view, slow corner                         11
+``qra_tile_typ.lib``       tile   timing view, typical corner                      11
+``qra_tile_fast.lib``      tile   timing view, fast corner                         11
+``qra_tile_slow.spef``     tile   parasitics, slow extraction                      11
+``qra_tile_nominal.spef``  tile   parasitics, nominal extraction                   11
+``qra_tile_fast.spef``     tile   parasitics, fast extraction                      11
+``qra_tile_func.sdc``      tile   constraints of the functional mode               18
+``qra_tile_shift.sdc``     tile   constraints of scan shift                        18
+=========================  =====  ===============================================  ===
+
+The SPEF corners pair with the Liberty corners of the same name, the nominal
+extraction with the typical view. The SDC files are written from the
+project's constraints on the routed layout, one per mode, with every
+variable resolved. Their port delays refer to a register clock pin near the
+mean arrival (``-reference_pin``), so they are read with the netlist and the
+SPEF, not with the Liberty views alone.
