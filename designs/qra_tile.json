@@ -8,7 +8,8 @@
   "bench": {"top": "qra_tile_tb", "files": ["tb/qra_tile_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 10,
             "plusargs": ["+test=l48", "+test=l5", "+test=l1", "+test=neg8",
-                         "+test=idle", "+test=sat", "+test=round"]},
+                         "+test=idle", "+test=sat", "+test=round",
+                         "+test=l48 +test_mode +flush"]},
   "spec": "doc/specification.rst",
   "model": "model/qra_model.c",
   "macros": [],
