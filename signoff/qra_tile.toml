@@ -51,3 +51,64 @@ reason = "the layout swaps every flop for a mux-D scan flop after synthesis and 
 top = "qra_tile_scanpath_tb"
 files = ["tb/qra_tile_scanpath_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Planted faults of the own checks. Each damages a copy of a built file of
+# the tile, or patches a source, and its check must fail with the message.
+[[fault]]
+name = "flat_timing_tile_capacitance"
+build = "python3 tests/faults/scale_spef.py build/qra_tile/10_final_slow.spef build/signoff/qra_tile/parasitics/slow_*.spef --nets '.*' --capacitance 1.5"
+command = "make flat-timing"
+says = "flat_timing: FAIL func setup at slow"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "model_check_late_out_valid"
+build = "python3 tests/faults/shift_arcs.py build/qra_tile/views/qra_tile_slow.lib out_valid 0.15"
+command = "make model-check"
+says = "slacks over 0.100 ns in func at slow"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "clock_check_slow_tile_tree"
+build = "python3 tests/faults/scale_spef.py build/qra_tile/10_final_slow.spef build/signoff/qra_tile/parasitics/slow_*.spef --nets 'clknet_.*' --capacitance 3 --resistance 3"
+command = "make clock-check"
+says = "FAIL latency from clk to"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "utilization_check_short_core"
+build = "python3 tests/faults/drop_rows.py build/qra_tile/10_final.def 50"
+command = "make utilization-check"
+says = "utilization_check: FAIL qra_tile utilization"
+needs = ["build/qra_tile/10_final.def", "build/qra_top/10_final.def"]
+
+[[fault]]
+name = "scan_shift_cut_chain"
+build = "python3 tests/faults/cut_scan.py build/qra_tile/10_final.v build/signoff/qra_tile/layout/final.v"
+command = "make scan-shift"
+says = "no way on from net"
+needs = ["build/qra_tile/10_final.v", "build/qra_top/10_final.v"]
+
+[[fault]]
+name = "tm2_spacing_tile_pair"
+build = "python3 tests/faults/tm2_pair.py build/qra_tile/10_final.gds"
+command = "make tm2-spacing"
+says = "TopMetal2 spacings under 5.0 um in qra_tile"
+needs = ["build/qra_tile/10_final.gds", "build/qra_top/10_final.gds"]
+
+[[fault]]
+name = "check_floorplan_east_pins_offset"
+patch = "tests/faults/east_pins_offset.patch"
+command = "make check-floorplan"
+says = "in_* pins at the offsets and layers of out_*: 21 apart"
+needs = ["build/qra_tile/synth/qra_tile.v"]
+
+[[fault]]
+name = "stage_checks_misspelled_port"
+patch = "tests/faults/misspelled_port.patch"
+command = "make ci-flow"
+says = "FAIL unmatched constraint"
+needs = ["build/qra_tile/synth/qra_tile.v"]

@@ -105,3 +105,57 @@ reason = "hresetn also clears the clk end of the start crossing, through a reset
 top = "qra_top_scanpath_tb"
 files = ["tb/qra_top_scanpath_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Planted faults of the own checks. Each damages a copy of a built file of
+# the top, and its check must fail with the message.
+[[fault]]
+name = "flat_timing_top_capacitance"
+build = "python3 tests/faults/scale_spef.py build/qra_top/10_final_slow.spef build/signoff/qra_top/parasitics/slow_*.spef --nets '.*' --capacitance 2"
+command = "make flat-timing"
+says = "flat_timing: FAIL func setup at slow"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "model_check_missing_extraction"
+build = "rm -f build/qra_top/10_final_fast.spef build/signoff/qra_top/parasitics/fast_*.spef"
+command = "make model-check"
+says = "model_check: FAIL no parasitics of qra_top"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "clock_check_resistive_tile_clock"
+build = 'python3 tests/faults/scale_spef.py build/qra_top/10_final_slow.spef build/signoff/qra_top/parasitics/slow_*.spef --pins "g_tile\[5\]\.u_tile:clk" --resistance 1000'
+command = "make clock-check"
+says = "FAIL tile clock pins"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "utilization_check_wide_channel"
+build = "python3 tests/faults/move_instance.py build/qra_top/10_final.def 'g_tile[5].u_tile' 20"
+command = "make utilization-check"
+says = "utilization_check: FAIL channels between tiles"
+needs = ["build/qra_tile/10_final.def", "build/qra_top/10_final.def"]
+
+[[fault]]
+name = "scan_shift_inverted_input"
+build = "python3 tests/faults/invert_scan_input.py build/qra_top/10_final.v 5"
+command = "make scan-shift"
+says = "scan_shift: FAIL qra_top shift simulation failed"
+needs = ["build/qra_tile/10_final.v", "build/qra_top/10_final.v"]
+
+[[fault]]
+name = "reset_xcheck_prior_valid_reset"
+build = "python3 tests/faults/drop_reset.py build/qra_top/synth/qra_top.v prior_valid"
+command = "make reset-xcheck"
+says = "reset_xcheck: FAIL netlist"
+needs = ["build/qra_tile/synth/qra_tile.v"]
+
+[[fault]]
+name = "tm2_spacing_top_pair"
+build = "python3 tests/faults/tm2_pair.py build/qra_top/10_final.gds"
+command = "make tm2-spacing"
+says = "TopMetal2 spacings under 5.0 um in qra_top"
+needs = ["build/qra_tile/10_final.gds", "build/qra_top/10_final.gds"]
