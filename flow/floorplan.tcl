@@ -162,6 +162,89 @@ if {$place_macros} {
   cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 }
 
+# return path regions
+# Each register stage of the return path gets an exclusive region in the
+# strip beside the tile row. The first stands in line with the pins that
+# feed it, the last at the east edge of the SRAM field, and the others are
+# spread evenly between them. The flops join their regions after the scan
+# swap, which makes them anew.
+if {[info exists return_stages]} {
+  set stage_flops [dict create]
+  foreach {stage pattern} $return_stages {
+    dict set stage_flops $stage {}
+  }
+  foreach flop $flops {
+    set name [string map {\\ {}} [$flop getName]]
+    foreach {stage pattern} $return_stages {
+      if {[regexp $pattern $name]} {
+        dict lappend stage_flops $stage $flop
+      }
+    }
+  }
+
+  set tile_bottom Inf
+  set tile_top -Inf
+  set field_east -Inf
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$master getName] eq $sram_master} {
+      set field_east [expr {max($field_east, [$box xMax] / double($dbu))}]
+    } else {
+      set tile_bottom [expr {min($tile_bottom, [$box yMin] / double($dbu))}]
+      set tile_top [expr {max($tile_top, [$box yMax] / double($dbu))}]
+    }
+  }
+
+  # pins on hardened blocks that drive the first stage
+  set first_stage [lindex $return_stages 0]
+  set pin_x {}
+  foreach flop [dict get $stage_flops $first_stage] {
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  if {[llength $pin_x] == 0 || $field_east == -Inf} {
+    error "return path: no block pins drive the $first_stage stage, or no SRAM field"
+  }
+  set pin_east [tcl::mathfunc::max {*}$pin_x]
+
+  set height [expr {$return_region_rows * $row_height}]
+  if {$return_strip eq "south"} {
+    set y1 [expr {$core_y0 + floor(($tile_bottom - $sram_halo - $core_y0) / $row_height) * $row_height}]
+    set y0 [expr {$y1 - $height}]
+  } else {
+    set y0 [expr {$core_y0 + ceil(($tile_top + $sram_halo - $core_y0) / $row_height) * $row_height}]
+    set y1 [expr {$y0 + $height}]
+  }
+
+  set count [expr {[llength $return_stages] / 2}]
+  set index 0
+  foreach {stage pattern} $return_stages {
+    set members [llength [dict get $stage_flops $stage]]
+    if {$members == 0} {
+      error "return path: no flop matches $pattern"
+    }
+    set width [expr {$members * $scan_area / $return_region_density / $height}]
+    set center [expr {$pin_east + ($field_east - $pin_east) * $index / ($count - 1)}]
+    set x0 [snap [expr {max($core_x0, min($core_x1 - $width, $center - $width / 2))}] $site_width]
+    set x1 [snap [expr {$x0 + $width}] $site_width]
+    set region [odb::dbRegion_create $block return_$stage]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    odb::dbGroup_create $region return_$stage
+    puts [format "region return_%s: %d flops, %.2f %.2f %.2f %.2f" $stage $members $x0 $y0 $x1 $y1]
+    incr index
+  }
+}
+
 # pins
 foreach {side layer fraction patterns} $pin_groups {
   set names {}

@@ -26,6 +26,21 @@ foreach layer {Metal1 Via1 Via2 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# placement regions, named, with the cells held in them selected
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    gui::add_label [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+      [$region getName] "bottom right" white
+  }
+}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    gui::selection_add_inst [$inst getName]
+  }
+}
+
 # The layout view is drawn only once the window has come up, so the first
 # pictures can come out empty and the save is tried again after a fit.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 400}]

@@ -52,6 +52,20 @@ set sram_metal1_margin 1.0
 set tile_channel 10.08
 set tile_east_margin 60.0
 
+# return path
+# The three register stages run along the north strip. Placed in the south
+# strip they drew the write packer down into the SRAM channels, and global
+# routing overflowed in the gap between the SRAM columns. Each region is
+# half filled by its stage's scan flops.
+set return_strip north
+set return_stages {
+  east   {^u_return\.east_stage}
+  middle {^u_return\.middle_stage}
+  west   {^u_return\.west(\[|_valid)}
+}
+set return_region_rows 8
+set return_region_density 0.5
+
 # pins
 # The scan inputs stand near tile 0 and the outputs near the last tile, so
 # that the chains through the tiles run straight from west to east.
