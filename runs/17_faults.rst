@@ -99,3 +99,49 @@ A build of over 3 GB is copied only in part, so every fault names in
 ``needs`` the large built files that its command reads. Where a sign-off
 export of the tile's netlist or parasitics is newer than the layout, the
 checks read that instead, and the builds damage it as well.
+
+Reset check on the tile
+=======================
+
+The gap above is closed by a second bench. The reset check now also runs
+the tile alone (``tb/qra_tile_reset_tb.sv``), on the RTL and on the tile's
+synthesized netlist, from an all-X start with every input idle. ``rst_n`` is
+held low for 60 ns and released just after a ``clk`` edge, as the top's
+synchronizer does. The outputs are sampled before every rising edge, 8 in
+reset and 40 after it. ``out_valid``, ``out_first``,
+``out_last`` and both bits of ``out_kind`` must never be X or Z, and
+``out_data`` and ``scan_out`` are only listed. The top's bench is unchanged
+and still runs on the top's netlist with the synthesized tile. On the clean
+build the whole check, four simulations, takes about 1 s and lists
+``out_data`` as unknown (``0000xxxx``), which is expected because it is
+qualified by ``out_valid``.
+
+The new tile fault ties off the reset of the ``out_last`` flop in the tile's
+synthesized netlist. That flop only loads on a valid beat, so it stays X
+while the tile is idle. The top's bench still passes on this netlist, and
+the tile's bench fails. We also tried two other damages by hand, with
+``--netlists`` and ``--rtl`` on scratch copies.
+
+==========================================  ============  ===========================================
+damage                                      top's bench   tile's bench
+==========================================  ============  ===========================================
+none                                        PASS          PASS
+reset of ``out_last`` tied off (the fault)  PASS          ``FAIL tile netlist: 48 unknown control
+                                                          samples``, ``out_last is x at 1.88 ns``
+reset of ``out_valid`` tied off             PASS          ``FAIL tile netlist: 1 unknown control
+                                                          samples``, X only before the first edge
+all 2,490 resets tied off                   PASS          ``FAIL tile netlist: 240 unknown control
+                                                          samples``, all five outputs X throughout
+``out_kind`` reset removed from the RTL     PASS          ``FAIL tile rtl: 96 unknown control samples``
+==========================================  ============  ===========================================
+
+``signoff run CONFIG --only faults -j 4`` after the change::
+
+   qra_tile  PASS  faults       9 of 9 items passed, 67 s
+   qra_top   PASS  faults       7 of 7 items passed, 55 s
+
+The new item reads "the command exited with 2 and printed 'reset_xcheck:
+FAIL tile netlist'", and the top's reset fault still fails with
+``reset_xcheck: FAIL netlist``. The tile's routed netlist is not simulated,
+and neither bench runs in test mode, where the resets bypass the
+synchronizers.

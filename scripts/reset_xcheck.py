@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Four-state check that no control output of the top is unknown after reset.
+"""Four-state check that no control output of the top or of a tile is unknown after reset.
 
 Run from the project's root as: scripts/reset_xcheck.py
-The bench (tb/qra_reset_tb.sv) runs on the RTL of design.json and on the
-synthesized netlists of the top and the tile. --rtl takes the RTL files from
-another folder, for example a copy with a reset taken out, and --netlists
-takes other netlists. BUILD_ROOT names
-another build folder and SIMULATE another simulator command.
+The top's bench (tb/qra_reset_tb.sv) runs on the RTL of design.json and on the
+synthesized netlists of the top and the tile, and the tile's bench
+(tb/qra_tile_reset_tb.sv) on the RTL and on the tile's netlist alone. --rtl
+takes the RTL files from another folder, for example a copy with a reset
+taken out, and --netlists takes other netlists. BUILD_ROOT names another
+build folder and SIMULATE another simulator command.
 """
 
 import argparse
@@ -29,16 +30,16 @@ MODELS = [f"-v {KIT / 'sg13g2_stdcell' / 'verilog' / 'sg13g2_stdcell.v'}",
           str(KIT / "sg13g2_sram" / "verilog" / f"{SRAM}.v")]
 
 
-def simulate(name, sources):
+def simulate(name, bench, sources):
     missing = [source for source in sources if not source.startswith("-") and not Path(source).exists()]
     if missing:
         return f"{name}: missing {', '.join(missing)}"
-    work = WORK / name
+    work = WORK / name.replace(" ", "_")
     work.mkdir(parents=True, exist_ok=True)
     files = work / "files.f"
-    files.write_text("\n".join(sources + [str(PROJECT / "tb" / "qra_reset_tb.sv")]) + "\n")
+    files.write_text("\n".join(sources + [str(PROJECT / "tb" / f"{bench}.sv")]) + "\n")
     command = shlex.split(os.environ.get("SIMULATE", str(PROJECT / "tools" / "simulate")))
-    command += [str(files), "qra_reset_tb"]
+    command += [str(files), bench]
     log = work / "simulation.log"
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=PROJECT).returncode
@@ -73,15 +74,22 @@ def main():
     if arguments.netlists:
         netlists = [str(path.resolve()) for path in arguments.netlists]
 
+    # The tile runs alone as well, because no tile output reaches the top's
+    # control outputs while the block is idle.
+    runs = (("rtl", "qra_reset_tb", MODELS + rtl),
+            ("netlist", "qra_reset_tb", MODELS + netlists),
+            ("tile rtl", "qra_tile_reset_tb", MODELS + rtl),
+            ("tile netlist", "qra_tile_reset_tb", MODELS + netlists[:1]))
+
     failures = []
-    for name, sources in (("rtl", MODELS + rtl), ("netlist", MODELS + netlists)):
-        fault = simulate(name, sources)
+    for name, bench, sources in runs:
+        fault = simulate(name, bench, sources)
         if fault:
             failures.append(fault)
     if failures:
         print(f"reset_xcheck: FAIL {'; '.join(failures)}")
         return 1
-    print("reset_xcheck: PASS no control output unknown in reset or after it, in the RTL and the netlist")
+    print("reset_xcheck: PASS no control output of the top or the tile unknown in reset or after it, in the RTL and the netlists")
     return 0
 
 

@@ -112,3 +112,10 @@ patch = "tests/faults/misspelled_port.patch"
 command = "make ci-flow"
 says = "FAIL unmatched constraint"
 needs = ["build/qra_tile/synth/qra_tile.v"]
+
+[[fault]]
+name = "reset_xcheck_tile_out_last_reset"
+build = "python3 tests/faults/drop_reset.py build/qra_tile/synth/qra_tile.v out_last"
+command = "make reset-xcheck"
+says = "reset_xcheck: FAIL tile netlist"
+needs = ["build/qra_tile/synth/qra_tile.v", "build/qra_top/synth/qra_top.v"]
