@@ -448,10 +448,16 @@ Top
   pairs so that their pins face shared channels toward the feeder. The factor
   and prior ports are on the west edge, AHB-Lite and test ports on the south
   edge, and ``clk`` with ``rst_n`` on the north edge at the east corner. The
-  FIFOs sit at the west edge, the AHB slave and synchronizers at the south
-  edge near the west, and the return path runs along the south strip. On the routed top the placer put
-  the return path's east and middle stages in the north strip above tiles 0
-  and 1 instead. Timing closes there, and no placement region holds them yet.
+  FIFOs sit at the west edge, and the AHB slave and synchronizers at the
+  south edge near the west. The return path runs along the north strip in
+  three register stages, each held in an exclusive placement region. The
+  first stands in line with the last tile's ``out_*`` pins at the east edge,
+  the last at the east edge of the SRAM field, and the middle one half-way
+  between, so each wire is about 1.6 mm. Each region is eight rows tall and
+  half filled by its stage's 21 scan flops. The write packer sits beside the
+  last stage, above the SRAM field. With the stages in the south strip the
+  placer drew the packer down into the SRAM channels, and global routing
+  overflowed in the gap between the SRAM columns (run 14).
 
 Both outlines are fixed at RTL freeze from the measured cell areas.
 

@@ -77,11 +77,11 @@ Each item reads "the command exited with 2 and printed" the message above.
 What is not covered
 ===================
 
-The reset check reads the tile's synthesized netlist but cannot see a fault
-in it. With every one of the 2,490 resets of that netlist tied off, it still
-passes, because the bench watches only the top's control outputs and no
-tile output reaches them while the block is idle. So the tile has no reset
-fault. A bench that also watched each tile's ``out_valid`` would close this.
+The reset check, as it first stood, read the tile's synthesized netlist but
+could not see a fault in it. With every one of the 2,490 resets of that
+netlist tied off, it still passed, because the bench watched only the top's
+control outputs and no tile output reaches them while the block is idle. So
+the tile had no reset fault until the tile bench below was added.
 
 The top's model check fault is a missing extraction, not a wrong model. The
 comparison of views and flat timing shares every file of the top, and even
