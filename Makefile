@@ -315,6 +315,52 @@ reset-xcheck:
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py
 
+# Cost of fill
+# A probe outside the flow and sign-off. Each routed level is timed with and
+# without fill, the top with timing views written from the filled tile, and
+# the filled GDS of each level is measured with the kit's density deck.
+FILL_COST = $(abspath $(BUILD_ROOT))/fill_cost
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+
+.PHONY: fill-cost fill-density
+
+fill-cost:
+	@mkdir -p $(FILL_COST)/qra_tile $(FILL_COST)/qra_top
+	@for level in qra_tile qra_top; do \
+		for fill in 0 1; do \
+			name=$$([ $$fill = 1 ] && echo filled || echo bare); \
+			views=$(abspath $(BUILD_ROOT))/qra_tile/views; \
+			[ $$level$$fill = qra_top1 ] && views=$(FILL_COST)/qra_tile/views; \
+			echo "fill cost of $$level, $$name, log in $(FILL_COST)/$$level/$$name.log"; \
+			TILE_VIEWS=$$views LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level THREADS=$(THREADS) FILL=$$fill \
+				OUT=$(FILL_COST)/$$level $(PLACE_ROUTE) -log $(FILL_COST)/$$level/$$name.log \
+				scripts/fill_cost.tcl > /dev/null 2>&1 || { tail -n 20 $(FILL_COST)/$$level/$$name.log; exit 1; }; \
+		done; \
+		if [ $$level = qra_tile ]; then \
+			for view in slow fast; do \
+				VIEW=$$view LEVEL=qra_tile BUILD=$(FILL_COST)/qra_tile THREADS=$(THREADS) $(PLACE_ROUTE) \
+					-log $(FILL_COST)/qra_tile/views_$$view.log flow/abstract.tcl > /dev/null 2>&1 || exit 1; \
+			done; \
+		fi; \
+		scripts/fill_cost.py compare $(FILL_COST)/$$level || exit 1; \
+	done
+
+fill-density:
+	scripts/fill_cost.py gds $(FILL_COST)/qra_tile $(BUILD_ROOT)/qra_tile/10_final.gds qra_tile
+	scripts/fill_cost.py gds $(FILL_COST)/qra_top $(BUILD_ROOT)/qra_top/10_final.gds qra_top \
+		qra_tile=$(FILL_COST)/qra_tile/filled.def
+	@for level in qra_tile qra_top; do \
+		for name in bare filled; do \
+			gds=$(FILL_COST)/$$level/filled.gds; \
+			[ $$name = bare ] && gds=$(abspath $(BUILD_ROOT))/$$level/10_final.gds; \
+			echo "density of $$level, $$name"; \
+			klayout -b -r $(DENSITY_DECK) -rd input=$$gds -rd topcell=$$level -rd threads=$(THREADS) \
+				-rd report=$(FILL_COST)/$$level/$${name}_density.lyrdb \
+				-rd log=$(FILL_COST)/$$level/$${name}_density.log > /dev/null 2>&1 || exit 1; \
+		done; \
+		scripts/fill_cost.py density $(FILL_COST)/$$level || exit 1; \
+	done
+
 # Hand-off views
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered afresh in
 # one folder for chip integration, with their checksums.

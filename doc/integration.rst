@@ -160,11 +160,55 @@ for a later release.
 Fill
 ====
 
-The GDS holds filler cells but no metal or active fill. Its densities
-therefore lie below the kit's minimums: over the whole block Activ is at 31%
-(minimum 35%), Metal1 at 21%, Metal2 to Metal5 at 6 to 12% (minimum 35%) and
-TopMetal1 at 20% (minimum 25%). The chip must add fill over the block at
-assembly.
+The GDS holds filler cells but no metal or active fill, so the chip must add
+fill over the block at assembly. Without it the top reads Activ 31%, Metal1
+21%, Metal2 to Metal5 6 to 12% and TopMetal1 20%, and the block draws no
+TopMetal2.
+
+Over the block the chip's fill must meet these density rules of the kit
+(SG13G2 Layout Rules, Rev. 0.4, sections 5.6 to 5.26):
+
+=========================  =========================  ==========
+rule                       layer and area             limits
+=========================  =========================  ==========
+AFil.g, AFil.g1            Activ, whole chip          35 to 55%
+AFil.g2, AFil.g3           Activ, any window          25 to 65%
+GFil.g                     GatPoly, whole chip        at least 15%
+M1.j, M1.k, Mn.j, Mn.k     Metal1 to Metal5, chip     35 to 60%
+MFil.h, MFil.k             Metal1 to Metal5, window   25 to 75%
+TM1.c, TM1.d               TopMetal1, whole chip      25 to 70%
+TM2.c, TM2.d               TopMetal2, whole chip      25 to 70%
+=========================  =========================  ==========
+
+A window is 800 by 800 um, and the kit's density deck steps the windows by
+400 um. The block is 4074 by 1641 um, so at least 16 windows lie wholly
+inside it, and there the window rules must be met by fill inside the block.
+Fill keeps 0.42 um from other metal on Metal1 to Metal5 (MFil.c) and 3 um on
+TopMetal1 and TopMetal2 (TM1Fil.c, TM2Fil.c). Note that the kit's own fill
+script, with 1.5 to 2 um between its shapes, leaves Metal2 and Metal3 of the
+tiles near 23%. A fill of 1 um shapes at the minimum spacings (MFil.a1,
+MFil.b) brought every metal layer of both levels to 35 to 58%, and every
+window of the top above 25%.
+
+That fill costs the block the setup slack below, at the slow corner, and
+moves hold by at most 17 ps (run 16, on the layouts of run 11). All slack stays positive.
+
+==========  =================  ==============  ===========
+level       check              without fill    with fill
+==========  =================  ==============  ===========
+qra_tile    setup, flops       +0.122 ns       +0.054 ns
+qra_tile    setup, ports       +0.066 ns       +0.054 ns
+qra_tile    hold, fast corner  +0.051 ns       +0.056 ns
+qra_top     setup              +0.302 ns       +0.168 ns
+qra_top     setup, flops       +0.513 ns       +0.381 ns
+qra_top     hold, fast corner  +0.132 ns       +0.132 ns
+==========  =================  ==============  ===========
+
+These figures are estimates. Our extraction takes fill as grounded metal,
+while real fill floats: it adds less capacitance to ground but couples
+neighbouring wires, so the figures are no strict bound. Activ and GatPoly
+fill were not placed, and their effect on timing is not measured. The chip's
+sign-off extraction with its own fill gives the final figures.
 
 Timing views
 ============
