@@ -477,9 +477,11 @@ Insertion from the port to any flop or SRAM is at most 4.6 ns and skew at most
 
 That sums to 0.6 ns. The plan put the tile pins at about 2.0 ns and every
 flop and SRAM at about 3.3 ns. The built trunk runs on Metal3 to Metal5 and
-is faster: on the routed top the tile pins arrive at 1.29 to 1.32 ns, the
-mean tile flop at 2.54 ns, and every top flop and SRAM within -0.05 to +0.02
-ns of it, with an insertion of 2.83 ns and a skew of 0.20 ns.
+is faster: on the routed top the tile pins arrive at 1.48 to 1.49 ns, the
+mean tile flop at 2.72 ns, and every top flop and SRAM within -0.03 to +0.03
+ns of it, with an insertion of 3.02 ns and a skew of 0.19 ns (run 19). The
+return path's stages beside the trunk made the pins 0.18 ns later than
+before (1.29 to 1.32 ns), which the trunk's balancing absorbs.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer
