@@ -13,7 +13,7 @@
   "bench": {"top": "qra_top_tb", "files": ["tb/qra_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=sizes", "+test=passes", "+test=readout",
-                         "+test=stalls +seed=3", "+test=pivots", "+test=random +seed=1", "+test=errors",
+                         "+test=stalls +seed=3", "+test=pivots", "+test=random +seed=1", "+test=errors +flush",
                          "+test=reset_compute", "+test=reset_busy", "+test=reset_fabric",
                          "+test=reset_both +seed=5"]},
   "spec": "doc/specification.rst",

@@ -289,6 +289,32 @@ start, so a check of it needs that tolerance. With fewer tiles the count grows
 a little less than in proportion to 6 / ``NUM_TILES`` (24,470 cycles at four
 tiles and 20,914 at five, measured on the RTL).
 
+Cycle count
+  The count starts with the first SRAM read of pass 0 and ends at the
+  ``clk`` edge that takes the last prior beat, so it can be checked at the
+  ports exactly. Number the ``clk`` edges, and let t\ :sub:`F` be the edge
+  that takes the last factor beat and t\ :sub:`L` the edge that takes the
+  last prior beat. The first pass read comes 3 cycles after t\ :sub:`F`, or 4
+  when it waits for its read turn, whatever the gaps on the factor port, so
+
+      ``CYCLES`` = t\ :sub:`L` - t\ :sub:`F` - 3 - r, with r = 0 or 1.
+
+  For M = 48 nothing is read out. The update ends at the edge t\ :sub:`E` at
+  which the last marker is back and busy falls, and ``STATUS.DONE`` is set
+  and the count captured at the third ``hclk`` edge after it, which is 4 or
+  5 ``clk`` edges later. With t\ :sub:`D` the last ``clk`` edge before that
+  ``hclk`` edge,
+
+      ``CYCLES`` = t\ :sub:`D` - t\ :sub:`F` - 6 - r, with r = 0, 1 or 2.
+
+  For example, the ``m48`` case (N = 32) gives ``CYCLES`` = 5,212 with
+  t\ :sub:`D` - t\ :sub:`F` = 5,218. From the sizes alone, the count is the
+  stream of `Pass scheduling`_ (rows S apart and the unload gaps) plus 140
+  to 152 cycles for the last marker's way through the chain and the start of
+  the read-out, plus one cycle a beat and the stalls of the read-out, plus
+  any holds of the read-after-write count. On the bench's cases that sum
+  is not exact to the cycle, so checks use the two formulas above.
+
 At an odd tile count the rows of every odd pass start on an odd column, so a
 row of L elements touches (L + 1) / 2 words. The spacing is then rounded up to
 an even number of cycles, max(48 - p x T + (p x T mod 2), 20), so that the
@@ -384,10 +410,37 @@ Both together
 After ``hresetn`` rises, the slave accepts a transfer in the first address
 phase. After ``rst_n`` rises, the compute domain leaves reset within 3 ``clk``
 edges and ``STATUS.RESET`` clears within 3 ``hclk`` edges. A start written
-while ``STATUS.RESET`` is still set is refused.
+while ``STATUS.RESET`` is still set is refused. ``STATUS.RESET`` reads 1 from
+the first ``hclk`` cycle in which ``rst_n`` is low.
 
-In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and every
-flop takes its reset straight from its port.
+``clk`` may be stopped while ``rst_n`` is asserted, as at power-up before the
+clock runs. The flops clear as ``rst_n`` falls, and the compute domain still
+leaves reset on the second ``clk`` edge after the clock restarts, so the
+restart creates no start and the block comes up idle. The minimum length of
+``rst_n`` is the same.
+
+Outputs during and after reset
+  ``factor_ready`` and ``prior_valid`` are low from the moment ``rst_n`` falls
+  until the compute domain has left reset, and stay low until a new start
+  opens the load phase and the read-out. ``prior_data`` is not reset. It
+  shows the prior FIFO's first entry from the moment ``rst_n`` falls and holds
+  it until the compute domain leaves reset. After that the FIFO's free entry
+  takes the read-out's data path on every edge, so ``prior_data`` may change
+  in any cycle in which ``prior_valid`` is low, and carries a beat only while
+  ``prior_valid`` is high.
+
+Test mode
+  With ``test_mode`` = 1 the reset synchronizers are bypassed and every flop
+  takes its reset straight from its port. ``rst_n`` then acts on both domains
+  at once: ``STATUS.RESET`` follows it without delay, and a start in the
+  first transfer after ``rst_n`` rises is taken. ``test_mode`` also opens
+  every clock gate, so each R entry of a tile loads on every ``clk`` edge and
+  an update run in test mode sends no valid prior data. The control works as
+  in functional mode: an update takes and sends the same beats, and ``STATUS``
+  and ``CYCLES`` behave the same. A reset with ``clk`` stopped leaves the
+  block idle in test mode too, although no ``clk`` edge falls inside it, so
+  nothing is offered on the prior port until a new start reaches its
+  read-out.
 
 Size
 ====
@@ -548,3 +601,24 @@ buffered as a tree.
 
 In the ``shift`` mode both clocks run at 25 MHz (40 ns), ``scan_en`` opens
 every clock gate, and ``test_mode`` holds the resets at their ports.
+
+The top-level testbench starts one run (``test=errors,flush``) with a scan
+flush, as a tester does before anything else. With ``test_mode`` and
+``scan_en`` high it shifts a random pattern into every ``scan_in`` and finds
+it again at ``scan_out``, and a chain's length is the number of shift cycles
+in between. What it sees depends on the stage of the build:
+
+==============================  ============================  ======================
+view                            ``scan_in[3:0]`` chains       ``scan_in[5:4]`` chains
+==============================  ============================  ======================
+RTL, synthesized netlist        lockup latches only, 0        open, output tied low
+final netlist                   lockup latches only, 0        1,608 and 69 flops
+==============================  ============================  ======================
+
+The tile chains read 0 at the top in every view because the tiles are
+simulated from their RTL, where the tile's flops are not stitched yet. A chain
+of latches alone must follow ``scan_in`` while ``clk`` is low and hold while it
+is high, and a chain with flops must not follow ``scan_in`` at all. A tile
+chain that reads constant, a pattern that comes back inverted or on another
+chain, or one of the top's chains open while the other is stitched fails the
+run. The flush looks for the pattern up to 2,048 cycles deep.
