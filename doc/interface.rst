@@ -55,7 +55,9 @@ prior_ready       in    the receiver takes the beat in this cycle
 Once ``prior_valid`` is high, it stays high and ``prior_data`` stays unchanged
 until the beat is taken. The read-out sends (48 - M) rows of ceil((48 - M) / 2)
 beats, row M first, with no marker between rows. ``prior_valid`` is low while
-``rst_n`` is asserted. ``prior_ready`` may be held low for any time.
+``rst_n`` is asserted. ``prior_data`` is not reset and carries no beat while
+``prior_valid`` is low. It holds its value from the fall of ``rst_n`` until the
+compute domain leaves reset. ``prior_ready`` may be held low for any time.
 
 AHB-Lite (``hclk``)
 -------------------
