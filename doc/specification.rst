@@ -435,7 +435,10 @@ Test mode
   at once: ``STATUS.RESET`` follows it without delay, and a start in the
   first transfer after ``rst_n`` rises is taken. ``test_mode`` also opens
   every clock gate, so each R entry of a tile loads on every ``clk`` edge and
-  an update run in test mode sends no valid prior data. The control works as
+  an update run in test mode sends no valid prior data. In a tile, beats
+  leave at their functional times with their kind and flags, and R rows from
+  upstream and markers pass unchanged, but the data of rotated rows and of
+  the tile's own R row is undefined. The control works as
   in functional mode: an update takes and sends the same beats, and ``STATUS``
   and ``CYCLES`` behave the same. A reset with ``clk`` stopped leaves the
   block idle in test mode too, although no ``clk`` edge falls inside it, so
@@ -609,6 +612,13 @@ buffered as a tree.
 
 In the ``shift`` mode both clocks run at 25 MHz (40 ns), ``scan_en`` opens
 every clock gate, and ``test_mode`` holds the resets at their ports.
+
+The stitch shares a tile's 2,482 flops evenly among its four chains, so each
+holds 620 or 621 flops. Before the stitch (RTL and synthesized netlist) a tile
+chain is only its two lockup latches, and ``scan_out`` follows ``scan_in``
+while ``clk`` is low. The tile's testbench flushes its chains in the same way
+as the top's below (run ``test=l48,test_mode,flush``) and reads 0 in the RTL
+and the synthesized netlist and 620 or 621 in the final netlist.
 
 The top-level testbench starts one run (``test=errors,flush``) with a scan
 flush, as a tester does before anything else. With ``test_mode`` and
