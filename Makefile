@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
 .PHONY: all synth floorplan scan pdn gpl stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
-	signoff-quick check-floorplan test versions clean FORCE
+	signoff-quick check-floorplan test versions pictures clean FORCE
 
 all: place
 
@@ -359,6 +359,19 @@ fill-density:
 				-rd log=$(FILL_COST)/$$level/$${name}_density.log > /dev/null 2>&1 || exit 1; \
 		done; \
 		scripts/fill_cost.py density $(FILL_COST)/$$level || exit 1; \
+	done
+
+# Pictures
+# The routed layout of each level, drawn small for the README and runs/.
+PICTURE_LEVELS = qra_tile qra_top
+
+pictures:
+	@for level in $(PICTURE_LEVELS); do \
+		width=400; [ $$level = qra_tile ] && width=200; \
+		QT_QPA_PLATFORM=offscreen LEVEL=$$level PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
+			PICTURE=runs/$${level}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
+			> $(BUILD_ROOT)/$$level/logs/picture.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/$$level/logs/picture.log; exit 1; }; \
+		test -f runs/$${level}_final.png || exit 1; \
 	done
 
 # Hand-off views
