@@ -255,33 +255,33 @@ Hand-off
 
 ``make handoff`` builds both levels from the repository and gathers the
 hand-off into ``build/handoff``, with an ``MD5SUMS`` file. The column run
-names the run whose layout or views each file holds (see ``runs/``).
+names the run that built each file (see ``runs/``).
 
 =========================  =====  ===============================================  ===
 file                       level  use                                              run
 =========================  =====  ===============================================  ===
-``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it  11
-``qra_top.lef``            top    abstract for the chip floorplan and routing      11
-``qra_top.v``              top    netlist for chip timing, simulation and LVS      11
-``qra_top_slow.lib``       top    timing view, slow corner                         18
-``qra_top_typ.lib``        top    timing view, typical corner                      18
-``qra_top_fast.lib``       top    timing view, fast corner                         18
-``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)   11
-``qra_top_nominal.spef``   top    parasitics, nominal extraction                   11
-``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)   11
-``qra_top_func.sdc``       top    constraints of the functional mode               18
-``qra_top_shift.sdc``      top    constraints of scan shift                        18
-``qra_tile.gds``           tile   layout, placed six times in the top              11
-``qra_tile.lef``           tile   abstract, as the top reads it                    11
-``qra_tile.v``             tile   netlist, for flat timing of the top              11
-``qra_tile_slow.lib``      tile   timing view, slow corner                         11
-``qra_tile_typ.lib``       tile   timing view, typical corner                      11
-``qra_tile_fast.lib``      tile   timing view, fast corner                         11
-``qra_tile_slow.spef``     tile   parasitics, slow extraction                      11
-``qra_tile_nominal.spef``  tile   parasitics, nominal extraction                   11
-``qra_tile_fast.spef``     tile   parasitics, fast extraction                      11
-``qra_tile_func.sdc``      tile   constraints of the functional mode               18
-``qra_tile_shift.sdc``     tile   constraints of scan shift                        18
+``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it  20
+``qra_top.lef``            top    abstract for the chip floorplan and routing      20
+``qra_top.v``              top    netlist for chip timing, simulation and LVS      20
+``qra_top_slow.lib``       top    timing view, slow corner                         20
+``qra_top_typ.lib``        top    timing view, typical corner                      20
+``qra_top_fast.lib``       top    timing view, fast corner                         20
+``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)   20
+``qra_top_nominal.spef``   top    parasitics, nominal extraction                   20
+``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)   20
+``qra_top_func.sdc``       top    constraints of the functional mode               20
+``qra_top_shift.sdc``      top    constraints of scan shift                        20
+``qra_tile.gds``           tile   layout, placed six times in the top              20
+``qra_tile.lef``           tile   abstract, as the top reads it                    20
+``qra_tile.v``             tile   netlist, for flat timing of the top              20
+``qra_tile_slow.lib``      tile   timing view, slow corner                         20
+``qra_tile_typ.lib``       tile   timing view, typical corner                      20
+``qra_tile_fast.lib``      tile   timing view, fast corner                         20
+``qra_tile_slow.spef``     tile   parasitics, slow extraction                      20
+``qra_tile_nominal.spef``  tile   parasitics, nominal extraction                   20
+``qra_tile_fast.spef``     tile   parasitics, fast extraction                      20
+``qra_tile_func.sdc``      tile   constraints of the functional mode               20
+``qra_tile_shift.sdc``     tile   constraints of scan shift                        20
 =========================  =====  ===============================================  ===
 
 The SPEF corners pair with the Liberty corners of the same name, the nominal
@@ -290,3 +290,7 @@ project's constraints on the routed layout, one per mode, with every
 variable resolved. Their port delays refer to a register clock pin near the
 mean arrival (``-reference_pin``), so they are read with the netlist and the
 SPEF, not with the Liberty views alone.
+
+The tile's GDS alone has two Metal2 shapes at its outer pins with an area of
+0.1449 um2, against the minimum of 0.144 um2 (M2.d). They pass, and in the
+top the wire that joins each of these pins adds metal to the shape.

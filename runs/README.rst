@@ -22,12 +22,29 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 10   both      sign-off   as 5 and 8  0           as 5, 8  0           0      as 5 and 8
 11   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
 11   qra_top   sign-off   +0.559      0           +0.143   0           0      3,430,909 (2)
+12   qra_top   bench      n/a         n/a         n/a      n/a         n/a    n/a
+12b  qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
+13   qra_top   mutants    n/a         n/a         n/a      n/a         n/a    n/a
+14   qra_top   sign-off   +0.454      0           +0.154   0           not    3,433,946 (2)
+                                                                       run
+15   both      ECO        as 11       0           as 11    0           0 (3)  as 11
+16   both      fill (4)   +0.381      0           +0.132   n/a         n/a    as 11
+17   both      faults     n/a         n/a         n/a      n/a         n/a    n/a
+18   both      views      n/a         n/a         n/a      n/a         n/a    n/a
+19   qra_top   sign-off   +0.454      0           +0.154   0           (5)    3,433,946 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
 borrow time.
 
 (2) design area of the top's own cells with the SRAM and tile outlines.
+
+(3) router violations of the ECO stage; it changed nothing on either level.
+
+(4) the top with fill, flop paths, from the flow's timing and not from
+sign-off; an estimate (see the record).
+
+(5) DRC of this layout runs with the closing run.
 
 Records:
 
@@ -42,3 +59,12 @@ Records:
 - `09_scan_path_benches.rst`: scan-path benches against the lockup-latch mutants
 - `10_clean_signoff.rst`: ``make signoff`` from a clone, hand-off and density probe
 - `11_final_signoff.rst`: whole runs after run 9, tile PASS and top OPEN (mutants)
+- `12_top_bench_mutants.rst`: scan flush, reset and exact cycle-count tests in the top's bench; 27 of 30 mutants
+- `12b_tile_bench_flush.rst`: chain flush and test-mode run in the tile's own bench
+- `13_mutant_proofs.rst`: more patience gives the top's mutant proofs no more time
+- `14_return_path.rst`: placement regions for the return path's three stages
+- `15_eco_stage.rst`: the ECO stage, unchanged on both levels, and its demonstration
+- `16_fill_cost.rst`: what metal fill costs timing, and densities with fill
+- `17_faults.rst`: planted faults for the project's own checks
+- `18_handoff_views.rst`: hand-off views, the top's Liberty with its macros, SDC by mode
+- `19_merged_layout.rst`: the merged layout by groups of checks and the own checks

@@ -10,64 +10,92 @@ two streaming ports and an AHB-Lite slave on a 66 MHz fabric clock.
 
 ![top level after routing](runs/qra_top_final.png)
 
-The routed top level (run 6 in `runs/`): the SRAM field at the west, the six
-tiles in one row, the clock trunk along the north strip.
+The routed top level (run 19 in `runs/`): the SRAM field at the west, the six
+tiles in one row, and the three return-path regions along the north strip.
 
-**Status: not signed off.** The tile is signed off (SIGNOFF PASS, runs 5
-and 11 in `runs/`). The top's whole sign-off run ends in SIGNOFF OPEN: 30
-checks pass, DRC and LVS included, and `mutants` stays open at 25 of 30
-caught against a bar of 26 (runs 8, 9 and 11). Its figures are recorded in
-`runs/signoff.csv`.
-`make signoff` rebuilds both levels from a clean checkout byte for byte and
-runs all of this (run 10). `signoff/pending` lists what is open, and the
-section "Open items" below the rest.
+## Targets
+
+Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
+for setup and at the fast corner (1.32 V, -40 C) for hold. The tile's figures
+come from run 11 (commit de76bb7, whose tile layout every later run rebuilt
+byte for byte), the top's from run 19 (commit ad1db25). Runs are listed in
+`runs/README.rst`.
+
+| target | limit | tile | top | run |
+|---|---|---|---|---|
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns), hold +0.100 ns | setup +0.454 ns, hold +0.154 ns | 11, 19 |
+| fabric clock | 15 ns | n/a | met | 19 |
+| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc, slack and clocks) | 19 |
+| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 12 (bench `workload`) |
+| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | tile bench |
+| utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 19 |
+| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 19 |
+| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 11, 19 |
+| cells | tile 24,000, top 13,000 | 11,490 | 5,967 (top's own) | 19 |
+| channels between tiles | 15 um at most | n/a | 10.08 um | 19 |
+| clock insertion | 4.6 ns | n/a | 3.019 ns | 19 |
+| clock skew | 0.7 ns | 0.180 ns | 0.187 ns | 11, 19 |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.174 to 1.342 ns | 1.169 to 1.350 ns in place | 19 |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 0.125% | 0.123% (VSS) | 11, 19 |
+| power (typical, workload) | none | 17.0 mW | 123.9 mW | 19 |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 11, 19 |
+| tile models against flat timing | 100 ps | n/a | 2 ps | 19 |
+| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 12, 12b |
+| coverage (lines, branches) | 90% each | 100%, 100% | 99.4%, 99.0% | 12, 12b |
+
+The raw cycle count is given because it grows a little less than in proportion
+to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
+
+## Status
+
+Release 1.0 is a commit on main; the section "Release" below names it.
+Every check that the sign-off command makes has passed on these layouts, and
+nothing is pending (`signoff/pending` is gone):
+
+- `qra_tile`: SIGNOFF PASS (run 11 on the same layout; the tile's bench with
+  its flush passes its whole run with `--release`, run 12b).
+- `qra_top`: all 20 layout checks but DRC pass on the layout of run 19, and
+  lock, design, bench, coverage, mutants and gatesim on the benches of run 12.
+  DRC of this layout and the whole run with `--release` are the closing run
+  (run 20).
+
+`make signoff` rebuilds both levels from a clean checkout and runs all of
+this with the project's own checks (flat timing, model check, clock check,
+utilization, scan shift, four-state reset check, TopMetal2 spacing).
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
 gives the state at the freeze and the fixed outlines. A later RTL change needs
 a reason from a report, a review or a failing test.
 
-## Targets
-
-Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
-for setup and at the fast corner for hold.
-
-| target | limit | tile | top | run |
-|---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.217 ns), hold +0.100 ns | setup +0.559 ns, hold +0.143 ns | 5, 6 |
-| fabric clock | 15 ns | n/a | met | 6 |
-| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc and slack) | 6 |
-| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | bench `workload` |
-| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | tile bench |
-| utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 7 |
-| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 7 |
-| channels between tiles | 15 um at most | n/a | 10.08 um | 7 |
-| clock insertion | 4.6 ns | n/a | 2.832 ns | 10 |
-| clock skew | 0.7 ns | 0.180 ns | 0.202 ns | 5, 10 |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.349 ns in place | 10 |
-| static IR drop | 3% per rail (tile 2%, top 1%) | 0.125% | 0.14% (VSS) | 5, 6 |
-| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 5, 7 |
-| tile models against flat timing | 100 ps | n/a | 23 ps | 7 |
-| cells in all | about 121,000 | 11,695 | about 76,600 at synthesis (six tiles) | 1 |
-
-The raw cycle count is given because it grows a little less than in proportion
-to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
-
 ## Open items
 
-- Mutation at the top: 25 of 30 caught, bar 26 (24 of 30 at a release, where
-  the scan-path bench does not count). Five survivors drop a reset that the
-  running clock restores within one cycle of a reset of the specified length,
-  or cut `rst_n` from the start crossing's reset; no in-specification test
-  reaches them, and the proof that would set them aside stays undecided.
-- No metal or active fill: densities are below the kit's minimums (run 10); the
-  chip adds fill (integration notes, "Fill").
-- The return path's east and middle stages are placed in the north strip, not
-  the south strip of the plan; timing closes without a placement region.
-- Two Metal2 minimum-area shapes at the tiles' outer pins pass at 0.1449 um2
-  against 0.144.
-- Bench: functional behaviour in test mode (reset bypass) is not simulated;
-  `prior_data` is unknown after reset (valid-qualified data); the `CYCLES`
-  bound for M = 48 only catches an over-count of 5 cycles or more.
+- No metal or active fill: the densities are below the kit's minimums and the
+  chip adds fill (integration notes, "Fill"). A fill at the kit's rules costs
+  up to 0.13 ns of setup slack at the top (run 16, an estimate, since the
+  extraction takes fill as grounded).
+- The eight SRAMs have no structural test: their BIST pins are tied inactive
+  inside the block, so the chip can test them only through the block's
+  function (integration notes, "SRAM test").
+- Three mutants survive at the top (`u_feeder.due`, `g_tile[5].sum_valid` and
+  `g_tile[1].west_kind` never reset). No output can differ within the
+  specification (run 12); the bar is met without them.
+- Bench weaknesses: the top's flush cannot tell an open `scan_out[5:4]` in the
+  final netlist from the RTL's tied-low output when both are stuck at 0 (the
+  scan shift simulation of the netlists covers it); a west lockup latch that
+  is open in both phases passes the zero-delay flush; prior data is not
+  checked in test mode, where it is undefined; the reset check simulates the
+  synthesized netlists, not the routed ones, and not in test mode.
+- The ECO stage was shown to repair setup (run 15); in a trial with a tighter
+  hold uncertainty its hold repair left 17 tile output ports 0.020 ns short.
+- Flat timing reports two drivers without parasitics on the layout of run 19
+  (16 before, which were unread AHB input bits and two tie cells); the two
+  were not identified again.
+
+## Release
+
+Release 1.0 is the commit on main whose message begins "Release 1.0"; its
+notes are in `doc/release_notes.rst`, and run 20 in `runs/` is its release
+run.
 
 ## Tools
 
@@ -86,6 +114,18 @@ bench, coverage and mutants checks at both levels, the tile's flow through stitc
 checks, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels and the floorplan check.
 
+## Build commands
+
+    make signoff      # both levels to GDS, the sign-off command on each, the own checks
+    make handoff      # GDS, LEF, netlist, Liberty, SPEF and SDC of both levels in build/handoff
+    make pictures     # the layout pictures in runs/
+
+`make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
+`SIGNOFF_ARGS="--record -j 4"`). A single level builds with
+`make final LEVEL=qra_tile` (or `qra_top`), and each layout stage has its own
+target (`floorplan`, `place`, `cts`, `route`, `eco`, `final`). The integration
+notes (`doc/integration.rst`) list the hand-off's files.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -101,5 +141,4 @@ sign-off of both levels and the floorplan check.
 | `runs/` | table and records of the runs |
 | `tools/` | the tool layer |
 
-Build a level with `make place LEVEL=qra_tile` (or `qra_top`). Results go to
-`build/`, which may be a link to a cache folder.
+Results go to `build/`, which may be a link to a cache folder.
