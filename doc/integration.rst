@@ -41,17 +41,17 @@ joins the tiles in the same way.
 
 The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
 tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
-ideal supplies at its own pins (run 11):
+ideal supplies at its own pins (the tile in run 11, the top in run 19):
 
 =========  ===========  ==========  ======
 level      worst rail   drop        share
 =========  ===========  ==========  ======
 qra_tile   ``VDD``      1.50 mV     2.0%
-qra_top    ``VSS``      1.72 mV     1.0%
+qra_top    ``VSS``      1.47 mV     1.0%
 =========  ===========  ==========  ======
 
-At a tile cell the two drops add, to at most 3.2 mV (0.27%). Measured
-against the whole 3%, that leaves 32.8 mV (2.73%) for the chip grid from
+At a tile cell the two drops add, to at most 3.0 mV (0.25%). Measured
+against the whole 3%, that leaves 33.0 mV (2.75%) for the chip grid from
 the pads to the block's TopMetal1 pins. On the planned shares the block
 takes all of the 3%, so a chip that books its own grid against the same 3%
 should book the measured figures and not the shares.
@@ -70,25 +70,25 @@ give its own registers that talk to the block:
 =======  ======  ==========  ==========  =========
 clock    corner  mean        insertion   skew
 =======  ======  ==========  ==========  =========
-clk      slow    2.53 ns     2.83 ns     0.20 ns
-clk      typ     1.62 ns
-clk      fast    1.11 ns
-hclk     slow    0.41 ns
-hclk     typ     0.26 ns
+clk      slow    2.71 ns     3.02 ns     0.19 ns
+clk      typ     1.73 ns
+clk      fast    1.19 ns
+hclk     slow    0.40 ns
+hclk     typ     0.25 ns
 hclk     fast    0.17 ns
 =======  ======  ==========  ==========  =========
 
-The mean arrivals are those of run 11. Insertion and skew are measured from
-the ``clk`` pin to every flop and SRAM of the block, tiles included (run 10,
+The mean arrivals are those of run 19. Insertion and skew are measured from
+the ``clk`` pin to every flop and SRAM of the block, tiles included (run 19,
 the 4.6 ns and 0.7 ns targets). The chip therefore delivers ``clk`` to the
-block's pin about 2.5 ns ahead of its own registers on the factor and prior
+block's pin about 2.7 ns ahead of its own registers on the factor and prior
 ports at the slow corner, for example by treating the pin as a clock sink
 with the insertion that the Liberty views give (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``). ``hclk`` needs the same at 0.4 ns.
 
 If the chip instead clocks the block's pin at the same time as its own
 registers, the block's insertion is taken from the chip. ``prior_data``
-then leaves the chip 2.2 ns at the slow corner rather than 3.4 ns, and every
+then leaves the chip 1.7 ns at the slow corner rather than 3.4 ns, and every
 ``clk`` input must be held for up to 2.0 ns after the pin's edge at the slow
 corner and 0.9 ns at the fast one, against the 0.1 ns that the budgets ask.
 
@@ -115,7 +115,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are tied low in functional use. In scan shift
 both are high, both clocks run at 25 MHz, and every clock gate is open. The
-block has six mux-D chains (run 10):
+block has six mux-D chains (run 19):
 
 =====  ===============================  =====  ======  ==========================
 chain  ports                            clock  length  contents
@@ -220,9 +220,9 @@ the functional clocking with ``scan_en`` left free, so the scan ports have
 arcs too. Every arc is referred to the block's clock pin and so includes the
 insertion above.
 
-The table compares the top's port arcs with the port budgets, for the worst
-port of each group. A setup time at an input, with the mean arrival added,
-must be no larger than the period less the input budget, and a
+The table compares the top's port arcs of run 19 with the port budgets,
+for the worst port of each group. A setup time at an input, with the mean
+arrival added, must be no larger than the period less the input budget, and a
 clock-to-output delay, with the mean arrival taken off, no larger than the
 period less the output budget. Setup and clock-to-output are read from the
 slow view and hold from the fast view, with 0.1 ns slews and 20 fF of load.
@@ -234,12 +234,12 @@ mean arrival taken off, at least 0.
 ports                              clock  budget  limit  arc     margin  hold
                                           (ns)    (ns)   (ns)    (ns)    margin (ns)
 =================================  =====  ======  =====  ======  ======  ===========
-``factor_valid``, ``factor_data``  clk    3.0     4.5    0.57 s  +1.40   +0.28
-``factor_ready``                   clk    3.0     4.5    3.94 o  +3.09   +0.45
-``prior_ready``                    clk    3.4     4.1    0.21 s  +1.36   +0.33
-``prior_valid``, ``prior_data``    clk    3.4     4.1    5.27 o  +1.37   +0.28
-AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    1.51 s  +6.29   +0.29
-``ahb_hrdata``                     hclk   6.8     8.2    3.03 o  +5.57   +0.30
+``factor_valid``, ``factor_data``  clk    3.0     4.5    0.81 s  +0.98   +0.37
+``factor_ready``                   clk    3.0     4.5    4.12 o  +3.09   +0.45
+``prior_ready``                    clk    3.4     4.1    0.10 s  +1.29   +0.40
+``prior_valid``, ``prior_data``    clk    3.4     4.1    5.77 o  +1.04   +0.37
+AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    1.51 s  +6.28   +0.27
+``ahb_hrdata``                     hclk   6.8     8.2    3.12 o  +5.48   +0.31
 =================================  =====  ======  =====  ======  ======  ===========
 
 (s: setup time, o: clock-to-output delay)
