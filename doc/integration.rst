@@ -191,7 +191,9 @@ MFil.b) brought every metal layer of both levels to 35 to 58%, and every
 window of the top above 25%.
 
 That fill costs the block the setup slack below, at the slow corner, and
-moves hold by at most 17 ps (run 16, on the layouts of run 11). All slack stays positive.
+moves hold by at most 17 ps. The tile's figures are those of run 16 and the
+top's come from the same probe on the layout of run 19 (``make fill-cost``).
+All slack stays positive.
 
 ==========  =================  ==============  ===========
 level       check              without fill    with fill
@@ -199,9 +201,9 @@ level       check              without fill    with fill
 qra_tile    setup, flops       +0.122 ns       +0.054 ns
 qra_tile    setup, ports       +0.066 ns       +0.054 ns
 qra_tile    hold, fast corner  +0.051 ns       +0.056 ns
-qra_top     setup              +0.302 ns       +0.168 ns
-qra_top     setup, flops       +0.513 ns       +0.381 ns
-qra_top     hold, fast corner  +0.132 ns       +0.132 ns
+qra_top     setup              +0.303 ns       +0.097 ns
+qra_top     setup, flops       +0.310 ns       +0.097 ns
+qra_top     hold, fast corner  +0.145 ns       +0.144 ns
 ==========  =================  ==============  ===========
 
 These figures are estimates. Our extraction takes fill as grounded metal,

@@ -54,7 +54,7 @@ Open items
 ==========
 
 - No metal or active fill. The chip adds it at assembly; the integration
-  notes give the rules and the estimated cost (up to 0.13 ns of setup slack
+  notes give the rules and the estimated cost (up to 0.21 ns of setup slack
   at the top, run 16).
 - The SRAMs have no structural test, because their BIST pins are tied
   inactive inside the block. The chip can test them only through the

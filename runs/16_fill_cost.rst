@@ -173,3 +173,20 @@ Not done
   it was not checked against the kit's full rule deck (only the density
   deck ran).
 - Only the slow and fast corners were timed, as in the final stage.
+
+On the layout of run 19
+=======================
+
+The top was laid out again with the return-path regions (runs 14 and 19),
+so ``make fill-cost`` was run once more on that build (28 s, the tile
+unchanged):
+
+::
+
+    max at slow: worst 0.303 ns bare, 0.097 ns filled, over 6190 endpoints
+    min at fast: worst 0.145 ns bare, 0.144 ns filled, over 6178 endpoints
+    worst max slack at slow to edge-triggered registers: 0.310 ns (bare), 0.097 ns (filled)
+
+The fill now costs the top 0.21 ns of setup slack at its flops, against
+0.13 ns on the layout of run 11, and slack stays positive. The densities
+were not measured again on this layout.

@@ -71,7 +71,7 @@ a reason from a report, a review or a failing test.
 
 - No metal or active fill: the densities are below the kit's minimums and the
   chip adds fill (integration notes, "Fill"). A fill at the kit's rules costs
-  up to 0.13 ns of setup slack at the top (run 16, an estimate, since the
+  up to 0.21 ns of setup slack at the top (run 16, an estimate, since the
   extraction takes fill as grounded).
 - The eight SRAMs have no structural test: their BIST pins are tied inactive
   inside the block, so the chip can test them only through the block's
