@@ -282,7 +282,9 @@ test:
 
 # Sign-off
 # Rebuilds both levels to GDS, tile first since the top reads its views and
-# GDS, runs the sign-off command on each and then the project's own checks.
+# GDS, and only then runs the sign-off command on each, tile first, and the
+# project's own checks. The tile's planted faults run the own checks, which
+# read both levels, so the top must be built before the tile is judged.
 # Every step runs even after a failure, and the target fails if any did.
 # SIGNOFF_ARGS passes more options to the sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
@@ -291,8 +293,8 @@ SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
-	signoff run $(SIGNOFF_qra_tile) $(SIGNOFF_ARGS) || failed="$$failed qra_tile"; \
 	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
+	signoff run $(SIGNOFF_qra_tile) $(SIGNOFF_ARGS) || failed="$$failed qra_tile"; \
 	signoff run $(SIGNOFF_qra_top) $(SIGNOFF_ARGS) || failed="$$failed qra_top"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
