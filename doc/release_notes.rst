@@ -29,26 +29,19 @@ Sign-off
 
 The release was judged by one ``make signoff`` from a clean clone of the
 release commit with an empty build folder, followed by ``signoff run
---release`` at each level on what it built (run 20 in ``runs/``). The
-verdicts and the figures of that run are in its record and in the README.
+--release`` at each level on what it built (run 20 in ``runs/``)::
 
-On the layouts that run 20 rebuilds, earlier runs gave:
+    SIGNOFF PASS qra_tile: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS qra_top: 32 passed; not applicable: frozen, rebuilt
 
-========  ===================================================  ==========
-level     result                                               runs
-========  ===================================================  ==========
-qra_tile  SIGNOFF PASS; its own bench passes a whole run with  11, 12b
-          ``--release`` (30 of 30 mutants)
-qra_top   every check but DRC passes on the new layout; the    12, 19
-          own bench catches 27 of 30 mutants (bar 26) and 20
-          of 20 in control
-========  ===================================================  ==========
-
-The project's own checks (flat timing across the hierarchy, tile models
-against flat timing, clock tree, utilization and channels, scan shift
-through every chain, four-state reset check of the top and the tile, and
-TopMetal2 spacing) passed on the same layouts (run 19), and each was seen to
-fail on a planted fault (run 17).
+``make signoff`` itself ended with "sign-off: every level and every own
+check passed". The own checks are flat timing across the hierarchy, tile
+models against flat timing, clock tree, utilization and channels, scan shift
+through every chain, the four-state reset check of the top and the tile, and
+TopMetal2 spacing; each was seen to fail on a planted fault (run 17). At a
+release the top's own bench catches 27 of 30 mutants (bar 26) and 20 of 20
+in control, and the tile's 30 of 30 and 20 of 20. The README gives every
+figure against its target.
 
 Open items
 ==========

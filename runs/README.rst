@@ -32,6 +32,8 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 17   both      faults     n/a         n/a         n/a      n/a         n/a    n/a
 18   both      views      n/a         n/a         n/a      n/a         n/a    n/a
 19   qra_top   sign-off   +0.454      0           +0.154   0           (5)    3,433,946 (2)
+20   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
+20   qra_top   sign-off   +0.454      0           +0.154   0           0      3,433,946 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -44,7 +46,7 @@ borrow time.
 (4) the top with fill, flop paths, from the flow's timing and not from
 sign-off; an estimate (see the record).
 
-(5) DRC of this layout runs with the closing run.
+(5) DRC of this layout ran in run 20 (0 violations).
 
 Records:
 
@@ -68,3 +70,4 @@ Records:
 - `17_faults.rst`: planted faults for the project's own checks
 - `18_handoff_views.rst`: hand-off views, the top's Liberty with its macros, SDC by mode
 - `19_merged_layout.rst`: the merged layout by groups of checks and the own checks
+- `20_release.rst`: release 1.0, `make signoff` from a clean clone and `--release` at both levels, SIGNOFF PASS

@@ -21,7 +21,7 @@ qra_top,exceptions,10
 qra_top,hold_slack_ns,0.154477
 qra_top,max_delays_ns,22.5
 qra_top,period_ns,7.5
-qra_top,power_mw,123.859
+qra_top,power_mw,122.534
 qra_top,setup_slack_ns,0.453861
 qra_top,synth_cells,6450
 qra_top,timed_endpoints,8541

@@ -10,58 +10,57 @@ two streaming ports and an AHB-Lite slave on a 66 MHz fabric clock.
 
 ![top level after routing](runs/qra_top_final.png)
 
-The routed top level (run 19 in `runs/`): the SRAM field at the west, the six
-tiles in one row, and the three return-path regions along the north strip.
+The routed top level (runs 19 and 20 in `runs/`): the SRAM field at the
+west, the six tiles in one row, and the three return-path regions along the
+north strip.
 
 ## Targets
 
 Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
-for setup and at the fast corner (1.32 V, -40 C) for hold. The tile's figures
-come from run 11 (commit de76bb7, whose tile layout every later run rebuilt
-byte for byte), the top's from run 19 (commit ad1db25). Runs are listed in
-`runs/README.rst`.
+for setup and at the fast corner (1.32 V, -40 C) for hold. Every figure comes
+from run 20, the release run: `make signoff` and `signoff run --release` on a
+clean clone of commit 214f711 (release 1.0), unless the run column names
+another. Runs are listed in `runs/README.rst`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns), hold +0.100 ns | setup +0.454 ns, hold +0.154 ns | 11, 19 |
-| fabric clock | 15 ns | n/a | met | 19 |
-| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc, slack and clocks) | 19 |
-| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 12 (bench `workload`) |
-| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | tile bench |
-| utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 19 |
-| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 19 |
-| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 11, 19 |
-| cells | tile 24,000, top 13,000 | 11,490 | 5,967 (top's own) | 19 |
-| channels between tiles | 15 um at most | n/a | 10.08 um | 19 |
-| clock insertion | 4.6 ns | n/a | 3.019 ns | 19 |
-| clock skew | 0.7 ns | 0.180 ns | 0.187 ns | 11, 19 |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.174 to 1.342 ns | 1.169 to 1.350 ns in place | 19 |
-| static IR drop | 3% per rail (tile 2%, top 1%) | 0.125% | 0.123% (VSS) | 11, 19 |
-| power (typical, workload) | none | 17.0 mW | 123.9 mW | 19 |
-| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 11, 19 |
-| tile models against flat timing | 100 ps | n/a | 2 ps | 19 |
-| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 12, 12b |
-| coverage (lines, branches) | 90% each | 100%, 100% | 99.4%, 99.0% | 12, 12b |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns in the flow's final report), hold +0.100 ns | setup +0.454 ns, hold +0.154 ns | 20 |
+| fabric clock | 15 ns | n/a | met | 20 |
+| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc, slack and clocks) | 20 |
+| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 20 (bench `workload`) |
+| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | 20 (tile bench) |
+| utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 20 |
+| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 20 |
+| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 20 |
+| cells | tile 24,000, top 13,000 | 11,490 | 5,967 (top's own) | 20 |
+| channels between tiles | 15 um at most | n/a | 10.08 um | 20 |
+| clock insertion | 4.6 ns | n/a | 3.011 ns | 20 |
+| clock skew | 0.7 ns | 0.180 ns | 0.186 ns | 20 |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.348 ns in place | 20 |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 0.123% | 0.123% (VSS) | 20 |
+| power (typical, workload) | none | 17.0 mW | 122.5 mW | 20 |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 20 |
+| tile models against flat timing | 100 ps | n/a | 20 ps | 20 |
+| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 20 |
+| coverage (lines, branches) | 90% each | 100%, 100% | 99.4%, 99.0% | 20 |
 
 The raw cycle count is given because it grows a little less than in proportion
 to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
 
 ## Status
 
-Release 1.0 is a commit on main; the section "Release" below names it.
-Every check that the sign-off command makes has passed on these layouts, and
-nothing is pending (`signoff/pending` is gone):
+**Signed off.** Release 1.0 (commit 214f711) passed its release run (run
+20): one `make signoff` from a clean clone with an empty build folder, and
+`signoff run --release` at each level on what it built.
 
-- `qra_tile`: SIGNOFF PASS (run 11 on the same layout; the tile's bench with
-  its flush passes its whole run with `--release`, run 12b).
-- `qra_top`: all 20 layout checks but DRC pass on the layout of run 19, and
-  lock, design, bench, coverage, mutants and gatesim on the benches of run 12.
-  DRC of this layout and the whole run with `--release` are the closing run
-  (run 20).
+- `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`).
+- `qra_top`: SIGNOFF PASS (31 checks with `--record`, 32 with `--release`),
+  DRC with the kit's extra rules and LVS included.
+- The project's own checks passed: flat timing, model check, clock check,
+  utilization, scan shift, four-state reset check and TopMetal2 spacing.
 
-`make signoff` rebuilds both levels from a clean checkout and runs all of
-this with the project's own checks (flat timing, model check, clock check,
-utilization, scan shift, four-state reset check, TopMetal2 spacing).
+Nothing is pending, and `signoff/pending` is gone. The figures are recorded
+in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
 gives the state at the freeze and the fixed outlines. A later RTL change needs
@@ -87,15 +86,14 @@ a reason from a report, a review or a failing test.
   synthesized netlists, not the routed ones, and not in test mode.
 - The ECO stage was shown to repair setup (run 15); in a trial with a tighter
   hold uncertainty its hold repair left 17 tile output ports 0.020 ns short.
-- Flat timing reports two drivers without parasitics on the layout of run 19
-  (16 before, which were unread AHB input bits and two tie cells); the two
-  were not identified again.
+- Flat timing reports 16 drivers without parasitics in run 20. On the
+  layout of run 11 the same count was unread AHB input bits and two tie
+  cells, which drive nothing timed; they were not listed again here.
 
 ## Release
 
-Release 1.0 is the commit on main whose message begins "Release 1.0"; its
-notes are in `doc/release_notes.rst`, and run 20 in `runs/` is its release
-run.
+Release 1.0 is commit 214f711 on main. Its notes are in
+`doc/release_notes.rst`, and run 20 in `runs/` is its release run.
 
 ## Tools
 
