@@ -86,6 +86,9 @@ a reason from a report, a review or a failing test.
   synthesized netlists, not the routed ones, and not in test mode.
 - The ECO stage was shown to repair setup (run 15); in a trial with a tighter
   hold uncertainty its hold repair left 17 tile output ports 0.020 ns short.
+- The top's power read 122.5 mW in run 20 and 123.9 mW in run 19 on the same
+  layout and bench; the difference is inside the record's 2% and was not
+  traced.
 - Flat timing reports 16 drivers without parasitics in run 20. On the
   layout of run 11 the same count was unread AHB input bits and two tie
   cells, which drive nothing timed; they were not listed again here.
