@@ -97,21 +97,46 @@ scan_out[5:0]    out   chain outputs, matching ``scan_in``
 
 In functional use ``test_mode`` and ``scan_en`` are tied low.
 
+Memory BIST (``clk``)
+---------------------
+
+===========  ====  ==========================================================
+port         dir   description
+===========  ====  ==========================================================
+mbist_start  in    a rising edge starts a test of all eight SRAM banks;
+                   asynchronous, low and high for at least 3 ``clk`` cycles
+mbist_done   out   the last start has ended: the test finished or the start
+                   was refused
+mbist_fail   out   with ``mbist_done``: a bank failed, or the start was
+                   refused
+===========  ====  ==========================================================
+
+``mbist_done`` and ``mbist_fail`` are low from an accepted start until the
+test ends, 5,636 ``clk`` cycles after the accepting edge, and hold their
+value until the next accepted or refused start. Both are low while ``rst_n``
+is asserted. A tester reads a pass as ``mbist_done`` high with ``mbist_fail``
+low. In functional use ``mbist_start`` is tied low.
+
 Registers
 =========
 
 All registers are 32 bits wide. Bits not listed read as zero and ignore
 writes.
 
-=======  ========  ======  ===================================================
-offset   name      access  fields
-=======  ========  ======  ===================================================
-0x000    CONTROL   W       0: START, write 1 to start an update; reads as 0
-0x004    STATUS    R       0: BUSY, 1: DONE, 2: ERROR, 3: RESET
-0x008    SIZES     R/W     7:0 P, 15:8 F, 23:16 M
-0x00C    CONFIG    R       7:0 NUM_TILES, 15:8 columns (48)
-0x010    CYCLES    R       23:0 ``update_cycles`` of the last update
-=======  ========  ======  ===================================================
+===========  ============  ======  =================================================
+offset       name          access  fields
+===========  ============  ======  =================================================
+0x000        CONTROL       W       0: START, write 1 to start an update; reads as 0
+0x004        STATUS        R       0: BUSY, 1: DONE, 2: ERROR, 3: RESET
+0x008        SIZES         R/W     7:0 P, 15:8 F, 23:16 M
+0x00C        CONFIG        R       7:0 NUM_TILES, 15:8 columns (48)
+0x010        CYCLES        R       23:0 ``update_cycles`` of the last update
+0x014        BIST_CONTROL  W       0: START, write 1 to start a memory test; reads
+                                   as 0
+0x018        BIST_STATUS   R       0: BUSY, 1: DONE, 2: FAIL, 3: REFUSED,
+                                   15:8 BANK_FAIL
+0x01C        BIST_FAIL     R       7:0 WORD, 10:8 BANK, 19:16 ELEMENT, 31: VALID
+===========  ============  ======  =================================================
 
 STATUS fields:
 
@@ -126,6 +151,36 @@ ERROR   a start or a size write was refused; cleared by an accepted start and
         by ``hresetn``
 RESET   the compute domain is in reset
 ======  =====================================================================
+
+BIST_STATUS and BIST_FAIL fields:
+
+===========  ================================================================
+field        meaning
+===========  ================================================================
+BUSY         a test was started from this register or runs from the pin, and
+             its result is not loaded yet; set from the cycle after an
+             accepted START
+DONE         the last test ended, or the last START was refused; cleared by
+             an accepted START, by the start of a test from the pin, by
+             ``hresetn`` and while ``rst_n`` is asserted
+FAIL         with DONE: a bank failed, or the START was refused
+REFUSED      with DONE: the last START was refused because an update ran or
+             was starting
+BANK_FAIL    bit b: bank b failed
+VALID        a failing read was recorded; WORD, BANK and ELEMENT are zero
+             without it
+WORD         word address of the first failing read
+BANK         bank of the first failing read, the lowest when several fail in
+             one read
+ELEMENT      March element of the first failing read, 0 to 12, numbered as in
+             the specification
+===========  ================================================================
+
+Every field of BIST_STATUS other than BUSY, and BIST_FAIL, change only in the
+cycle in which BUSY falls, when the slave takes a START, and at a reset. A
+START while BUSY, or while ``STATUS.RESET`` is set, is ignored. ``STATUS``
+and the update's registers do not see the test, except that an update
+started during a test keeps ``STATUS.BUSY`` high until it has run.
 
 SIZES holds all 8 bits of each field, so out-of-range values can be written.
 They are checked when START is written. CYCLES saturates at 0xFFFFFF. It is
@@ -156,6 +211,37 @@ bank read and write in one cycle                       cannot occur: reads and w
 factor beat offered before START or after the load     not taken, ``factor_ready`` low
 ``prior_ready`` low                                    read-out stalls, nothing lost or repeated
 gaps in ``factor_valid``                               load waits; results unchanged
+BIST start on the pin and on ``BIST_CONTROL`` at       one test runs; the later start is ignored
+once, or one during the other's test                   and both reports show that test's result
+BIST start on either source while an update runs       refused: ``mbist_done`` and ``mbist_fail``
+(load, passes or read-out)                             set, for a BIST_CONTROL start also DONE,
+                                                       FAIL and REFUSED; the update goes on
+BIST start on either source in the cycle in which      refused as above; the update starts
+an update start reaches ``clk``
+BIST start on either source after an update START      test runs; the update start waits in
+was written but before it reached ``clk``              ``clk`` and runs after the test, with
+                                                       ``STATUS.BUSY`` high all the time
+update START during a test                             taken by the slave if ``STATUS`` is not
+                                                       busy; waits in ``clk`` until the test
+                                                       ends, then runs normally
+BIST start during a test                               ignored; the test goes on
+``rst_n`` during a test                                test stopped at once, ``mbist_done``,
+                                                       ``mbist_fail``, BIST_STATUS and BIST_FAIL
+                                                       cleared; no test after the reset
+``hresetn`` during a test                              test goes on, BIST_STATUS shows BUSY
+                                                       again after the reset and the result
+                                                       when the test ends; pins unchanged
+``rst_n`` and ``hresetn`` during a test                as ``rst_n``
+``mbist_start`` held high through ``rst_n``,           no test starts; the pin must fall and rise
+``hresetn`` or both                                    again
+an update start waiting for a test, and a reset        the waiting start is dropped by either
+                                                       reset; ``STATUS.BUSY`` falls
+first start after ``rst_n``                            taken once the compute domain has left
+                                                       reset (pin: a rising edge seen after that)
+first transfer after ``hresetn``                       a BIST START in it is taken
+BIST_STATUS read in each ``hclk`` cycle from START     BUSY = 1 and DONE = 0 from the cycle after
+to done                                                START; in the first cycle with BUSY = 0,
+                                                       DONE and the whole result are set
 =====================================================  ==========================================
 
 The order of events across the two clocks is free within the synchronizer

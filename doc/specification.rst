@@ -640,3 +640,255 @@ is high, and a chain with flops must not follow ``scan_in`` at all. A tile
 chain that reads constant, a pattern that comes back inverted or on another
 chain, or one of the top's chains open while the other is stitched fails the
 run. The flush looks for the pattern up to 2,048 cycles deep.
+
+Memory BIST
+===========
+
+Each SRAM bank has a structural test through the macro's own BIST port. The
+controller ``qra_mbist`` runs a March test on all eight banks in parallel, on
+one address and one data word. A compare unit per bank
+(``qra_mbist_compare``, in ``u_memory.g_bank[b].u_compare``) checks the read
+data in the bank's existing capture register and keeps a sticky fail bit. A
+test is started by a rising edge of the ``mbist_start`` port or by a write of
+START to ``BIST_CONTROL``, and it reports on ``mbist_done`` and
+``mbist_fail`` and in ``BIST_STATUS`` and ``BIST_FAIL``. Everything runs on
+``clk`` at 133 MHz, so the banks are tested at the speed of an update.
+
+Access
+------
+
+While a test runs, ``qra_mbist`` holds ``A_BIST_EN`` high on every bank and
+drives ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` from one set of flops shared by the eight
+banks. The macro takes address, data, mask, enables and clock from the BIST
+port while ``A_BIST_EN`` is high, so the functional inputs gain no logic.
+``A_BIST_CLK`` is on the same net as ``A_CLK`` inside ``qra_sram``, so the
+clock select inside the macro never switches between two clocks, and the
+macro's clock-to-output arc from ``A_CLK`` times BIST reads as well. A bit of
+``A_BIST_BM`` at 1 writes that bit.
+
+The kit's datasheet of the macro (section "Operation Tables") asks for one
+cycle without an access before and after ``A_BIST_EN`` changes. The
+controller therefore raises ``A_BIST_EN`` one cycle before the first access
+and lowers it one cycle after the last, with ``A_BIST_MEN`` low in both
+cycles. No update runs during a test, so ``A_MEN`` is low then too.
+
+Algorithm
+---------
+
+The test is March C- with a solid background, March C- again with a physical
+checkerboard background, and a bit-mask element. The 13 elements are numbered
+as ``BIST_FAIL`` reports them. In a March element every word is visited in
+the given address order, and all operations of the element are done on a word
+before the next word. Each operation takes one cycle. A read expects the word
+that the element's background gives, and a write writes all 32 bits.
+
+=======  ==========  =========  ===============================================
+element  background  order      operations on each word
+=======  ==========  =========  ===============================================
+0        solid       up         w0
+1        solid       up         r0, w1
+2        solid       up         r1, w0
+3        solid       down       r0, w1
+4        solid       down       r1, w0
+5        solid       down       r0
+6 to 11  checker     as 0 to 5  as 0 to 5
+12       checker     up         masked write of 1 with mask K(a), read
+=======  ==========  =========  ===============================================
+
+"Up" is address 0 to 255 and "down" 255 to 0. With the solid background, 0
+is the word 0x00000000 and 1 is 0xFFFFFFFF at every address. With the
+checkerboard, 0 at address a is the word C(a) with all 32 bits equal to
+a[1] XOR a[0], and 1 is its complement.
+
+In element 12 each word is written with data ~C(a) under the mask
+K(a) = 0x55555555 for even a and 0xAAAAAAAA for odd a, and read back at
+once. Bits under a mask bit of 1 take the new value and the others must keep
+the value C(a) that element 11 left, so the read expects C(a) XOR K(a). Each
+data bit is masked in every other word, and each mask bit is both used and
+left unused.
+
+Checkerboard
+  The kit's datasheet of the macro (sections "Introduction" and "Physical
+  Layout") gives a column mux of 2, the row address as the address bits above
+  the column bits, a row scrambling that only inverts the row address, and a
+  column order in which the mux columns of one data bit stand side by side
+  (topological column = bit x mux + column, mirrored in the left half of the
+  array). The section's pin counts (6 row and 2 column address bits) are
+  those of a larger macro and do not fit an 8-bit address with a column mux
+  of 2, so we take only the order from it. Address bit 0 then selects the
+  column and bits 7:1 the physical row. Two cells side by side in a row are
+  the same bit of the two words of that row, and the next cell of the same
+  word is one column further on, so a word never has two neighbours of its
+  own in a row. A physical checkerboard is therefore a solid word that is
+  inverted on the lowest row-address bit (a[1]) and on the column bit
+  (a[0]). Vertical neighbours are the same bit of words a and a + 2, which
+  hold opposite values. The mirror of the left half and the inverted row
+  address only swap the two phases of the board.
+
+Timing and cycle count
+  Number the ``clk`` edges from the edge a that accepts a start. At edge a
+  the controller raises ``A_BIST_EN``, and operation k (k = 0, 1, ...) is
+  driven from edge a + 1 + k and done by the macro at edge a + 2 + k. Read
+  data reaches the capture register at edge a + 3 + k, and the compare unit
+  registers the comparison at edge a + 4 + k. With W = 256 words the test
+  has 10 W operations for each March C- and 2 W for element 12:
+
+      ops = 2 x 10 x W + 2 x W = 5,632
+
+  The last operation is driven at edge a + 5,632. ``A_BIST_MEN`` falls at
+  edge a + 5,633 and ``A_BIST_EN`` at edge a + 5,634, and the result is set at
+
+      edge a + ops + 4 = a + 5,636,
+
+  42.27 us at 7.5 ns. ``mbist_done`` rises at that edge. A start from the
+  pin is accepted at the third ``clk`` edge after ``mbist_start`` rises (the
+  fourth if the first synchronizer stage misses the edge). A start written to
+  ``BIST_CONTROL`` is accepted at the third or fourth ``clk`` edge after the
+  ``hclk`` edge that ends the write.
+
+Diagnosis
+  A compare unit sets its fail bit on the first read whose word differs from
+  the expected word in any bit, and keeps it until the next accepted start.
+  The controller records the element, the word and the bank of the first
+  failing read of the test. When several banks fail on the same read it
+  records the lowest bank number. The fail bits of all eight banks are
+  reported, and the test fails when any is set.
+
+Faults covered
+  March C- on the solid background finds every stuck-at fault, every
+  transition fault, every unlinked coupling fault (inversion, idempotent and
+  state) between cells of different words, and address decoder faults in
+  which an address reaches no cell, another word, or several words. The
+  checkerboard pass repeats that with opposite values in neighbouring cells,
+  which finds coupling between physical neighbours that a solid background
+  cannot provoke, and bridges between neighbouring bit lines and word lines.
+  Element 12 finds a mask bit that fails to protect its bit and one that
+  fails to write it. The bench injects one fault of each class into the
+  kit's behavioural model and checks the element and word that this section
+  predicts for it:
+
+  ==========================  =============================================
+  fault in word w             first failing read
+  ==========================  =============================================
+  stuck at 0                  element 2, word w
+  stuck at 1                  element 1, word w
+  transition 0 to 1 fails     element 2, word w
+  idempotent coupling, a      element 1, word v, when a < v (the
+  rise of aggressor a sets    aggressor is visited first); element 3, word
+  victim v to 1               v, when a > v
+  write to word x also        element 1, word w, when x < w; element 3,
+  writes word w               word w, when x > w
+  masked bit written          element 12, word w, when the bit's mask bit
+                              in K(w) is 0
+  ==========================  =============================================
+
+Not covered
+  The test has no pause, so data retention faults are not found.
+  Neighbourhood pattern-sensitive faults beyond March C-, linked faults,
+  read-disturb and deceptive read faults, and coupling between two bits of
+  the same word other than through the two backgrounds are not covered. The
+  macro's functional inputs (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``,
+  ``A_WEN``, ``A_REN``) and the port select inside the macro are not used by
+  the test. The logic that drives them is covered by scan, but the select
+  path inside the macro is not. The test runs at the functional clock, not
+  faster, and makes no statement about speed margins.
+
+Control
+-------
+
+Starts
+  ``mbist_start`` is a level from the chip's test controller, asynchronous
+  to ``clk``. It passes a two-flop synchronizer whose flops and the
+  following previous-sample flop reset to 1, so a level held high through a
+  reset starts nothing. A rising edge is taken only after the pin has been
+  seen low. It must stay low and high for at least 3 ``clk`` cycles each.
+  ``hresetn`` does not reach this path. A write of 1 to ``BIST_CONTROL.START``
+  flips a toggle in the ``hclk`` domain, which reaches ``clk`` through a
+  two-flop synchronizer like the update's start.
+
+Arbitration
+  Both starts and the update's start meet in the ``clk`` domain, where one
+  decision is made in each cycle:
+
+  - A BIST start from either source is accepted when no test runs, no update
+    runs and no update start arrives or waits in the same cycle.
+  - A BIST start while an update runs, or in the cycle in which an update
+    start arrives, is refused. ``mbist_done`` and ``mbist_fail`` are both set
+    at the next edge, so a tester never reads a pass for a test that did not
+    run. A refused start from ``BIST_CONTROL`` also sets ``BIST_STATUS``
+    DONE, FAIL and REFUSED.
+  - A BIST start while a test runs is ignored. The running test goes on,
+    and both reports show its result.
+  - An update start that arrives while a test runs waits in the ``clk``
+    domain and is taken in the cycle after the test ends. ``STATUS.BUSY`` is
+    high all that time from the slave's pending flag, and ``factor_ready``
+    stays low until the update opens its load phase.
+
+  ``factor_ready`` and ``prior_valid`` are low while a test runs, since no
+  update runs then.
+
+Pins
+  ``mbist_done`` and ``mbist_fail`` come from flops. Both are cleared at an
+  accepted start. At the end of the test ``mbist_done`` is set and
+  ``mbist_fail`` shows whether any bank failed. Both hold until the next
+  accepted or refused start or ``rst_n``.
+
+Registers
+  ``BIST_STATUS`` and ``BIST_FAIL`` are built like ``STATUS``. A START
+  accepted by the slave (no BIST BUSY, compute domain out of reset) sets a
+  pending flag and clears DONE, FAIL, REFUSED, the bank bits and
+  ``BIST_FAIL`` in the same ``hclk`` cycle. BUSY is the pending flag or the
+  synchronized test level, held one more cycle after that level falls. The
+  pending flag clears when the synchronized test level is seen high, or when
+  the refusal toggle is seen. When the synchronized level rises the result
+  fields are cleared too, which covers a test started from the pin. When it
+  falls, DONE, FAIL, the bank bits and ``BIST_FAIL`` are loaded from the
+  controller's result registers, which change only at the end of a test and
+  are therefore still for the whole of the next test. So from the cycle after
+  START a read shows BUSY with DONE clear, and in the first cycle with BUSY
+  clear DONE and the whole result are already there. A START while BUSY or
+  while the compute domain is in reset is ignored.
+
+Resets
+  ``rst_n`` stops a test at once. ``A_BIST_EN`` falls with it, the result
+  registers, the compare units, ``mbist_done`` and ``mbist_fail`` clear, and
+  the ``hclk`` side clears its BIST fields and pending flag through the
+  compute reset that it already sees. ``hresetn`` alone clears the slave's
+  BIST fields, its pending flag and both ends of the two toggle crossings,
+  as it does for the update. A running test goes on, the synchronized level
+  shows BUSY again after the reset, and the result is loaded when the test
+  ends. An update start waiting for a test is dropped by either reset,
+  because it is part of the start crossing. The minimum reset lengths of
+  `Resets`_ apply unchanged.
+
+Memory contents
+  The SRAM contents are undefined after a test, and after a reset that stops
+  one. An update always loads its rows before it reads any, so nothing of a
+  test carries over into an update, and nothing of an update into a test.
+
+Crossings
+  The BIST adds these to the table in `Crossings`_:
+
+  ======================  ===========  =====================================
+  signal                  direction    scheme
+  ======================  ===========  =====================================
+  ``mbist_start``         port to clk  two-flop synchronizer, reset to 1
+  BIST start toggle       hclk to clk  toggle through a two-flop synchronizer
+  test level              clk to hclk  level through a two-flop synchronizer
+  refusal toggle          clk to hclk  toggle through a two-flop synchronizer
+  test results            clk to hclk  held stable, sampled at the level's fall
+  ======================  ===========  =====================================
+
+Clocking and placement
+  The controller's sequencer, address counter, bus flops, expected-data
+  pipeline and result registers run on a clock behind one ``qra_clock_gate``,
+  enabled while a test runs and in the cycle that accepts one, and opened by
+  ``scan_en`` or ``test_mode``. The synchronizers, the edge detector, the
+  arbitration, the pins' flops and the compare units run on ``clk``. Every
+  flop is scanned on the top's ``clk`` chain. ``qra_mbist`` is placed south
+  of the SRAM columns beside the AHB slave and the ``mbist_`` pins, held
+  there by a placement region, and its bus enters each pair channel from
+  the channel's open end. Each compare unit stands beside its bank's capture
+  register. The ``A_BIST_CLK`` pins are sinks of the SRAM branch of the clock
+  tree and count in its insertion and skew like the ``A_CLK`` pins.
