@@ -4,7 +4,8 @@
             "rtl/qra_boundary.sv", "rtl/qra_rotator.sv", "rtl/qra_tile.sv",
             "rtl/qra_sync.sv", "rtl/qra_reset_sync.sv", "rtl/qra_fifo.sv", "rtl/qra_sram.sv",
             "rtl/qra_memory.sv", "rtl/qra_feeder.sv", "rtl/qra_return.sv", "rtl/qra_readout.sv",
-            "rtl/qra_sequencer.sv", "rtl/qra_ahb.sv", "rtl/qra_top.sv"],
+            "rtl/qra_sequencer.sv", "rtl/qra_ahb.sv", "rtl/qra_mbist_compare.sv", "rtl/qra_mbist.sv",
+            "rtl/qra_top.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
              {"port": "hclk", "period_ns": 15.0, "target_ns": 15.0}],

@@ -2,7 +2,9 @@
 // crossings. A start is checked against the sizes, busy and the compute reset
 // when its write ends, and an accepted start flips the start toggle and sets
 // the pending flag that holds BUSY until the synchronized busy is seen. DONE
-// and the cycle count are taken when the synchronized busy falls.
+// and the cycle count are taken when the synchronized busy falls. The memory
+// BIST's registers work in the same way, with the controller's answer to a
+// START clearing their pending flag.
 module qra_ahb
   import qra_pkg::*;
 (
@@ -24,7 +26,19 @@ module qra_ahb
   output logic start_toggle,
   output logic [23:0] sizes,
   input  logic busy,
-  input  logic [23:0] update_cycles
+  input  logic [23:0] update_cycles,
+
+  // memory BIST crossings
+  output logic bist_toggle,
+  input  logic bist_running,
+  input  logic bist_finish_toggle,
+  input  logic bist_refuse_toggle,
+  input  logic bist_result_fail,
+  input  logic [BANKS-1:0] bist_result_banks,
+  input  logic bist_result_valid,
+  input  logic [2:0] bist_result_bank,
+  input  logic [7:0] bist_result_word,
+  input  logic [3:0] bist_result_element
 );
 
   localparam logic [9:0] CONTROL = 10'h000;
@@ -32,6 +46,9 @@ module qra_ahb
   localparam logic [9:0] SIZES = 10'h002;
   localparam logic [9:0] CONFIG = 10'h003;
   localparam logic [9:0] CYCLES = 10'h004;
+  localparam logic [9:0] BIST_CONTROL = 10'h005;
+  localparam logic [9:0] BIST_STATUS = 10'h006;
+  localparam logic [9:0] BIST_FAIL = 10'h007;
 
   logic crossing_reset_n;
   logic data_phase;
@@ -51,6 +68,29 @@ module qra_ahb
   logic start_write;
   logic start_accept;
   logic sizes_write;
+
+  logic bist_busy_sync;
+  logic bist_busy_seen;
+  logic bist_rise;
+  logic bist_fall;
+  logic finish_sync;
+  logic finish_seen;
+  logic refuse_sync;
+  logic refuse_seen;
+  logic bist_answered;
+  logic bist_refused;
+  logic bist_pending;
+  logic bist_status_busy;
+  logic bist_start_write;
+  logic bist_start_accept;
+  logic bist_done;
+  logic bist_fail;
+  logic bist_refused_flag;
+  logic [BANKS-1:0] bist_banks;
+  logic bist_valid;
+  logic [2:0] bist_bank;
+  logic [7:0] bist_word;
+  logic [3:0] bist_element;
 
   // Either reset clears the hclk ends of the start and busy crossings.
   assign crossing_reset_n = hresetn && compute_reset_n;
@@ -140,6 +180,97 @@ module qra_ahb
     end
   end
 
+  // memory BIST: test level and answers from the compute domain
+  qra_sync u_bist_busy_sync (
+    .clk(hclk),
+    .reset_n(crossing_reset_n),
+    .d(bist_running),
+    .q(bist_busy_sync)
+  );
+
+  qra_sync u_finish_sync (
+    .clk(hclk),
+    .reset_n(crossing_reset_n),
+    .d(bist_finish_toggle),
+    .q(finish_sync)
+  );
+
+  qra_sync u_refuse_sync (
+    .clk(hclk),
+    .reset_n(crossing_reset_n),
+    .d(bist_refuse_toggle),
+    .q(refuse_sync)
+  );
+
+  always_ff @(posedge hclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      bist_busy_seen <= 1'b0;
+      finish_seen <= 1'b0;
+      refuse_seen <= 1'b0;
+    end else begin
+      bist_busy_seen <= bist_busy_sync;
+      finish_seen <= finish_sync;
+      refuse_seen <= refuse_sync;
+    end
+  end
+
+  assign bist_rise = bist_busy_sync && !bist_busy_seen;
+  assign bist_fall = bist_busy_seen && !bist_busy_sync;
+  assign bist_answered = finish_sync != finish_seen;
+  assign bist_refused = refuse_sync != refuse_seen;
+  assign bist_status_busy = bist_pending || bist_busy_sync || bist_busy_seen;
+
+  assign bist_start_write = data_phase && data_write && data_index == BIST_CONTROL && ahb_hwdata[0];
+  assign bist_start_accept = bist_start_write && !bist_status_busy && compute_reset_n;
+
+  always_ff @(posedge hclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      bist_toggle <= 1'b0;
+      bist_pending <= 1'b0;
+    end else if (bist_start_accept) begin
+      bist_toggle <= !bist_toggle;
+      bist_pending <= 1'b1;
+    end else if (bist_answered || bist_refused) begin
+      bist_pending <= 1'b0;
+    end
+  end
+
+  // The results are still from the end of a test to the end of the next.
+  always_ff @(posedge hclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+      bist_refused_flag <= 1'b0;
+      bist_banks <= '0;
+      bist_valid <= 1'b0;
+      bist_bank <= '0;
+      bist_word <= '0;
+      bist_element <= '0;
+    end else if (bist_start_accept || bist_rise) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+      bist_refused_flag <= 1'b0;
+      bist_banks <= '0;
+      bist_valid <= 1'b0;
+      bist_bank <= '0;
+      bist_word <= '0;
+      bist_element <= '0;
+    end else if (bist_refused) begin
+      bist_done <= 1'b1;
+      bist_fail <= 1'b1;
+      bist_refused_flag <= 1'b1;
+    end else if (bist_fall || bist_answered) begin
+      bist_done <= 1'b1;
+      bist_fail <= bist_result_fail;
+      bist_refused_flag <= 1'b0;
+      bist_banks <= bist_result_banks;
+      bist_valid <= bist_result_valid;
+      bist_bank <= bist_result_bank;
+      bist_word <= bist_result_word;
+      bist_element <= bist_result_element;
+    end
+  end
+
   // reads
   always_comb begin
     ahb_hrdata = '0;
@@ -149,6 +280,9 @@ module qra_ahb
         SIZES: ahb_hrdata = {8'd0, sizes};
         CONFIG: ahb_hrdata = {16'd0, 8'(COLUMNS), 8'(NUM_TILES)};
         CYCLES: ahb_hrdata = {8'd0, cycles};
+        BIST_STATUS: ahb_hrdata = {16'd0, bist_banks, 4'd0, bist_refused_flag, bist_fail, bist_done,
+                                   bist_status_busy};
+        BIST_FAIL: ahb_hrdata = {bist_valid, 11'd0, bist_element, 5'd0, bist_bank, bist_word};
         default: ahb_hrdata = '0;
       endcase
     end

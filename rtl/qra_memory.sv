@@ -35,7 +35,21 @@ module qra_memory
   output logic pass_write_accept,
 
   output logic read_turn,
-  output logic [2*ELEMENT_BITS-1:0] read_word
+  output logic [2*ELEMENT_BITS-1:0] read_word,
+
+  // memory BIST
+  input  logic bist_enable,
+  input  logic bist_memory_enable,
+  input  logic bist_write,
+  input  logic bist_read,
+  input  logic [7:0] bist_address,
+  input  logic [31:0] bist_data,
+  input  logic [31:0] bist_mask,
+  input  logic bist_compare,
+  input  logic bist_clear,
+  input  logic [31:0] bist_expected,
+  output logic [BANKS-1:0] bist_mismatch,
+  output logic [BANKS-1:0] bist_failed
 );
 
   localparam int WORD_BITS = 2 * ELEMENT_BITS;
@@ -130,7 +144,25 @@ module qra_memory
       .address(bank_address),
       .write_data(bank_data),
       .write_mask({{ELEMENT_BITS{1'b1}}, {ELEMENT_BITS{bank_low}}}),
-      .read_data(macro_data[b])
+      .read_data(macro_data[b]),
+      .bist_enable(bist_enable),
+      .bist_memory_enable(bist_memory_enable),
+      .bist_write(bist_write),
+      .bist_read(bist_read),
+      .bist_address(bist_address),
+      .bist_data(bist_data),
+      .bist_mask(bist_mask)
+    );
+
+    qra_mbist_compare u_compare (
+      .clk(clk),
+      .rst_n(rst_n),
+      .compare(bist_compare),
+      .clear(bist_clear),
+      .expected(bist_expected),
+      .read_data(captured[b]),
+      .mismatch(bist_mismatch[b]),
+      .failed(bist_failed[b])
     );
   end
 

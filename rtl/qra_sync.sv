@@ -1,5 +1,7 @@
 // Two-flop synchronizer for one level signal
-module qra_sync (
+module qra_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic d,
@@ -10,8 +12,8 @@ module qra_sync (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      first_stage <= 1'b0;
-      q <= 1'b0;
+      first_stage <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       first_stage <= d;
       q <= first_stage;

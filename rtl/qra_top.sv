@@ -1,7 +1,8 @@
 // QR array top level: SRAM banks, pass sequencer, feeder, tile chain, return
-// path, read-out, the two streaming ports and the AHB-Lite slave. The slave
-// runs on hclk and everything else on clk, joined by the start toggle, the
-// busy level and the held sizes and cycle count.
+// path, read-out, memory BIST, the two streaming ports and the AHB-Lite
+// slave. The slave runs on hclk and everything else on clk, joined by the
+// start toggles, the busy levels and the held sizes, cycle count and BIST
+// results.
 module qra_top
   import qra_pkg::*;
 (
@@ -31,6 +32,11 @@ module qra_top
   output logic [31:0] ahb_hrdata,
   output logic ahb_hreadyout,
   output logic ahb_hresp,
+
+  // memory BIST
+  input  logic mbist_start,
+  output logic mbist_done,
+  output logic mbist_fail,
 
   // test
   input  logic test_mode,
@@ -77,6 +83,18 @@ module qra_top
   logic [23:0] sizes;
   logic busy;
   logic [23:0] update_cycles;
+  logic update_start;
+
+  logic bist_toggle;
+  logic bist_running;
+  logic bist_finish_toggle;
+  logic bist_refuse_toggle;
+  logic bist_result_fail;
+  logic [BANKS-1:0] bist_result_banks;
+  logic bist_result_valid;
+  logic [2:0] bist_result_bank;
+  logic [7:0] bist_result_word;
+  logic [3:0] bist_result_element;
 
   qra_ahb u_ahb (
     .hclk(hclk),
@@ -94,7 +112,17 @@ module qra_top
     .start_toggle(start_toggle),
     .sizes(sizes),
     .busy(busy),
-    .update_cycles(update_cycles)
+    .update_cycles(update_cycles),
+    .bist_toggle(bist_toggle),
+    .bist_running(bist_running),
+    .bist_finish_toggle(bist_finish_toggle),
+    .bist_refuse_toggle(bist_refuse_toggle),
+    .bist_result_fail(bist_result_fail),
+    .bist_result_banks(bist_result_banks),
+    .bist_result_valid(bist_result_valid),
+    .bist_result_bank(bist_result_bank),
+    .bist_result_word(bist_result_word),
+    .bist_result_element(bist_result_element)
   );
 
   qra_sync u_start_sync (
@@ -166,7 +194,7 @@ module qra_top
   qra_sequencer u_sequencer (
     .clk(clk),
     .rst_n(compute_reset_n),
-    .start_request(start_request),
+    .start_request(update_start),
     .prior_rows(sizes[5:0]),
     .factor_rows(sizes[13:8]),
     .marginal_columns(sizes[21:16]),
@@ -212,6 +240,19 @@ module qra_top
   logic pass_write_accept;
   logic [WORD_BITS-1:0] read_word;
 
+  logic bist_enable;
+  logic bist_memory_enable;
+  logic bist_write;
+  logic bist_read;
+  logic [7:0] bist_address;
+  logic [31:0] bist_data;
+  logic [31:0] bist_mask;
+  logic bist_compare;
+  logic bist_clear;
+  logic [31:0] bist_expected;
+  logic [BANKS-1:0] bist_mismatch;
+  logic [BANKS-1:0] bist_failed;
+
   qra_memory u_memory (
     .clk(clk),
     .rst_n(compute_reset_n),
@@ -233,7 +274,55 @@ module qra_top
     .pass_write_low(pass_write_low),
     .pass_write_accept(pass_write_accept),
     .read_turn(read_turn),
-    .read_word(read_word)
+    .read_word(read_word),
+    .bist_enable(bist_enable),
+    .bist_memory_enable(bist_memory_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_mask(bist_mask),
+    .bist_compare(bist_compare),
+    .bist_clear(bist_clear),
+    .bist_expected(bist_expected),
+    .bist_mismatch(bist_mismatch),
+    .bist_failed(bist_failed)
+  );
+
+  // memory BIST
+  qra_mbist u_mbist (
+    .clk(clk),
+    .rst_n(compute_reset_n),
+    .start_reset_n(start_reset_n),
+    .test_enable(scan_en || test_mode),
+    .mbist_start(mbist_start),
+    .start_toggle(bist_toggle),
+    .update_request(start_request),
+    .update_busy(busy),
+    .update_start(update_start),
+    .bist_enable(bist_enable),
+    .bist_memory_enable(bist_memory_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_mask(bist_mask),
+    .compare(bist_compare),
+    .compare_clear(bist_clear),
+    .expected(bist_expected),
+    .mismatch(bist_mismatch),
+    .failed(bist_failed),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .running(bist_running),
+    .finish_toggle(bist_finish_toggle),
+    .refuse_toggle(bist_refuse_toggle),
+    .result_fail(bist_result_fail),
+    .result_banks(bist_result_banks),
+    .result_valid(bist_result_valid),
+    .result_bank(bist_result_bank),
+    .result_word(bist_result_word),
+    .result_element(bist_result_element)
   );
 
   // tile chain

@@ -60,9 +60,9 @@ reason = "the layout swaps every flop of the top for a mux-D scan flop and stitc
 [[allow]]
 what = "constant_output"
 names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]",
-         "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]",
+         "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]",
          "ahb_hreadyout", "ahb_hresp"]
-reason = "no register is wider than 24 bits, so read data bits 31:24 are always zero, and the slave has no wait states and no error response"
+reason = "no register has a field in read data bits 30:24 (BIST_FAIL.VALID is bit 31), and the slave has no wait states and no error response"
 
 [[allow]]
 what = "unread_input"
@@ -76,6 +76,19 @@ reason = "every transfer is taken as a word at a word address, htrans[1] alone t
 scheme = "synchroniser"
 from = ["u_ahb.start_toggle", "u_sequencer.busy"]
 reason = "the start toggle crosses into clk and the busy level into hclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bist_toggle", "u_mbist.running", "u_mbist.finish_toggle", "u_mbist.refuse_toggle"]
+reason = "the memory BIST's start toggle crosses into clk, and its test level and the two answer toggles into hclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result_fail", "u_mbist.result_banks", "u_mbist.result_valid", "u_mbist.result_bank",
+        "u_mbist.result_word", "u_mbist.result_element"]
+to = ["u_ahb.bist_fail", "u_ahb.bist_banks", "u_ahb.bist_valid", "u_ahb.bist_bank",
+      "u_ahb.bist_word", "u_ahb.bist_element"]
+reason = "the BIST results change only at the end of a test, and the slave samples them when the synchronized test level falls or the answer toggle is seen, at least 5,600 clk cycles before they can change again"
 
 [[crossing]]
 scheme = "qualified"
