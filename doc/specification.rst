@@ -840,12 +840,16 @@ Registers
   pending flag and clears DONE, FAIL, REFUSED, the bank bits and
   ``BIST_FAIL`` in the same ``hclk`` cycle. BUSY is the pending flag or the
   synchronized test level, held one more cycle after that level falls. The
-  pending flag clears when the synchronized test level is seen high, or when
-  the refusal toggle is seen. When the synchronized level rises the result
-  fields are cleared too, which covers a test started from the pin. When it
-  falls, DONE, FAIL, the bank bits and ``BIST_FAIL`` are loaded from the
-  controller's result registers, which change only at the end of a test and
-  are therefore still for the whole of the next test. So from the cycle after
+  controller answers every START that reaches it, by flipping a finish toggle
+  at the end of the test that the START started or found running, or a
+  refusal toggle when it refuses the START. The pending flag clears when
+  either answer is seen, so a START that meets a test or an update never
+  leaves BUSY set. When the synchronized level rises the result fields are
+  cleared, which covers a test started from the pin. When it falls, or when
+  the finish toggle is seen, DONE, FAIL, the bank bits and ``BIST_FAIL`` are
+  loaded from the controller's result registers. These change only at the
+  end of a test and are therefore still for the whole of the next test. A
+  refusal sets DONE, FAIL and REFUSED. So from the cycle after
   START a read shows BUSY with DONE clear, and in the first cycle with BUSY
   clear DONE and the whole result are already there. A START while BUSY or
   while the compute domain is in reset is ignored.
@@ -876,8 +880,10 @@ Crossings
   ``mbist_start``         port to clk  two-flop synchronizer, reset to 1
   BIST start toggle       hclk to clk  toggle through a two-flop synchronizer
   test level              clk to hclk  level through a two-flop synchronizer
+  finish toggle           clk to hclk  toggle through a two-flop synchronizer
   refusal toggle          clk to hclk  toggle through a two-flop synchronizer
-  test results            clk to hclk  held stable, sampled at the level's fall
+  test results            clk to hclk  held stable, sampled at the level's
+                                       fall or the finish toggle
   ======================  ===========  =====================================
 
 Clocking and placement
