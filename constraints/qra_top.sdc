@@ -130,3 +130,15 @@ set_input_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] [get_ports {sc
 set_input_delay {*}$hclk_outside -min 0.1 [get_ports {scan_in[5]}]
 set_output_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] [get_ports {scan_out[5]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[5]}]
+
+# Memory BIST
+# mbist_start is a level from the chip's test controller and passes a
+# two-flop synchronizer, and mbist_done and mbist_fail are levels that a
+# tester polls. They are timed like the other test controls, so that the
+# synchronizer's first stage and the pins' flops have a defined budget.
+set mbist_in [get_ports mbist_start]
+set mbist_out [get_ports {mbist_done mbist_fail}]
+set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $mbist_in
+set_input_delay {*}$clk_outside -min 0.1 $mbist_in
+set_output_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $mbist_out
+set_output_delay {*}$clk_outside -min 0.0 $mbist_out
