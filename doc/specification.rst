@@ -662,6 +662,12 @@ drives ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
 ``A_BIST_DIN`` and ``A_BIST_BM`` from one set of flops shared by the eight
 banks. The macro takes address, data, mask, enables and clock from the BIST
 port while ``A_BIST_EN`` is high, so the functional inputs gain no logic.
+Every word that the test writes is solid, and every mask and expected word
+is solid or alternates bit by bit (see `Algorithm`_). The bus therefore
+carries one data bit and the mask's even and odd bits, and each bank wires
+them to its 32 ``A_BIST_DIN`` and ``A_BIST_BM`` pins. The compare units get
+the expected word in the same way. That keeps the bus to 15 wires and the
+compare inputs to 4 where they enter the SRAM channels.
 ``A_BIST_CLK`` is on the same net as ``A_CLK`` inside ``qra_sram``, so the
 clock select inside the macro never switches between two clocks, and the
 macro's clock-to-output arc from ``A_CLK`` times BIST reads as well. A bit of

@@ -24,13 +24,13 @@ module qra_mbist
   output logic bist_write,
   output logic bist_read,
   output logic [7:0] bist_address,
-  output logic [31:0] bist_data,
-  output logic [31:0] bist_mask,
+  output logic bist_data,
+  output logic [1:0] bist_mask,
 
   // compare units
   output logic compare,
   output logic compare_clear,
-  output logic [31:0] expected,
+  output logic [1:0] expected,
   input  logic [BANKS-1:0] mismatch,
   input  logic [BANKS-1:0] failed,
 
@@ -189,6 +189,9 @@ module qra_mbist
   );
 
   // March sequencer
+  // Every data word of the test is solid or alternates bit by bit, so the bus
+  // carries one data bit and the mask and expected words as their even and
+  // odd bits, and each bank fans them out to its 32 pins.
   phase_t phase;
   logic [3:0] element;
   logic [7:0] address;
@@ -281,7 +284,7 @@ module qra_mbist
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_address <= '0;
-      bist_data <= '0;
+      bist_data <= 1'b0;
       bist_mask <= '0;
       drive_read <= 1'b0;
       drive_bit <= 1'b0;
@@ -305,8 +308,8 @@ module qra_mbist
           bist_write <= op_write;
           bist_read <= !op_write;
           bist_address <= address;
-          bist_data <= {32{op_value ^ board}};
-          bist_mask <= mask_element ? (address[0] ? 32'hAAAAAAAA : 32'h55555555) : '1;
+          bist_data <= op_value ^ board;
+          bist_mask <= {!mask_element || address[0], !mask_element || !address[0]};
           drive_read <= !op_write;
           drive_bit <= op_value ^ board;
           drive_mask <= mask_element;
@@ -372,7 +375,7 @@ module qra_mbist
       access_element <= drive_element;
 
       compare <= access_read;
-      expected <= {32{access_bit}} ^ (access_mask ? (access_odd ? 32'hAAAAAAAA : 32'h55555555) : '0);
+      expected <= {access_bit ^ (access_mask && access_odd), access_bit ^ (access_mask && !access_odd)};
       capture_address <= access_address;
       capture_element <= access_element;
 

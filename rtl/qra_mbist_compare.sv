@@ -4,7 +4,7 @@ module qra_mbist_compare (
   input  logic rst_n,
   input  logic compare,
   input  logic clear,
-  input  logic [31:0] expected,
+  input  logic [1:0] expected,
   input  logic [31:0] read_data,
   output logic mismatch,
   output logic failed
@@ -12,7 +12,8 @@ module qra_mbist_compare (
 
   logic differs;
 
-  assign differs = compare && read_data != expected;
+  // expected holds the value of the even bits and of the odd bits
+  assign differs = compare && read_data != {16{expected[1], expected[0]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

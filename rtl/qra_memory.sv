@@ -43,11 +43,11 @@ module qra_memory
   input  logic bist_write,
   input  logic bist_read,
   input  logic [7:0] bist_address,
-  input  logic [31:0] bist_data,
-  input  logic [31:0] bist_mask,
+  input  logic bist_data,
+  input  logic [1:0] bist_mask,
   input  logic bist_compare,
   input  logic bist_clear,
-  input  logic [31:0] bist_expected,
+  input  logic [1:0] bist_expected,
   output logic [BANKS-1:0] bist_mismatch,
   output logic [BANKS-1:0] bist_failed
 );

@@ -9,14 +9,14 @@ module qra_sram (
   input  logic [31:0] write_mask,
   output logic [31:0] read_data,
 
-  // BIST port
+  // BIST port, with one data bit and the mask's odd and even bits
   input  logic bist_enable,
   input  logic bist_memory_enable,
   input  logic bist_write,
   input  logic bist_read,
   input  logic [7:0] bist_address,
-  input  logic [31:0] bist_data,
-  input  logic [31:0] bist_mask
+  input  logic bist_data,
+  input  logic [1:0] bist_mask
 );
 
   // A_DLY must be tied high, as the macro's datasheet requires. The BIST
@@ -38,8 +38,8 @@ module qra_sram (
     .A_BIST_WEN(bist_write),
     .A_BIST_REN(bist_read),
     .A_BIST_ADDR(bist_address),
-    .A_BIST_DIN(bist_data),
-    .A_BIST_BM(bist_mask)
+    .A_BIST_DIN({32{bist_data}}),
+    .A_BIST_BM({16{bist_mask}})
   );
 
 endmodule

@@ -245,11 +245,11 @@ module qra_top
   logic bist_write;
   logic bist_read;
   logic [7:0] bist_address;
-  logic [31:0] bist_data;
-  logic [31:0] bist_mask;
+  logic bist_data;
+  logic [1:0] bist_mask;
   logic bist_compare;
   logic bist_clear;
-  logic [31:0] bist_expected;
+  logic [1:0] bist_expected;
   logic [BANKS-1:0] bist_mismatch;
   logic [BANKS-1:0] bist_failed;
 
