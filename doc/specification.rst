@@ -751,7 +751,8 @@ Timing and cycle count
   pin is accepted at the third ``clk`` edge after ``mbist_start`` rises (the
   fourth if the first synchronizer stage misses the edge). A start written to
   ``BIST_CONTROL`` is accepted at the third or fourth ``clk`` edge after the
-  ``hclk`` edge that ends the write.
+  ``hclk`` edge that ends the write, which is the edge after the one at which
+  the synchronized toggle is seen, as for the update's start.
 
 Diagnosis
   A compare unit sets its fail bit on the first read whose word differs from
@@ -821,8 +822,8 @@ Arbitration
     runs and no update start arrives or waits in the same cycle.
   - A BIST start while an update runs, or in the cycle in which an update
     start arrives, is refused. ``mbist_done`` and ``mbist_fail`` are both set
-    at the next edge, so a tester never reads a pass for a test that did not
-    run. A refused start from ``BIST_CONTROL`` also sets ``BIST_STATUS``
+    at the edge that would have accepted it, so a tester never reads a pass
+    for a test that did not run. A refused start from ``BIST_CONTROL`` also sets ``BIST_STATUS``
     DONE, FAIL and REFUSED.
   - A BIST start while a test runs is ignored. The running test goes on,
     and both reports show its result.
@@ -857,8 +858,10 @@ Registers
   end of a test and are therefore still for the whole of the next test. A
   refusal sets DONE, FAIL and REFUSED. So from the cycle after
   START a read shows BUSY with DONE clear, and in the first cycle with BUSY
-  clear DONE and the whole result are already there. A START while BUSY or
-  while the compute domain is in reset is ignored.
+  clear DONE and the whole result are already there. BUSY clears at the
+  third ``hclk`` edge after the ``clk`` edge that ends the test, or the
+  fourth when the first synchronizer stage misses the fall. A START while
+  BUSY or while the compute domain is in reset is ignored.
 
 Resets
   ``rst_n`` stops a test at once. ``A_BIST_EN`` falls with it, the result
