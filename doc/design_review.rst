@@ -159,3 +159,72 @@ Minor
      - minor
      - Covered by the idle-tile rule above.
      - run ``passes`` when five tiles are built
+
+Release 1.1: memory BIST
+========================
+
+The plan's memory BIST was reviewed in the same way before its RTL was
+written, against the released specification and the kit's SRAM datasheet,
+models and Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``mbist_start`` rises and the test starts, but its busy level
+       reaches ``hclk`` only 2 to 3 edges later. A START written in that
+       window is accepted by the slave, its toggle is dropped in ``clk``,
+       and ``STATUS.BUSY`` never clears.
+     - serious
+     - Both starts and the update's start meet in the ``clk`` domain. An
+       update start during a test waits there. A BIST start during an
+       update, or in the cycle an update start arrives, is refused and
+       reported as done with fail. Every START is answered by a toggle.
+     - runs ``stalls`` (a pin start in each ``clk`` cycle from 6 edges before
+       to 5 after a START write), ``random`` (both starts in one burst, in
+       both orders, 0 to 3 idle cycles apart) and ``errors`` (refusals in
+       the load, pass and read-out phases; an update START during a test)
+   * - ``BIST_STATUS`` built of synchronized pin levels shows DONE with the
+       previous verdict after START, and BUSY, DONE and FAIL can resolve one
+       cycle apart. A refused pin start leaves the old pass on the pins.
+     - serious
+     - ``BIST_STATUS`` is built like ``STATUS``: a pending flag, results in
+       ``hclk`` registers loaded at the fall of the synchronized level or at
+       the answer, BUSY held until they are loaded. A refused start sets
+       done and fail.
+     - runs ``sizes`` (``BIST_STATUS`` read in every ``hclk`` cycle of a
+       test) and ``errors`` (every-cycle poll after a refused START); the
+       fault run polls two tests in a row, with a fault only in the first
+   * - ``rst_n`` clears the pin's synchronizer and edge detector to 0, so a
+       level held high through a reset starts a test; with ``hresetn`` on
+       the path a fabric reset alone would do the same.
+     - serious
+     - The synchronizer and the previous-sample flop reset to 1, a rising
+       edge counts only after a low, and ``hresetn`` does not reach the
+       path.
+     - runs ``reset_compute``, ``reset_fabric`` and ``reset_both``, with
+       ``mbist_start`` held high through each reset at its minimum length
+   * - The controller planned in the gap between the SRAM columns would
+       about double the connections where global routing overflowed once.
+     - serious
+     - ``qra_mbist`` stands in a placement region at the south edge beside
+       the AHB slave, the bus enters each pair channel from its open end,
+       and each compare unit stands beside its bank's capture register. The
+       bus carries only the distinct bits of its words (15 wires).
+     - global route of the top, overflow and congestion map before and
+       after (run 21)
+   * - "Alternating bits, inverted on alternate words" is no checkerboard on
+       a macro with a column mux of 2: every physical row holds the same
+       pattern.
+     - minor
+     - The checkerboard is derived from the macro's row and column order
+       (specification, "Checkerboard").
+     - fault run: every operation that bank 0 sees is checked against the
+       element table, checkerboard included, and a coupling fault between
+       vertical neighbours (words a and a + 2) is caught, in both orders.
+       That fault is first found in the solid pass; no fault of the table
+       is found by the checkerboard pass alone.
