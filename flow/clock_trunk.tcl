@@ -122,13 +122,34 @@ foreach {side members} [list west [lrange $tiles 0 [expr {$half - 1}]] east [lra
 # side of the middle. Each group is reached by a run along the trunk and a
 # run down to its middle, where its driver stands with a second buffer, so
 # that the balance always has two cells to size.
+# A clock gate of the top is a group of its own, whose run ends at the
+# gate's clock pin, so that the flops behind it are balanced against the
+# tiles through its driver like any other group. The tree below the gate is
+# built with the others.
+proc is_clock_gate {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
+}
+
 set row_west [micron [[[[lindex $tiles 0 0] getInst] getBBox] xMin]]
 set west_ys [lsort -real [lmap sink $top_sinks {expr {[lindex $sink 1] < $row_west ? [lindex $sink 2] : [continue]}}]]
 set west_middle [lindex $west_ys [expr {[llength $west_ys] / 2}]]
 set groups {}
+set gated_nets {}
+set gates 0
 foreach sink $top_sinks {
   lassign $sink iterm x y
-  if {$x < $row_west} {
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst]} {
+    dict lappend groups gate_$gates $sink
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        lappend gated_nets [[$output getNet] getName]
+      }
+    }
+    puts "group gate_$gates: clock gate [$inst getName]"
+    incr gates
+  } elseif {$x < $row_west} {
     dict lappend groups [expr {$y < $west_middle ? "west_south" : "west_north"}] $sink
   } elseif {$x < $middle_x} {
     dict lappend groups strip_west $sink
@@ -164,10 +185,35 @@ foreach inst $trunk_insts {
 # The tree builder is given the wire of the upper layers, which the trees'
 # longer nets are routed on.
 set_wire_rc -clock -layer $clock_wire_layer
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName] {*}$gated_nets
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_timing
 set_propagated_clock [all_clocks]
+
+# The buffers of a gated tree join the gate's placement region, if it has
+# one, because the legalizer would otherwise push them out of the region and
+# away from the flops that they drive.
+proc join_tree {net group} {
+  set added 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {![$iterm isInputSignal] || $output == "NULL" || [$inst getGroup] != "NULL"} {
+      continue
+    }
+    $group addInst $inst
+    incr added [expr {1 + [join_tree [$output getNet] $group]}]
+  }
+  return $added
+}
+
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set group [[[$net getFirstOutput] getInst] getGroup]
+  if {$group != "NULL"} {
+    puts "gated tree of $name: [join_tree $net $group] buffers join group [$group getName]"
+  }
+}
 
 # balance
 # Estimates on the placement take the trunk for far slower than its routes
@@ -196,13 +242,17 @@ set_wire_values
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # SRAM inputs
 # Their hold time is near 1 ns at the slow corner. Each input is traced back
 # through buffers and inverters to the net of the cell that drives it, and a
 # delay cell goes ahead of all the branches of that net that lead to SRAMs,
 # so that the address and data registers are padded once ahead of their
-# fan-out to the banks.
+# fan-out to the banks. Hold is judged on global routes here, because the
+# placement's estimate took the BIST bus, whose runs to the channels go on
+# the upper layers, for 0.25 ns slower than its routes. Slew is repaired
+# before each judgement, since the buffers that it adds speed the paths up.
 proc is_repeater {inst} {
   set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
@@ -215,6 +265,7 @@ proc hold_slack {pin} {
 
 set branches {}
 set sram_pins {}
+set bus_drivers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
@@ -231,6 +282,10 @@ foreach inst [$block getInsts] {
       set net [$entry getNet]
     }
     set name "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
+    if {[set driver [$net getFirstOutput]] != "NULL" &&
+        [regexp $mbist_cells [string map {\\ {}} [[$driver getInst] getName]]]} {
+      dict set bus_drivers [$net getName] [$driver getInst]
+    }
     if {![dict exists $branches [$net getName]] || $name ni [dict get $branches [$net getName]]} {
       dict lappend branches [$net getName] $name
     }
@@ -238,11 +293,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+global_route -congestion_iterations $grt_congestion_iterations -allow_congestion
+estimate_parasitics -global_routing
 set padded 0
 for {set round 0} {$round < 4} {incr round} {
   set short {}
   dict for {net pins} $sram_pins {
-    if {[tcl::mathfunc::min {*}[lmap pin $pins {hold_slack [get_pins $pin]}]] < $hold_margin} {
+    if {[tcl::mathfunc::min {*}[lmap pin $pins {hold_slack [get_pins $pin]}]] < $sram_hold_margin} {
       lappend short $net
     }
   }
@@ -250,18 +307,72 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   foreach net $short {
-    insert_buffer -buffer_cell $sram_hold_cell -load_pins [get_pins [dict get $branches $net]] \
-      -buffer_name sram_hold -net_name sram_hold_net
+    # The BIST bus's entry buffers are kept from repair, and freed while the
+    # delay cell goes in ahead of them.
+    set loads [get_pins [dict get $branches $net]]
+    set held {}
+    foreach pin $loads {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    # A bit of the BIST bus is delayed beside its flop, ahead of the runs
+    # to the four channels.
+    set options {}
+    if {[dict exists $bus_drivers $net]} {
+      set box [[dict get $bus_drivers $net] getBBox]
+      lappend options -location [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    # The delay cell is kept as it is, or the slew repair below would size
+    # it up into a buffer.
+    set delay [insert_buffer -buffer_cell $sram_hold_cell -load_pins $loads -buffer_name sram_hold \
+      -net_name sram_hold_net {*}$options]
+    set_dont_touch $delay
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
     incr padded
   }
   detailed_placement
-  estimate_parasitics -placement
+  global_route -congestion_iterations $grt_congestion_iterations -allow_congestion
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  detailed_placement
+  global_route -congestion_iterations $grt_congestion_iterations -allow_congestion
+  estimate_parasitics -global_routing
   puts "SRAM hold, round $round: [llength $short] of [dict size $sram_pins] nets padded"
 }
 puts "SRAM hold: $padded delay cells ahead of [llength [concat {*}[dict values $sram_pins]]] pins on [dict size $sram_pins] nets"
 
+# The BIST bus, once padded, is kept from the repairs that follow. The
+# sizing of the setup repair on the routes otherwise sped up its repeaters
+# and took 0.1 ns of its hold margin, which hold repair then paid back on
+# each branch.
+proc keep_tree {net} {
+  set kept 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_repeater $inst] || [set output [$inst findITerm X]] == "NULL" ||
+        [$output getNet] == "NULL"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr kept [expr {1 + [keep_tree [$output getNet]]}]
+  }
+  return $kept
+}
+
+set kept 0
+foreach name [dict keys $bus_drivers] {
+  incr kept [keep_tree [$block findNet $name]]
+}
+puts "BIST bus: $kept repeaters and delay cells kept from repair"
+estimate_parasitics -placement
+
 # repair
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -118,3 +118,48 @@ proc report_stage {stage} {
     -to [all_registers -edge_triggered -data_pins] >> $file
   puts [exec cat $file]
 }
+
+# A unit's own logic: its cells (a dict of names to instances) and every gate
+# whose loads are all in the unit, walked back until it stops growing. Flops,
+# latches, macros and tie cells end the walk.
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master findMTerm CLK] != "NULL" || [$master findMTerm GATE] != "NULL" ||
+    [$master findMTerm GATE_N] != "NULL"}]
+}
+
+proc own_logic {members} {
+  set size 0
+  while {[dict size $members] > $size} {
+    set size [dict size $members]
+    dict for {name inst} $members {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] == "NULL" ||
+            [set driver [$net getFirstOutput]] == "NULL"} {
+          continue
+        }
+        set gate [$driver getInst]
+        if {[dict exists $members [$gate getName]] || [is_sequential $gate]} {
+          continue
+        }
+        set own 1
+        set inputs 0
+        foreach pin [$gate getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] != "NULL"} {
+            incr inputs
+          } elseif {[$pin isOutputSignal] && [$pin getNet] != "NULL"} {
+            foreach load [[$pin getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                set own 0
+              }
+            }
+          }
+        }
+        if {$own && $inputs > 0} {
+          dict set members [$gate getName] $gate
+        }
+      }
+    }
+  }
+  return $members
+}

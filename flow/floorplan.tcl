@@ -245,6 +245,69 @@ if {[info exists return_stages]} {
   }
 }
 
+# memory BIST region
+# The controller gets an exclusive region at the south edge, whose east edge
+# is the east edge of the SRAM field. Its bus then reaches the east column's
+# channels up the strip before tile 0 and the west column's up the strip at
+# the west edge, the open ends of the channels, and keeps out of the gap
+# between the columns. The region is sized like the return path's, from the
+# controller's cells with flops taken as scan flops.
+if {[info exists mbist_cells]} {
+  set flop_names {}
+  foreach flop $flops {
+    dict set flop_names [$flop getName] 1
+  }
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $mbist_cells [string map {\\ {}} [$inst getName]]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  set mbist_area 0.0
+  set mbist_count 0
+  dict for {name inst} [own_logic $members] {
+    set master [$inst getMaster]
+    if {[dict exists $flop_names [$inst getName]]} {
+      set area $scan_area
+    } else {
+      set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set mbist_area [expr {$mbist_area + $area}]
+    incr mbist_count
+  }
+  if {$mbist_count == 0} {
+    error "memory BIST: no cell matches $mbist_cells"
+  }
+
+  set field_south Inf
+  set field_east -Inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set box [$inst getBBox]
+      set field_south [expr {min($field_south, [$box yMin] / double($dbu))}]
+      set field_east [expr {max($field_east, [$box xMax] / double($dbu))}]
+    }
+  }
+  if {$field_east == -Inf} {
+    error "memory BIST: no SRAM field"
+  }
+  set y0 $core_y0
+  set y1 [expr {$y0 + $mbist_region_rows * $row_height}]
+  if {$y1 > $field_south - $sram_halo} {
+    error "memory BIST: $mbist_region_rows rows reach into the SRAM field"
+  }
+  set width [expr {$mbist_area / $mbist_region_density / ($y1 - $y0)}]
+  set x1 [expr {floor($field_east / $site_width) * $site_width}]
+  set x0 [snap [expr {max($core_x0, $x1 - $width)}] $site_width]
+  set region [odb::dbRegion_create $block mbist]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbGroup_create $region mbist
+  puts [format "region mbist: %d cells, %.0f um2, %.2f %.2f %.2f %.2f" \
+    $mbist_count $mbist_area $x0 $y0 $x1 $y1]
+}
+
 # pins
 foreach {side layer fraction patterns} $pin_groups {
   set names {}

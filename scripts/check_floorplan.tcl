@@ -57,7 +57,7 @@ set targets {
     aspect 0.4
     pins {
       {factor_* prior_*} west {}
-      {ahb_* hclk hresetn scan_* test_mode} south {}
+      {ahb_* hclk hresetn scan_* test_mode mbist_*} south {}
       {clk rst_n} north {}
     }
     pairs {}
@@ -429,6 +429,73 @@ if {[llength $srams] > 0} {
   }
   expect {$facing == 4} "design: SRAMs mirrored in pairs with their pins facing a shared channel" \
     "$facing of 4 pairs"
+
+  # Memory BIST: the controller south of the SRAM field and out of the gap
+  # between the columns, and every BIST input of an SRAM driven from the
+  # strip outside its column, where the pair channels open.
+  if {[info exists mbist_cells] && [dict size $columns] == 2} {
+    lassign [lsort -integer [dict keys $columns]] west_x east_x
+    set west_edge [tcl::mathfunc::max {*}[lmap sram [dict get $columns $west_x] {[$sram getBBox] xMax}]]
+    set field_south [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMin}]]
+    set field_north [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] yMax}]]
+    set count 0
+    set astray {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![regexp $mbist_cells $name]} {
+        continue
+      }
+      incr count
+      lassign [center $inst] x y
+      if {$y >= [um $field_south] ||
+          ($x > [um $west_edge] && $x < [um $east_x] && $y < [um $field_north])} {
+        lappend astray $name
+      }
+    }
+    expect {$count > 0 && [llength $astray] == 0} \
+      "design: $count cells of the BIST controller south of the SRAM field and out of the gap between its columns" \
+      "[llength $astray] elsewhere, such as [join [lrange $astray 0 2] {, }]"
+
+    set pins 0
+    set inward {}
+    dict for {column_x column} $columns {
+      foreach sram $column {
+        set box [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set bist 0
+          foreach pattern $sram_bist_inputs {
+            set bist [expr {$bist || [string match $pattern $pin]}]
+          }
+          if {!$bist || [$iterm getNet] == "NULL" || [[$iterm getNet] getFirstOutput] == "NULL"} {
+            continue
+          }
+          incr pins
+
+          # Repair may buffer the net along the channel, so the drive is
+          # followed back through buffers to a cell at the open end.
+          set open 0
+          set driver [[$iterm getNet] getFirstOutput]
+          while {$driver != "NULL" && !$open} {
+            set inst [$driver getInst]
+            lassign [center $inst] x
+            set open [expr {($column_x == $west_x && $x < [um [$box xMin]]) ||
+              ($column_x == $east_x && $x > [um [$box xMax]])}]
+            if {![is_kind $inst is_buffer]} {
+              break
+            }
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+          }
+          if {!$open} {
+            lappend inward "[$sram getName]/$pin"
+          }
+        }
+      }
+    }
+    expect {$pins > 0 && [llength $inward] == 0} \
+      "design: $pins BIST inputs of the SRAMs driven from the open ends of their channels" \
+      "[llength $inward] driven from elsewhere, such as [join [lrange $inward 0 2] {, }]"
+  }
 }
 
 if {[llength $tiles] > 0} {

@@ -35,13 +35,25 @@ proc is_clock_gate {cell} {
   return $gate
 }
 
-# Clock pins of the flops and SRAMs of one clock, without clock gates
+# Clock pins of the flops and SRAMs of one clock, without clock gates. The
+# timer gives one clock pin of a macro, so every clock pin of each SRAM that
+# the clock reaches is taken, A_BIST_CLK beside A_CLK.
 proc sinks {clock} {
   set pins {}
+  set srams {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[is_sram $cell] || ![is_clock_gate $cell]} {
+    if {[is_sram $cell]} {
+      dict set srams [get_full_name $cell] $cell
+    } elseif {![is_clock_gate $cell]} {
       lappend pins $pin
+    }
+  }
+  dict for {name cell} $srams {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      if {$clock in [lmap reached [get_property $pin clocks] {get_name $reached}]} {
+        lappend pins $pin
+      }
     }
   }
   return $pins
@@ -189,6 +201,17 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   }
   set mean [expr {$tile_flop_sum / $tile_flop_count}]
   dict set result tile_mean $mean
+  set sram_pins {}
+  set sram_cells {}
+  foreach pin [sinks clk] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_sram $cell]} {
+      dict incr sram_pins [get_property $pin lib_pin_name]
+      dict set sram_cells [get_full_name $cell] 1
+    }
+  }
+  dict set result sram_pins $sram_pins
+  dict set result sram_count [dict size $sram_cells]
   dict set result top_sinks [extreme [lmap sink $top_sinks {list [lindex $sink 0] [expr {[lindex $sink 1] - $mean}]}]]
   dict set result top_sink_count [llength $top_sinks]
   write_result $result
@@ -270,6 +293,13 @@ foreach level $levels {
     set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
     judge {$spread <= $pin_spread_limit} [format "tile clock pins %.3f to %.3f ns, spread %.3f, limit %.1f" \
       [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $spread $pin_spread_limit]
+    # Each SRAM is clocked at A_CLK and at A_BIST_CLK, which share a net.
+    set sram_pins [dict get $result sram_pins]
+    set srams [dict get $result sram_count]
+    judge {$srams > 0 && [dict exists $sram_pins A_CLK] && [dict exists $sram_pins A_BIST_CLK] &&
+      [dict get $sram_pins A_CLK] == $srams && [dict get $sram_pins A_BIST_CLK] == $srams} \
+      [format "SRAM clock pins among the sinks of clk: %s on %d SRAMs" \
+        [join [lmap {pin count} $sram_pins {list $pin $count}] ", "] $srams]
     lassign [dict get $result top_sinks] low high
     set offset [expr {max(abs([lindex $low 1]), abs([lindex $high 1]))}]
     judge {$offset <= $top_offset_limit} [format "%d top flops and SRAMs %+.3f to %+.3f ns from the mean tile flop at %.3f, limit %.1f" \

@@ -66,6 +66,30 @@ set return_stages {
 set return_region_rows 8
 set return_region_density 0.5
 
+# memory BIST
+# The controller stands at the south edge, its region ending under the east
+# edge of the SRAM field, between the AHB slave and the mbist_ pins. Its
+# flops, the only cells that keep the controller's name after synthesis,
+# and the gates that feed only them join the region and half fill it.
+set mbist_cells {^u_mbist\.}
+set mbist_region_rows 40
+set mbist_region_density 0.5
+
+# The BIST bus is one net a bit to all eight SRAMs. Each bit gets a buffer
+# at the open end of every pair channel. Where a bit has more pins in the
+# channel than the fanout limit (the data bit has 64, each mask bit 32),
+# the entry buffer drives a leaf buffer for every 8 pins along the channel.
+set sram_bist_inputs {A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR* A_BIST_DIN* A_BIST_BM*}
+set bist_entry_buffer sg13g2_buf_4
+set bist_leaf_buffer sg13g2_buf_2
+set bist_fanout 8
+set bist_region_density 0.5
+
+# Each compare unit stands in a band along its SRAM's pin edge, beside the
+# capture register that it reads.
+set compare_cells {^u_memory\.g_bank\[\d+\]\.u_compare\.}
+set compare_region_density 0.5
+
 # pins
 # The scan inputs stand near tile 0 and the outputs near the last tile, so
 # that the chains through the tiles run straight from west to east.
@@ -74,6 +98,7 @@ set pin_groups {
   west  Metal3 0.85 {factor_valid factor_ready factor_data* prior_valid prior_ready prior_data*}
   south Metal4 0.15 {hclk hresetn ahb_hsel ahb_hready ahb_hwrite ahb_htrans* ahb_hsize* ahb_haddr*
                      ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp}
+  south Metal4 0.25 {mbist_*}
   south Metal4 0.26 {test_mode scan_en scan_in*}
   south Metal4 0.96 {scan_out*}
   north Metal4 0.97 {rst_n clk}
@@ -157,6 +182,11 @@ set tile_clock_latency 1.23
 # delay cell once ahead of each fan-out, and every end keeps 0.1 ns.
 set sram_hold_cell sg13g2_dlygate4sd3_1
 set hold_margin 0.10
+
+# The SRAM inputs are padded on global routes to a wider margin than the
+# rest, so that the balance and repairs that follow leave them above
+# hold_margin, and no repair pads each branch in the channels.
+set sram_hold_margin 0.20
 
 # global route
 set layer_rc {
