@@ -317,6 +317,23 @@ reset-xcheck:
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py
 
+# Power and static drop with the memory test's activity
+# The sign-off's power and drop checks take one activity, the run named
+# workload. This target runs the same two checks on a generated copy of the
+# top's configuration whose workload is the first memory test of run sizes,
+# from the pin, in which all eight banks are accessed in every cycle. The
+# window lies inside that test (accepted at 153,446 ns, done at
+# 195,716 ns in that run).
+POWER_BIST = $(abspath $(BUILD_ROOT))/power_bist
+
+.PHONY: power-bist
+
+power-bist:
+	@mkdir -p $(POWER_BIST)
+	@{ cat $(SIGNOFF_qra_top); printf '\n[power]\nworkload = "test=sizes"\nfrom_ns = 154000\nto_ns = 195000\n'; } \
+		> $(POWER_BIST)/qra_top.toml
+	signoff run $(POWER_BIST)/qra_top.toml --only power,ir -j $(THREADS) --out $(POWER_BIST)/report
+
 # Cost of fill
 # A probe outside the flow and sign-off. Each routed level is timed with and
 # without fill, the top with timing views written from the filled tile, and
