@@ -287,7 +287,7 @@ test:
 # read both levels, so the top must be built before the tile is judged.
 # Every step runs even after a failure, and the target fails if any did.
 # SIGNOFF_ARGS passes more options to the sign-off command (--record, -j N).
-OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
+OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -314,6 +314,28 @@ scan-shift:
 	scripts/scan_shift.py
 reset-xcheck:
 	scripts/reset_xcheck.py
+
+# SRAM faults for the memory BIST
+# The top's bench injects one fault class a test into the kit's behavioural
+# model of a bank and checks the result against the specification. It
+# reaches into the design, which the sign-off's own benches may not, so it
+# runs here on the RTL.
+BIST_FAULTS = $(abspath $(BUILD_ROOT))/own_checks/bist_faults
+
+bist-faults:
+	@mkdir -p $(BIST_FAULTS)
+	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
+		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
+		scripts/design_files design.json files; echo tb/qra_top_tb.sv; } > $(BIST_FAULTS)/files.f
+	@status=0; THREADS=$(THREADS) tools/simulate $(BIST_FAULTS)/files.f qra_top_tb +define+FUNCTIONAL \
+		+define+QRA_MBIST_FAULTS +test=bist_faults > $(BIST_FAULTS)/simulation.log 2>&1 || status=$$?; \
+	grep "as predicted" $(BIST_FAULTS)/simulation.log; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BIST_FAULTS)/simulation.log; then \
+		echo "bist_faults: PASS"; \
+	else \
+		echo "bist_faults: FAIL, see $(BIST_FAULTS)/simulation.log"; exit 1; \
+	fi
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py
 

@@ -120,18 +120,15 @@ top = "qra_top_scanpath_tb"
 files = ["tb/qra_top_scanpath_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# SRAM faults injected into the kit's behavioural model of each bank, one
-# class a test, each checked against the element and word that the
-# specification predicts. The bench reaches into the model, so this run is
-# kept out of the design's own bench.
-[[extra_bench]]
-top = "qra_top_tb"
-files = ["tb/qra_top_tb.sv"]
-defines = ["FUNCTIONAL", "QRA_MBIST_FAULTS"]
-plusargs = ["+test=bist_faults"]
-
 # Planted faults of the own checks. Each damages a copy of a built file of
 # the top, and its check must fail with the message.
+[[fault]]
+name = "bist_faults_results_never_loaded"
+patch = "tests/faults/bist_results_never_loaded.patch"
+command = "make bist-faults"
+says = "bist_faults: FAIL"
+needs = []
+
 [[fault]]
 name = "flat_timing_top_capacitance"
 build = "python3 tests/faults/scale_spef.py build/qra_top/10_final_slow.spef build/signoff/qra_top/parasitics/slow_*.spef --nets '.*' --capacitance 2"
