@@ -20,6 +20,7 @@ edge     layer      along the edge    ports
 =======  =========  ================  =================================================
 west     Metal3     y 1,324 to 1,465  ``factor_*``, ``prior_*``
 south    Metal4     x 527 to 695      ``hclk``, ``hresetn``, ``ahb_*``
+south    Metal4     x 1,017 to 1,020  ``mbist_done``, ``mbist_fail``, ``mbist_start``
 south    Metal4     x 1,052 to 1,066  ``test_mode``, ``scan_en``, ``scan_in[5:0]``
 south    Metal4     x 3,906 to 3,916  ``scan_out[5:0]``
 north    Metal4     x 3,951 to 3,953  ``rst_n``, ``clk``
@@ -124,8 +125,8 @@ chain  ports                            clock  length  contents
 1      ``scan_in[1]``, ``scan_out[1]``  clk    3,726   tiles 0 to 5, west to east
 2      ``scan_in[2]``, ``scan_out[2]``  clk    3,720   tiles 0 to 5, west to east
 3      ``scan_in[3]``, ``scan_out[3]``  clk    3,726   tiles 0 to 5, west to east
-4      ``scan_in[4]``, ``scan_out[4]``  clk    1,608   the top's ``clk`` flops
-5      ``scan_in[5]``, ``scan_out[5]``  hclk   69      the top's ``hclk`` flops
+4      ``scan_in[4]``, ``scan_out[4]``  clk    1,761   the top's ``clk`` flops
+5      ``scan_in[5]``, ``scan_out[5]``  hclk   107     the top's ``hclk`` flops
 =====  ===============================  =====  ======  ==========================
 
 A full load of the longest chain takes 3,726 shift cycles, 149 us at 25 MHz.
@@ -137,25 +138,40 @@ edge.
 SRAM test
 ---------
 
-Scan reaches the logic around the eight SRAMs but not their arrays, and the
-BIST port of each SRAM is tied inactive inside the block, so the chip has
-no structural access to them. In this release the arrays are tested through
-the block's own function. The tester runs a few full updates (N = 80, M = 0)
-whose input matrices write each used word of every bank with both values of
-each bit, for example a random matrix and its complement, and compares the
-prior output with the C model, which the block matches bit for bit. A load
-of 80 rows writes and then reads 240 of the 256 words of each bank, and the
-other 16 are never used. An update with its load takes about 19,700
-``clk`` cycles, or 150 us.
+The block tests its eight SRAMs itself, with a March test through each
+macro's BIST port (specification, "Memory BIST"). A test takes 5,636
+``clk`` cycles, 42.3 us at 133 MHz, and covers all 256 words of every bank
+in parallel. It finds stuck-at, transition, address decoder and unlinked
+coupling faults, with a solid and a physical checkerboard background, and
+faults of the write mask. It does not find retention faults (it has no
+pause), neighbourhood pattern-sensitive faults, linked faults or
+read-disturb faults, and it does not reach the macro's functional inputs or
+the port select inside the macro. The logic around the SRAMs is covered by
+scan.
 
-This is expected to find stuck bits and address faults in the used words,
-but it is no March test, and it does not cover coupling between cells or
-retention. The chip has to give the tester access to the factor and prior
-ports and the AHB-Lite slave at speed, either through a test multiplexer or
-through its own processor, and store the expected results. A structural test
-would need the BIST ports brought out of the block for the chip's memory
-BIST controller, or a controller inside the block. Either is an RTL change
-for a later release.
+From a tester
+  Hold ``mbist_start`` low for at least 3 ``clk`` cycles, raise it, and
+  wait for ``mbist_done``. The test starts on the third or fourth ``clk``
+  edge after the rise and ``mbist_done`` rises 5,636 cycles later, so
+  5,700 cycles are enough. The result is ``mbist_fail``: low is a pass.
+  Both pins hold until the next start or ``rst_n``. ``mbist_start`` may stay
+  high; a level held through a reset starts nothing. ``clk`` must run at
+  its functional frequency or slower, and ``rst_n`` must be high. The
+  tester needs the three pins and, to read which bank failed, AHB-Lite
+  access to ``BIST_STATUS`` and ``BIST_FAIL``.
+
+From firmware
+  Write 1 to ``BIST_CONTROL`` and poll ``BIST_STATUS`` until BUSY is 0. DONE
+  is then 1, and FAIL, the bank bits and ``BIST_FAIL`` (word, bank and March
+  element of the first failing read) hold the result. A START while an
+  update runs is refused and reads back as DONE, FAIL and REFUSED, so
+  firmware must not start a test during an update. An update started during
+  a test waits for the test to end, which adds up to 42.3 us to it. The SRAM
+  contents are undefined after a test; the next update loads its rows
+  first, so no data is lost that an update needs.
+
+In functional use ``mbist_start`` is tied low if the chip has no test
+controller.
 
 Fill
 ====

@@ -1,14 +1,65 @@
-=========================
-QR array, release 1.0
-=========================
+======================
+QR array release notes
+======================
+
+Each release is a commit on main, named in the README and below, and is
+rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
+
+Release 1.1
+===========
+
+Release 1.1 adds a memory BIST to the eight SRAMs, which release 1.0 left
+without a structural test. A controller at the top (``qra_mbist``) runs
+March C- on a solid and a physical checkerboard background and a bit-mask
+element on all eight banks at once through each macro's BIST port, in
+5,636 ``clk`` cycles (42.3 us). A test is started from the new
+``mbist_start`` pin or from the new register ``BIST_CONTROL``, and reports on
+``mbist_done`` and ``mbist_fail`` and in ``BIST_STATUS`` and ``BIST_FAIL``
+(specification, "Memory BIST"; interface, "Memory BIST" and "Registers").
+It is a new release with a full rebuild, not an ECO, because it adds ports
+and a unit. The tile's RTL did not change, and the tile came out of the
+release run byte for byte as in release 1.0 (GDS, DEF, netlist, SPEF,
+LEF and Liberty views). Both outlines are unchanged.
+
+Changes against 1.0
+  - Ports ``mbist_start``, ``mbist_done`` and ``mbist_fail`` on the south
+    edge, and registers at 0x014, 0x018 and 0x01C. Offset 0x014 read as an
+    unmapped address in 1.0.
+  - An update start that arrives during a test waits for its end, and a
+    test start during an update is refused and reported as done with fail
+    (interface, "Where requests meet").
+  - The top grows by about 1,100 cells and 191 flops, and its scan chains on
+    ``scan_in[4]`` and ``scan_in[5]`` to 1,761 and 107 flops.
+  - The controller has a placement region at the south edge, its bus enters
+    the SRAM channels from their open ends, and each compare unit stands
+    beside its bank's capture register (run 21).
+  - The integration notes' "SRAM test" section tells how a tester and
+    firmware run the test. The SRAMs draw more power during a test (see the
+    notes' "Power and drop").
+
+Sign-off
+  The release run (run 22 in ``runs/``) was one ``make signoff`` from a
+  clean clone with an empty build folder, with ``--record``, followed by
+  ``signoff run --release`` at each level on what it built. Its verdict
+  lines and figures are in the record and in the README.
+
+Open items
+  The README lists them. The fill, the three top mutants of release 1.0
+  and the bench weaknesses stand as before; new are the survivor in the
+  BIST's result registers, which only the fault run (an extra bench that
+  does not count at a release) catches, and the placement of the write
+  packer in the strip east of the SRAM field.
+
+Release 1.0
+===========
 
 Release 1.0 hands the QR array to chip integration as one hard block,
 ``qra_top``, with its six ``qra_tile`` partitions and eight 256x32 SRAMs
-inside. The release is a commit on main, named in the README. Everything in
+inside. The release is commit 214f711 on main. Everything in
 it is built from the repository by ``make signoff`` and ``make handoff``.
 
 Delivered
-=========
+---------
 
 The hand-off (``make handoff``, into ``build/handoff``) holds, for both
 levels, the GDS, the LEF abstract, the final netlist, Liberty views at the
@@ -25,7 +76,7 @@ configurations with the locked limits, and the records of every run that
 decided something in ``runs/``.
 
 Sign-off
-========
+--------
 
 The release was judged by one ``make signoff`` from a clean clone of the
 release commit with an empty build folder, followed by ``signoff run
@@ -44,7 +95,7 @@ in control, and the tile's 30 of 30 and 20 of 20. The README gives every
 figure against its target.
 
 Open items
-==========
+----------
 
 - No metal or active fill. The chip adds it at assembly; the integration
   notes give the rules and the estimated cost (up to 0.21 ns of setup slack
@@ -57,7 +108,7 @@ Open items
 - The README lists the known weaknesses of the benches and of the ECO stage.
 
 Rebuilding
-==========
+----------
 
 From a clean clone, with the PDK in ``$PDK_ROOT`` and the tools below
 installed::
@@ -69,7 +120,7 @@ installed::
 hours, most of it the top's DRC.
 
 Tools
-=====
+-----
 
 The sign-off command is ``signoff`` 1.6d. Synthesis, layout, simulation and
 equivalence run on the tools and versions listed in ``tools/README.rst``.

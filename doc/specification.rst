@@ -457,6 +457,12 @@ design is smaller than the plan's estimate mainly because the CORDIC adders
 map to fewer cells than estimated. No logic was added to reach the planned
 size.
 
+The memory BIST of release 1.1 adds about 1,100 cells at synthesis, the
+controller, the eight compare units and the slave's new registers, and 191
+flops (153 on ``clk`` and 38 on ``hclk``). The top's own logic grows from
+6,464 to about 7,550 cells, inside its limit of 13,000, and its
+utilization from 52.1% to 52.4%. Both outlines stay as fixed at RTL freeze.
+
 RTL freeze
 ==========
 
@@ -513,7 +519,16 @@ Top
   half filled by its stage's 21 scan flops. The write packer sits beside the
   last stage, above the SRAM field. With the stages in the south strip the
   placer drew the packer down into the SRAM channels, and global routing
-  overflowed in the gap between the SRAM columns (run 14).
+  overflowed in the gap between the SRAM columns (run 14). The memory BIST
+  controller stands at the south edge in an exclusive region whose east
+  edge is the east edge of the SRAM field, between the AHB slave and the
+  ``mbist_`` pins, which are on the south edge beside the test group. The
+  region is 40 rows tall and half filled by the controller's flops and the
+  gates that feed only them. Its bus enters each pair channel at the
+  channel's open end, away from the gap between the columns, through a
+  buffer per bit held at that end, and the compare results leave the same
+  way. Each compare unit is held in a band one row tall along its SRAM's
+  pin edge, beside the capture register that it reads.
 
 Both outlines are fixed at RTL freeze from the measured cell areas.
 
@@ -630,7 +645,7 @@ in between. What it sees depends on the stage of the build:
 view                            ``scan_in[3:0]`` chains       ``scan_in[5:4]`` chains
 ==============================  ============================  ======================
 RTL, synthesized netlist        lockup latches only, 0        open, output tied low
-final netlist                   lockup latches only, 0        1,608 and 69 flops
+final netlist                   lockup latches only, 0        1,761 and 107 flops
 ==============================  ============================  ======================
 
 The tile chains read 0 at the top in every view because the tiles are
