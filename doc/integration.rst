@@ -42,13 +42,13 @@ joins the tiles in the same way.
 
 The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
 tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
-ideal supplies at its own pins (the tile in run 11, the top in run 19):
+ideal supplies at its own pins (the tile in run 11, the top in run 22):
 
 =========  ===========  ==========  ======
 level      worst rail   drop        share
 =========  ===========  ==========  ======
 qra_tile   ``VDD``      1.50 mV     2.0%
-qra_top    ``VSS``      1.47 mV     1.0%
+qra_top    ``VDD``      1.46 mV     1.0%
 =========  ===========  ==========  ======
 
 At a tile cell the two drops add, to at most 3.0 mV (0.25%). Measured
@@ -56,6 +56,24 @@ against the whole 3%, that leaves 33.0 mV (2.75%) for the chip grid from
 the pads to the block's TopMetal1 pins. On the planned shares the block
 takes all of the 3%, so a chip that books its own grid against the same 3%
 should book the measured figures and not the shares.
+
+During a memory test all eight SRAMs are accessed in every cycle, some
+eight times their load in an update. The sign-off's power and drop checks
+take one activity, the bench's workload run, so the test's figures come
+from the same two checks run once more, by us and outside the sign-off, with the
+test as the workload (``make power-bist``, the first test of run ``sizes``,
+154 to 195 us). The update's row is the sign-off's figure and the test's row
+is our own. Both count each tile at the 17.05 mW of its own workload run, although the tiles
+are idle during a test, so the test's figures are on the high side. The
+typical corner and run 22's layout apply to both:
+
+==================  ==========  ===========  ======================
+activity            power       SRAMs        worst static drop
+==================  ==========  ===========  ======================
+update (workload)   123.1 mW    3.0 mW       1.46 mV (0.122%), VDD
+memory test         149.4 mW    28.2 mW      1.39 mV (0.116%), VSS
+==================  ==========  ===========  ======================
+
 
 Clocks
 ======
@@ -71,24 +89,27 @@ give its own registers that talk to the block:
 =======  ======  ==========  ==========  =========
 clock    corner  mean        insertion   skew
 =======  ======  ==========  ==========  =========
-clk      slow    2.71 ns     3.02 ns     0.19 ns
-clk      typ     1.73 ns
-clk      fast    1.19 ns
-hclk     slow    0.40 ns
-hclk     typ     0.25 ns
-hclk     fast    0.17 ns
+clk      slow    2.82 ns     3.16 ns     0.20 ns
+clk      typ     1.81 ns
+clk      fast    1.24 ns
+hclk     slow    0.45 ns
+hclk     typ     0.28 ns
+hclk     fast    0.19 ns
 =======  ======  ==========  ==========  =========
 
-The mean arrivals are those of run 19. Insertion and skew are measured from
-the ``clk`` pin to every flop and SRAM of the block, tiles included (run 19,
-the 4.6 ns and 0.7 ns targets). The chip therefore delivers ``clk`` to the
-block's pin about 2.7 ns ahead of its own registers on the factor and prior
-ports at the slow corner, for example by treating the pin as a clock sink
-with the insertion that the Liberty views give (``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk``). ``hclk`` needs the same at 0.4 ns.
+The mean arrivals are those of run 22. Insertion and skew are measured from
+the ``clk`` pin to every flop and SRAM clock pin of the block, tiles and the
+SRAMs' ``A_BIST_CLK`` included (run 22, the 4.6 ns and 0.7 ns targets). The
+chip therefore delivers ``clk`` to the block's pin about 2.8 ns ahead of its
+own registers on the factor and prior ports at the slow corner, for example
+by treating the pin as a clock sink with the insertion that the Liberty
+views give (``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``clk``). ``hclk`` needs the same at 0.45 ns.
 
 If the chip instead clocks the block's pin at the same time as its own
-registers, the block's insertion is taken from the chip. ``prior_data``
+registers, the block's insertion is taken from the chip. The figures that
+follow are those of release 1.0 (run 19), whose mean ``clk`` arrival was
+0.11 ns earlier. ``prior_data``
 then leaves the chip 1.7 ns at the slow corner rather than 3.4 ns, and every
 ``clk`` input must be held for up to 2.0 ns after the pin's edge at the slow
 corner and 0.9 ns at the fast one, against the 0.1 ns that the budgets ask.
@@ -116,7 +137,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are tied low in functional use. In scan shift
 both are high, both clocks run at 25 MHz, and every clock gate is open. The
-block has six mux-D chains (run 19):
+block has six mux-D chains (run 22):
 
 =====  ===============================  =====  ======  ==========================
 chain  ports                            clock  length  contents
@@ -208,8 +229,9 @@ window of the top above 25%.
 
 That fill costs the block the setup slack below, at the slow corner, and
 moves hold by at most 17 ps. The tile's figures are those of run 16 and the
-top's come from the same probe on the layout of run 19 (``make fill-cost``).
-All slack stays positive.
+top's come from the same probe on the layout of run 19 (``make fill-cost``),
+release 1.0's top. The probe was not run again on release 1.1. All slack
+stays positive.
 
 ==========  =================  ==============  ===========
 level       check              without fill    with fill
@@ -238,8 +260,10 @@ the functional clocking with ``scan_en`` left free, so the scan ports have
 arcs too. Every arc is referred to the block's clock pin and so includes the
 insertion above.
 
-The table compares the top's port arcs of run 19 with the port budgets,
-for the worst port of each group. A setup time at an input, with the mean
+The table compares the top's port arcs of run 19 (release 1.0) with the
+port budgets, for the worst port of each group. It was not drawn up again
+for release 1.1, whose views were checked only through the sign-off's port
+budgets (``sdc``, ``slack`` and ``clocks`` passed in run 22). A setup time at an input, with the mean
 arrival added, must be no larger than the period less the input budget, and a
 clock-to-output delay, with the mean arrival taken off, no larger than the
 period less the output budget. Setup and clock-to-output are read from the
@@ -273,33 +297,34 @@ Hand-off
 
 ``make handoff`` builds both levels from the repository and gathers the
 hand-off into ``build/handoff``, with an ``MD5SUMS`` file. The column run
-names the run that built each file (see ``runs/``).
+names the run that built each file (see ``runs/``). The tile's files of
+run 22 are byte for byte those of release 1.0 (run 20).
 
 =========================  =====  ===============================================  ===
 file                       level  use                                              run
 =========================  =====  ===============================================  ===
-``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it  20
-``qra_top.lef``            top    abstract for the chip floorplan and routing      20
-``qra_top.v``              top    netlist for chip timing, simulation and LVS      20
-``qra_top_slow.lib``       top    timing view, slow corner                         20
-``qra_top_typ.lib``        top    timing view, typical corner                      20
-``qra_top_fast.lib``       top    timing view, fast corner                         20
-``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)   20
-``qra_top_nominal.spef``   top    parasitics, nominal extraction                   20
-``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)   20
-``qra_top_func.sdc``       top    constraints of the functional mode               20
-``qra_top_shift.sdc``      top    constraints of scan shift                        20
-``qra_tile.gds``           tile   layout, placed six times in the top              20
-``qra_tile.lef``           tile   abstract, as the top reads it                    20
-``qra_tile.v``             tile   netlist, for flat timing of the top              20
-``qra_tile_slow.lib``      tile   timing view, slow corner                         20
-``qra_tile_typ.lib``       tile   timing view, typical corner                      20
-``qra_tile_fast.lib``      tile   timing view, fast corner                         20
-``qra_tile_slow.spef``     tile   parasitics, slow extraction                      20
-``qra_tile_nominal.spef``  tile   parasitics, nominal extraction                   20
-``qra_tile_fast.spef``     tile   parasitics, fast extraction                      20
-``qra_tile_func.sdc``      tile   constraints of the functional mode               20
-``qra_tile_shift.sdc``     tile   constraints of scan shift                        20
+``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it  22
+``qra_top.lef``            top    abstract for the chip floorplan and routing      22
+``qra_top.v``              top    netlist for chip timing, simulation and LVS      22
+``qra_top_slow.lib``       top    timing view, slow corner                         22
+``qra_top_typ.lib``        top    timing view, typical corner                      22
+``qra_top_fast.lib``       top    timing view, fast corner                         22
+``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)   22
+``qra_top_nominal.spef``   top    parasitics, nominal extraction                   22
+``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)   22
+``qra_top_func.sdc``       top    constraints of the functional mode               22
+``qra_top_shift.sdc``      top    constraints of scan shift                        22
+``qra_tile.gds``           tile   layout, placed six times in the top              22
+``qra_tile.lef``           tile   abstract, as the top reads it                    22
+``qra_tile.v``             tile   netlist, for flat timing of the top              22
+``qra_tile_slow.lib``      tile   timing view, slow corner                         22
+``qra_tile_typ.lib``       tile   timing view, typical corner                      22
+``qra_tile_fast.lib``      tile   timing view, fast corner                         22
+``qra_tile_slow.spef``     tile   parasitics, slow extraction                      22
+``qra_tile_nominal.spef``  tile   parasitics, nominal extraction                   22
+``qra_tile_fast.spef``     tile   parasitics, fast extraction                      22
+``qra_tile_func.sdc``      tile   constraints of the functional mode               22
+``qra_tile_shift.sdc``     tile   constraints of scan shift                        22
 =========================  =====  ===============================================  ===
 
 The SPEF corners pair with the Liberty corners of the same name, the nominal

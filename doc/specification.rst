@@ -552,7 +552,12 @@ is faster: on the routed top the tile pins arrive at 1.48 to 1.49 ns, the
 mean tile flop at 2.72 ns, and every top flop and SRAM within -0.03 to +0.03
 ns of it, with an insertion of 3.02 ns and a skew of 0.19 ns (run 19). The
 return path's stages beside the trunk made the pins 0.18 ns later than
-before (1.29 to 1.32 ns), which the trunk's balancing absorbs.
+before (1.29 to 1.32 ns), which the trunk's balancing absorbs. With the
+memory BIST of release 1.1 (run 22) the tile pins arrive at 1.60 to 1.62 ns,
+the mean tile flop at 2.84 ns, and every top flop and SRAM clock pin,
+``A_BIST_CLK`` included, within -0.05 to +0.01 ns of it, with an insertion
+of 3.16 ns and a skew of 0.20 ns. The controller's gated clock is one group
+of the trunk, like the groups of the top's own flops.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer

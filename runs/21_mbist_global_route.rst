@@ -1,6 +1,6 @@
-=================================================
+======================================================
 Run 21: memory BIST at the top, judged at global route
-=================================================
+======================================================
 
 Release 1.1 adds the memory BIST controller ``qra_mbist``, a compare unit
 beside each bank's capture register and the BIST port of every SRAM. The
@@ -51,8 +51,8 @@ Result
 =============================  =================  ====================
 figure                         release 1.0        release 1.1
 =============================  =================  ====================
-overflow at global route       0                  1 to 9 tracks (1)
-tightest gcell area            88%                113% (2)
+overflow at global route       1 track (1)        7 tracks (1)
+tightest gcell area            89%                112% (2)
 setup WNS / TNS at 8_grt       +0.263 / 0 ns      +0.262 / 0 ns
 hold buffers added at 8_grt    48                 74
 cells at 8_grt                 9,277              10,284
@@ -60,19 +60,21 @@ utilization (own check)        52.1%              52.4%
 delay cells on the BIST bus    n/a                14, one per bit (3)
 =============================  =================  ====================
 
-(1) the final run of the flow ended at 1 track; re-routing the same
-database with the flow's settings gave 9, and placements of earlier runs
-gave 3 to 28. Detailed routing finished with no violation.
+(1) the last iteration of the flow's global route (GRT-9038); its final
+report puts 7 tracks over on Metal3 and Metal5, all on gcell edges with
+free tracks (GRT-9010), and 0 for release 1.0. Placements of earlier trials
+gave 3 to 28 tracks. Detailed routing finished with no violation.
 
-(2) the mouth of the west column's upper channel at the gap (432 to 460,
-979 to 1008 um). The read multiplexer and the compare units now pack there.
+(2) the mouth of the west column's upper channel at the gap (432 to 461,
+965 to 994 um), the same gcells as in release 1.0. The read multiplexer and the compare units now pack there.
 
 (3) counted on ``10_final.def``: 14 of the 15 bus bits have one
 ``sg13g2_dlygate4sd3_1`` beside their flop with every SRAM pin behind it,
 and ``bist_enable`` needs none. Hold repair added nothing on any branch.
 
 Congestion maps of the SRAM field, from 50% up, before and after
-(``scripts/congestion_picture.tcl`` on each ``8_grt.odb``):
+(``scripts/congestion_picture.tcl`` on each ``8_grt.def``; the one after is
+byte for byte the ``8_grt.def`` of run 22):
 
 .. image:: run21_congestion_before.png
 .. image:: run21_congestion_after.png
