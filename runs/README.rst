@@ -34,6 +34,10 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 19   qra_top   sign-off   +0.454      0           +0.154   0           (5)    3,433,946 (2)
 20   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
 20   qra_top   sign-off   +0.454      0           +0.154   0           0      3,433,946 (2)
+21   qra_top   global     +0.262      0           not run  7 (6)       n/a    3,456,525 (2)
+               route
+22   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
+22   qra_top   sign-off   +0.549      0           +0.154   0           0      3,456,823 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -47,6 +51,9 @@ borrow time.
 sign-off; an estimate (see the record).
 
 (5) DRC of this layout ran in run 20 (0 violations).
+
+(6) tracks over at the last iteration, on gcell edges that still have free
+tracks; the first RTL's wide BIST bus gave 2,057 (see the record).
 
 Records:
 
@@ -71,3 +78,5 @@ Records:
 - `18_handoff_views.rst`: hand-off views, the top's Liberty with its macros, SDC by mode
 - `19_merged_layout.rst`: the merged layout by groups of checks and the own checks
 - `20_release.rst`: release 1.0, `make signoff` from a clean clone and `--release` at both levels, SIGNOFF PASS
+- `21_mbist_global_route.rst`: the memory BIST at the top judged at global route, the wide bus against the narrowed one, congestion maps
+- `22_release.rst`: release 1.1, `make signoff` from a clean clone and `--release` at both levels, SIGNOFF PASS

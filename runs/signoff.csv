@@ -13,17 +13,17 @@ qra_tile,timed_endpoints,10278
 qra_tile,wire_length_um,493180
 qra_top,bench_tiles,6
 qra_top,bench_update_cycles,17762
-qra_top,cell_area_um2,178682
+qra_top,cell_area_um2,201558
 qra_top,core_area_um2,6.59106e+06
 qra_top,die_area_um2,6.68387e+06
-qra_top,excepted_endpoints,202
+qra_top,excepted_endpoints,318
 qra_top,exceptions,10
-qra_top,hold_slack_ns,0.154477
+qra_top,hold_slack_ns,0.153794
 qra_top,max_delays_ns,22.5
 qra_top,period_ns,7.5
-qra_top,power_mw,122.534
-qra_top,setup_slack_ns,0.453861
-qra_top,synth_cells,6450
-qra_top,timed_endpoints,8541
+qra_top,power_mw,123.131
+qra_top,setup_slack_ns,0.549096
+qra_top,synth_cells,7508
+qra_top,timed_endpoints,10704
 qra_top,update_cycles_at_six_tiles,17762
-qra_top,wire_length_um,772280
+qra_top,wire_length_um,935484

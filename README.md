@@ -6,97 +6,137 @@ Givens-rotation QR engine that triangularizes a 48-column stacked matrix (up to
 the new square-root prior. It is built on IHP SG13G2 at 133 MHz as six
 identical hardened tiles (`qra_tile`, one folded row of the triangular array
 each) and a top level (`qra_top`) with eight 256x32 SRAMs, the pass sequencer,
-two streaming ports and an AHB-Lite slave on a 66 MHz fabric clock.
+two streaming ports, an AHB-Lite slave on a 66 MHz fabric clock and a memory
+BIST that runs March C- on all eight SRAMs in 42 us.
 
 ![top level after routing](runs/qra_top_final.png)
 
-The routed top level (runs 19 and 20 in `runs/`): the SRAM field at the
-west, the six tiles in one row, and the three return-path regions along the
-north strip.
+The routed top level (run 22 in `runs/`): the SRAM field at the west, the
+six tiles in one row, the three return-path regions along the north strip,
+and the memory BIST controller's region at the south edge under the SRAM
+field.
 
 ## Targets
 
 Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
 for setup and at the fast corner (1.32 V, -40 C) for hold. Every figure comes
-from run 20, the release run: `make signoff` and `signoff run --release` on a
-clean clone of commit 214f711 (release 1.0), unless the run column names
-another. Runs are listed in `runs/README.rst`.
+from run 22, the release run of 1.1: `make signoff` and `signoff run
+--release` on a clean clone of commit 54c70f6, unless the run column names
+another. The tile is byte for byte that of release 1.0, so its figures equal
+run 20's. Runs are listed in `runs/README.rst`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns in the flow's final report), hold +0.100 ns | setup +0.454 ns, hold +0.154 ns | 20 |
-| fabric clock | 15 ns | n/a | met | 20 |
-| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc, slack and clocks) | 20 |
-| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 20 (bench `workload`) |
-| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | 20 (tile bench) |
-| utilization | tile about 60%, top about 52% | 59.1% | 52.1% | 20 |
-| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 20 |
-| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 20 |
-| cells | tile 24,000, top 13,000 | 11,490 | 5,967 (top's own) | 20 |
-| channels between tiles | 15 um at most | n/a | 10.08 um | 20 |
-| clock insertion | 4.6 ns | n/a | 3.011 ns | 20 |
-| clock skew | 0.7 ns | 0.180 ns | 0.186 ns | 20 |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.348 ns in place | 20 |
-| static IR drop | 3% per rail (tile 2%, top 1%) | 0.123% | 0.123% (VSS) | 20 |
-| power (typical, workload) | none | 17.0 mW | 122.5 mW | 20 |
-| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 20 |
-| tile models against flat timing | 100 ps | n/a | 20 ps | 20 |
-| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 20 |
-| coverage (lines, branches) | 90% each | 100%, 100% | 99.4%, 99.0% | 20 |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns in the flow's final report), hold +0.100 ns | setup +0.549 ns, hold +0.154 ns | 22 |
+| fabric clock | 15 ns | n/a | met | 22 |
+| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc, slack and clocks) | 22 |
+| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 22 (bench `workload`) |
+| memory test | none | n/a | 5,636 cycles (42.3 us); every fault of the specification's table found where predicted | 22 (bench `sizes`, `make bist-faults`) |
+| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | 22 (tile bench) |
+| utilization | tile about 60%, top about 52% | 59.1% | 52.4% | 22 |
+| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 22 |
+| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 22 |
+| cells | tile 24,000, top 13,000 | 11,490 | 6,987 (top's own) | 22 |
+| channels between tiles | 15 um at most | n/a | 10.08 um | 22 |
+| clock insertion | 4.6 ns | n/a | 3.159 ns | 22 |
+| clock skew | 0.7 ns | 0.180 ns | 0.199 ns | 22 |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.349 ns in place | 22 |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 0.123% | 0.122% (VDD); 0.116% during a memory test (own run) | 22 |
+| power (typical) | none | 17.0 mW | 123.1 mW on the workload; 149.4 mW during a memory test (own run, tiles at their workload power) | 22 |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 22 |
+| tile models against flat timing | 100 ps | n/a | 20 ps | 22 |
+| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 22 |
+| coverage (lines, branches) | 90% each | 100%, 100% | 99.3%, 97.9% | 22 |
 
 The raw cycle count is given because it grows a little less than in proportion
 to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
 
 ## Status
 
-**Signed off.** Release 1.0 (commit 214f711) passed its release run (run
-20): one `make signoff` from a clean clone with an empty build folder, and
-`signoff run --release` at each level on what it built.
+**Signed off.** Release 1.1 passed its release run (run 22): one `make
+signoff` with `--record` from a clean clone of commit 54c70f6 with an empty
+build folder, and `signoff run --release` at each level on what it built.
+The release commit differs from 54c70f6 only in documents and run records.
 
-- `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`).
-- `qra_top`: SIGNOFF PASS (31 checks with `--record`, 32 with `--release`),
-  DRC with the kit's extra rules and LVS included.
+- `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`),
+  byte for byte the tile of release 1.0.
+- `qra_top`: SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules included, 32 with
+  `--release`), DRC and LVS included.
 - The project's own checks passed: flat timing, model check, clock check,
-  utilization, scan shift, four-state reset check and TopMetal2 spacing.
+  utilization, scan shift, four-state reset check, TopMetal2 spacing and the
+  SRAM fault run of the memory BIST.
 
-Nothing is pending, and `signoff/pending` is gone. The figures are recorded
-in `runs/signoff.csv`.
+Nothing is pending, and there is no `signoff/pending`. The figures are
+recorded in `runs/signoff.csv`.
 
-**RTL freeze.** The RTL is frozen; the specification's section "RTL freeze"
-gives the state at the freeze and the fixed outlines. A later RTL change needs
-a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at release 1.0 and changed for release
+1.1 only to add the memory BIST (the specification's section "Memory
+BIST"); the tile's RTL did not change. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Open items
 
 - No metal or active fill: the densities are below the kit's minimums and the
   chip adds fill (integration notes, "Fill"). A fill at the kit's rules costs
-  up to 0.21 ns of setup slack at the top (run 16, an estimate, since the
-  extraction takes fill as grounded).
-- The eight SRAMs have no structural test: their BIST pins are tied inactive
-  inside the block, so the chip can test them only through the block's
-  function (integration notes, "SRAM test").
-- Three mutants survive at the top (`u_feeder.due`, `g_tile[5].sum_valid` and
-  `g_tile[1].west_kind` never reset). No output can differ within the
-  specification (run 12); the bar is met without them.
-- Bench weaknesses: the top's flush cannot tell an open `scan_out[5:4]` in the
-  final netlist from the RTL's tied-low output when both are stuck at 0 (the
-  scan shift simulation of the netlists covers it); a west lockup latch that
-  is open in both phases passes the zero-delay flush; prior data is not
-  checked in test mode, where it is undefined; the reset check simulates the
-  synthesized netlists, not the routed ones, and not in test mode.
+  up to 0.21 ns of setup slack at the top (run 16, on release 1.0's layout,
+  an estimate, since the extraction takes fill as grounded; not measured
+  again on 1.1).
+- The memory BIST does not find retention faults (it has no pause),
+  neighbourhood pattern-sensitive, linked or read-disturb faults, and does
+  not reach the SRAMs' functional inputs or the port select inside the
+  macro (specification, "Memory BIST").
+- Mutants: at the top `u_feeder.due` and `g_tile[5].sum_valid` never reset
+  survive as in release 1.0 (no output can differ within the
+  specification, run 12), and in control the BIST's result registers never
+  loading (`qra_mbist.sv` line 443). Only a failing memory test shows that
+  one, and only the SRAM fault run (`make bist-faults`) can make a test
+  fail, by reaching into the SRAM model, which the sign-off's benches may
+  not; the run catches it and is seen to fail on it as a planted fault. The
+  bars are met (28 of 30, 19 of 20).
+- Bench weaknesses: every fault of the specification's fault table is first
+  found in the solid pass or the mask element, so no fault shows what the
+  checkerboard pass adds (its mapping is checked operation by operation in
+  the fault run); the `hresetn` sweep across the refusal crossing can only
+  read 0; the update after the passing memory test is N = 48, not the full
+  workload. From release 1.0: the top's flush cannot tell an open
+  `scan_out[5:4]` in the final netlist from the RTL's tied-low output when
+  both are stuck at 0 (the scan shift simulation of the netlists covers
+  it); a west lockup latch that is open in both phases passes the
+  zero-delay flush; prior data is not checked in test mode, where it is
+  undefined; the reset check simulates the synthesized netlists, not the
+  routed ones, and not in test mode.
+- Layout: global routing of the top ends 7 tracks over on gcell edges with
+  free tracks (release 1.0: 0) and is tightest, at 112%, at the mouth of a
+  west channel at the gap between the SRAM columns (run 21). Detailed
+  routing is clean. The write packer moved from above the SRAM field into
+  the strip east of it; a placement region for it was not tried. The floorplan check passes on the
+  placed top but does not finish on the routed top; `make check-floorplan`
+  runs it on the tile.
+- The port-arc table of the integration notes is release 1.0's; release
+  1.1's views were checked through the sign-off's port budgets only.
 - The ECO stage was shown to repair setup (run 15); in a trial with a tighter
   hold uncertainty its hold repair left 17 tile output ports 0.020 ns short.
-- The top's power read 122.5 mW in run 20 and 123.9 mW in run 19 on the same
-  layout and bench; the difference is inside the record's 2% and was not
-  traced.
-- Flat timing reports 16 drivers without parasitics in run 20. On the
-  layout of run 11 the same count was unread AHB input bits and two tie
-  cells, which drive nothing timed; they were not listed again here.
+  The tile did not change in 1.1, and the trial was not repeated.
+- Two tie cells (`sg13g2_tielo`) that held `scan_out[5:4]` low before the
+  stitch drive nothing in the routed top; they are the two tie outputs among
+  flat timing's 16 drivers without parasitics.
+
+Resolved in 1.1: the SRAMs' missing structural test; the top's power
+difference between runs 19 and 20 (122.5 and 123.9 mW), which is the
+tile's recorded power moving from 17.27 to 17.05 mW (6 x 0.22 = 1.33 mW,
+since the top counts each tile at its own run's power); the poppler-utils
+package that a helper had installed for reading a kit document, now
+removed from the machine; and the 16 drivers without parasitics in flat
+timing, listed on run 22's layout: the 14 AHB input bits that the slave does
+not read (`ahb_haddr[1:0]`, `ahb_hsize`, `ahb_htrans[0]`,
+`ahb_hwdata[31:24]`) and the two unloaded tie cells above, none of which
+drives a timed path.
 
 ## Release
 
-Release 1.0 is commit 214f711 on main. Its notes are in
-`doc/release_notes.rst`, and run 20 in `runs/` is its release run.
+Release 1.1 is the commit "Release 1.1" on main (named below once made), and run 22 in `runs/` is its
+release run. Release 1.0 stays commit 214f711 (run 20). Both are described
+in `doc/release_notes.rst`.
 
 ## Tools
 
@@ -120,6 +160,8 @@ sign-off of both levels and the floorplan check.
     make signoff      # both levels to GDS, the sign-off command on each, the own checks
     make handoff      # GDS, LEF, netlist, Liberty, SPEF and SDC of both levels in build/handoff
     make pictures     # the layout pictures in runs/
+    make power-bist   # the sign-off's power and drop checks with a memory test as the workload
+    make bist-faults  # the SRAM fault run of the memory BIST (one of the own checks)
 
 `make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
 `SIGNOFF_ARGS="--record -j 4"`). A single level builds with
