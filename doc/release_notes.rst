@@ -8,7 +8,7 @@ rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
 Release 1.1
 ===========
 
-Release 1.1 adds a memory BIST to the eight SRAMs, which release 1.0 left
+Release 1.1 is commit e5e2664 on main. It adds a memory BIST to the eight SRAMs, which release 1.0 left
 without a structural test. A controller at the top (``qra_mbist``) runs
 March C- on a solid and a physical checkerboard background and a bit-mask
 element on all eight banks at once through each macro's BIST port, in

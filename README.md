@@ -134,7 +134,7 @@ drives a timed path.
 
 ## Release
 
-Release 1.1 is the commit "Release 1.1" on main (named below once made), and run 22 in `runs/` is its
+Release 1.1 is commit e5e2664 on main, and run 22 in `runs/` is its
 release run. Release 1.0 stays commit 214f711 (run 20). Both are described
 in `doc/release_notes.rst`.
 
