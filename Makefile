@@ -40,14 +40,16 @@ RTL_qra_tile = rtl/qra_pkg.sv rtl/qra_clock_gate.sv rtl/qra_lockup.sv \
 	rtl/qra_boundary.sv rtl/qra_rotator.sv rtl/qra_gain.sv rtl/qra_tile.sv
 RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
 
+# An ECO level builds the top module from patched sources.
+TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 DESIGN ?= $(DESIGN_$(LEVEL))
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) files),$(RTL_$(LEVEL)))
 RTL_INCLUDES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) inc))
-SDC = constraints/$(LEVEL).sdc
+SDC = $(or $(SDC_$(LEVEL)),constraints/$(LEVEL).sdc)
 
 # Synthesis
-NETLIST = $(RESULTS)/synth/$(LEVEL).v
-SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$(LEVEL) SYNTH_DIR=$(RESULTS)/synth \
+NETLIST = $(RESULTS)/synth/$(TOP).v
+SYNTH_ENV = THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_DIR=$(RESULTS)/synth \
 	SYNTH_FILES=$(RESULTS)/synth/files.f SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 	SYNTH_SDC=$(SDC) SYNTH_STDCELL_LIB=$(STDCELL_LIB_SLOW) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STDCELL_LEF=$(STDCELL_LEF) \
@@ -65,7 +67,7 @@ $(NETLIST): $(RESULTS)/synth/inputs.stamp
 	@printf '%s\n' $(RTL_FILES) > $(@D)/files.f
 	@echo "synthesis of $(LEVEL), log in $(LOGS)/synth.log"
 	@$(SYNTH_ENV) $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }
-	@cat $(RESULTS)/synth/$(LEVEL).rpt
+	@cat $(RESULTS)/synth/$(TOP).rpt
 
 # Layout
 # Each stage is a script in flow/ that reads the previous stage's database
@@ -114,12 +116,16 @@ final: $(RESULTS)/10_final.odb
 $(RESULTS)/%.stamp: $$(INPUT_$$*) FORCE
 	@scripts/stamp $@ $(SCRIPT_$*) $(FLOW_COMMON) $(HELPERS_$*) $(INPUT_$*) '=$(PLACE_ROUTE) $(STAGE_ENV)'
 
-$(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)/%.stamp
+define run_stage
 	@mkdir -p $(LOGS)
 	@echo "$* of $(LEVEL), log in $(LOGS)/$*.log"
 	@$(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/$*.log $(SCRIPT_$*) > /dev/null 2>&1 || \
 		{ tail -n 30 $(LOGS)/$*.log; exit 1; }
 	@test -f $@ || { echo "$* wrote no $@"; exit 1; }
+endef
+
+$(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)/%.stamp
+	$(run_stage)
 
 # Views of a routed level for the level above
 # The abstract and each corner's timing view are written in sessions of their own.
@@ -180,7 +186,7 @@ $(RESULTS)/gds.stamp: $(RESULTS)/10_final.odb FORCE
 $(RESULTS)/10_final.gds: $(RESULTS)/gds.stamp
 	@mkdir -p $(LOGS)
 	@echo "GDS of $(LEVEL), log in $(LOGS)/gds.log"
-	@$(STREAM) -rd design_def=$(RESULTS)/10_final.def -rd out_gds=$@ -rd top=$(LEVEL) \
+	@$(STREAM) -rd design_def=$(RESULTS)/10_final.def -rd out_gds=$@ -rd top=$(TOP) \
 		-rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(LEVEL))" \
 		-rd cell_gds="$(STDCELL_GDS) $(MACRO_GDS_$(LEVEL))" > $(LOGS)/gds.log 2>&1 || \
 		{ tail -n 30 $(LOGS)/gds.log; exit 1; }
@@ -200,6 +206,49 @@ HELPERS_10_final += flow/clock_balance.tcl
 
 $(TILE_VIEW_FILES) $(BUILD_ROOT)/qra_tile/views/qra_tile_typ.lib:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile views
+endif
+
+# Completion interrupt
+# Release 1.2 adds the interrupt as a functional ECO on release 1.1's routed
+# top, which the stages above still build. The ECO level's sources are a
+# patched copy under its build folder, synthesized as the equivalence
+# reference, and its layout is the base top's final database edited by the
+# ECO's script.
+ECO_LEVEL = qra_top_interrupt
+ECO_DIR = eco/interrupt
+ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
+TOP_$(ECO_LEVEL) = qra_top
+DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
+SDC_$(ECO_LEVEL) = $(ECO_SOURCE)/constraints/qra_top_eco.sdc
+MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
+MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
+MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
+VIEW_MACRO_LIBS_$(ECO_LEVEL) = $(VIEW_MACRO_LIBS_qra_top)
+
+.PHONY: eco-source eco
+
+eco-source:
+	@scripts/eco_source.py $(ECO_SOURCE) $(ECO_DIR)/irq.sdc $(ECO_PATCHES)
+
+eco: eco-source
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) final gds
+
+ifeq ($(LEVEL),$(ECO_LEVEL))
+SCRIPT_9_2_patch = $(ECO_DIR)/patch.tcl
+SCRIPT_10_final = $(ECO_DIR)/finish.tcl
+INPUT_9_2_patch = $(BUILD_ROOT)/qra_top/10_final.odb $(NETLIST)
+INPUT_10_final = $(RESULTS)/9_2_patch.odb
+HELPERS_9_2_patch = $(ECO_DIR)/irq.sdc $(BUILD_ROOT)/qra_top/10_final.v
+HELPERS_10_final = flow/clock_arrival.tcl
+STAGE_ENV += SETTINGS=$(abspath flow/qra_top/settings.tcl) BASE=$(BUILD_ROOT)/qra_top
+FLOW_COMMON = flow/common.tcl flow/qra_top/settings.tcl $(SDC)
+
+$(RESULTS)/9_2_patch.odb: $(RESULTS)/%.odb: $(RESULTS)/%.stamp
+	$(run_stage)
+
+$(BUILD_ROOT)/qra_top/10_final.odb:
+	@$(MAKE) --no-print-directory LEVEL=qra_top final
 endif
 
 # CI flow

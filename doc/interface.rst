@@ -79,8 +79,26 @@ ahb_hresp           out   always 0 (OKAY)
 
 A transfer starts in an address phase with ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` high. A write takes effect at the end of its data phase, so a
-read in the next transfer sees it. Unmapped addresses read as zero and ignore
-writes.
+read in the next transfer sees it. Unmapped addresses (0x028 and above)
+read as zero and ignore writes.
+
+Interrupt (``hclk``)
+--------------------
+
+=====  ====  ================================================================
+port   dir   description
+=====  ====  ================================================================
+irq    out   level interrupt, active high: a bit is set in both IRQ_STATUS
+             and IRQ_ENABLE; from a flop on ``hclk``, low while ``hresetn``
+             is asserted
+=====  ====  ================================================================
+
+``irq`` follows IRQ_STATUS and IRQ_ENABLE one ``hclk`` cycle after either
+changes: it rises on the edge after an event sets an enabled bit, and falls on
+the edge after the write that clears the last enabled bit or disables it. It
+is timed like the AHB outputs (6.8 ns of the ``hclk`` period outside the
+block). In test mode it is a scan flop's output and carries no meaning. The
+port was added in release 1.2.
 
 Test
 ----
@@ -136,6 +154,8 @@ offset       name          access  fields
 0x018        BIST_STATUS   R       0: BUSY, 1: DONE, 2: FAIL, 3: REFUSED,
                                    15:8 BANK_FAIL
 0x01C        BIST_FAIL     R       7:0 WORD, 10:8 BANK, 19:16 ELEMENT, 31: VALID
+0x020        IRQ_STATUS    R/W1C   0: UPDATE, 1: BIST, 2: RESET; write 1 to clear
+0x024        IRQ_ENABLE    R/W     0: UPDATE, 1: BIST, 2: RESET
 ===========  ============  ======  =================================================
 
 STATUS fields:
@@ -181,6 +201,31 @@ cycle in which BUSY falls, when the slave takes a START, and at a reset. A
 START while BUSY, or while ``STATUS.RESET`` is set, is ignored. ``STATUS``
 and the update's registers do not see the test, except that an update
 started during a test keeps ``STATUS.BUSY`` high until it has run.
+
+IRQ_STATUS and IRQ_ENABLE fields (the same bit in each):
+
+=======  ==================================================================
+field    IRQ_STATUS bit is set in the ``hclk`` cycle in which
+=======  ==================================================================
+UPDATE   STATUS.DONE is set (an update ended normally), and in every cycle
+         in which STATUS.ERROR is set by a refused START, whatever the
+         reason for the refusal
+BIST     BIST_STATUS.DONE changes from 0 to 1: a test from either source
+         ended, or a START of BIST_CONTROL was refused
+RESET    the compute domain enters reset, as seen by the slave through a
+         synchronizer: 3 to 4 ``hclk`` edges after ``rst_n`` falls
+=======  ==================================================================
+
+A bit of IRQ_STATUS stays set until a write of 1 to it; writing 0 leaves it
+as it is. An event in the same cycle as the write that clears its bit wins,
+so the bit stays set. IRQ_ENABLE only decides whether a set bit drives
+``irq``; the bits of IRQ_STATUS are set whether or not they are enabled.
+``hresetn`` clears both registers and ``irq`` at once, and ``rst_n`` clears
+neither. A size write refused during an update sets STATUS.ERROR but not
+UPDATE, because the update goes on. A START of BIST_CONTROL that is ignored
+(while BIST_STATUS.BUSY or STATUS.RESET is set) sets nothing. RESET is set
+only by a compute reset that asserts after ``hresetn`` has ended: a reset of
+both domains, or of ``hresetn`` alone, sets no RESET when it ends.
 
 SIZES holds all 8 bits of each field, so out-of-range values can be written.
 They are checked when START is written. CYCLES saturates at 0xFFFFFF. It is
@@ -242,6 +287,46 @@ first transfer after ``hresetn``                       a BIST START in it is tak
 BIST_STATUS read in each ``hclk`` cycle from START     BUSY = 1 and DONE = 0 from the cycle after
 to done                                                START; in the first cycle with BUSY = 0,
                                                        DONE and the whole result are set
+=====================================================  ==========================================
+
+The interrupt:
+
+=====================================================  ==========================================
+case                                                   outcome
+=====================================================  ==========================================
+an event and a write of 1 to its IRQ_STATUS bit in     the bit stays set; ``irq`` stays or goes
+one cycle                                              high if the bit is enabled
+two sources in one cycle                               both bits set
+IRQ_ENABLE written while a bit of IRQ_STATUS is set    ``irq`` follows one cycle after the write:
+                                                       high if the bit is now enabled, low if
+                                                       no set bit is
+START while BUSY, with sizes out of range, with        ERROR and UPDATE set at the end of the
+N = 0, or while RESET                                  START's data phase
+START of BIST_CONTROL refused because an update runs   BIST set with BIST_STATUS.DONE, FAIL and
+or is starting                                         REFUSED
+START of BIST_CONTROL while BIST_STATUS.BUSY or        ignored; no bit set
+STATUS.RESET is set
+test from the pin ends                                 BIST set with BIST_STATUS.DONE
+``rst_n`` alone during an update                       update abandoned: no DONE and no UPDATE;
+                                                       RESET set
+``rst_n`` alone during a test                          test stopped, BIST_STATUS cleared: no
+                                                       BIST; RESET set
+``rst_n`` alone while idle                             RESET set
+``hresetn`` alone during an update                     IRQ_STATUS, IRQ_ENABLE and ``irq``
+                                                       cleared; the update goes on, and its end
+                                                       sets DONE and UPDATE (not enabled, so
+                                                       ``irq`` stays low until IRQ_ENABLE is
+                                                       written)
+``hresetn`` alone during a test                        as above; the test's end sets
+                                                       BIST_STATUS.DONE and BIST
+``rst_n`` and ``hresetn`` together                     both registers and ``irq`` cleared; no
+                                                       RESET after the resets end
+first access after ``hresetn`` (alone or with          IRQ_STATUS and IRQ_ENABLE read 0, unless
+``rst_n``)                                             an event came since
+first access after ``rst_n`` alone                     IRQ_STATUS.RESET reads 1; IRQ_ENABLE as
+                                                       before
+``irq`` while ``hresetn`` is asserted                  low
+``irq`` in test mode                                   a scan flop's output, no meaning
 =====================================================  ==========================================
 
 The order of events across the two clocks is free within the synchronizer
