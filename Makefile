@@ -239,7 +239,7 @@ SCRIPT_9_2_patch = $(ECO_DIR)/patch.tcl
 SCRIPT_10_final = $(ECO_DIR)/finish.tcl
 INPUT_9_2_patch = $(BUILD_ROOT)/qra_top/10_final.odb $(NETLIST)
 INPUT_10_final = $(RESULTS)/9_2_patch.odb
-HELPERS_9_2_patch = $(ECO_DIR)/irq.sdc $(BUILD_ROOT)/qra_top/10_final.v
+HELPERS_9_2_patch = $(ECO_DIR)/cones.py $(BUILD_ROOT)/qra_top/synth/qra_top.v
 HELPERS_10_final = flow/clock_arrival.tcl
 STAGE_ENV += SETTINGS=$(abspath flow/qra_top/settings.tcl) BASE=$(BUILD_ROOT)/qra_top
 FLOW_COMMON = flow/common.tcl flow/qra_top/settings.tcl $(SDC)

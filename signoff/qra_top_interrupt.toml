@@ -128,3 +128,38 @@ reason = "hresetn also clears the clk end of the start crossing, through a reset
 top = "qra_top_scanpath_tb"
 files = ["build/qra_top_interrupt/src/tb/qra_top_scanpath_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# The ECO changes release 1.1's routed top only where the interrupt needs it.
+[frozen]
+start = "build/qra_top/10_final.def"
+keep = ["placement", "pins", "outline", "clock_tree"]
+except = [
+  # gates of the replaced cones of ahb_hrdata[2:0], swept once they lost their loads
+  "_06229_", "_06237_", "_06238_", "_06239_", "_06241_", "_06245_", "_06246_",
+  "_06248_", "_06249_", "_06250_", "_06251_", "_06252_", "_06253_",
+  # tie cells that have driven nothing since release 1.0
+  "_11611__1365", "_11612__1366",
+  # the new output pin
+  "irq",
+  # the 10 new flops on hclk and their two leaf buffers
+  "u_ahb.irq$_DFF_PN0_", "u_ahb.irq_status[0]$_DFF_PN0_", "u_ahb.irq_status[1]$_DFF_PN0_",
+  "u_ahb.irq_status[2]$_DFF_PN0_", "u_ahb.irq_enable[0]$_DFFE_PN0P_", "u_ahb.irq_enable[1]$_DFFE_PN0P_",
+  "u_ahb.irq_enable[2]$_DFFE_PN0P_", "u_ahb.u_compute_reset_sync.first_stage$_DFF_PN0_",
+  "u_ahb.u_compute_reset_sync.q$_DFF_PN0_", "u_ahb.compute_reset_seen$_DFF_PN0_",
+  "clkbuf_leaf_eco_irq_0_hclk", "clkbuf_leaf_eco_irq_1_hclk",
+]
+reason = "the ECO removes the 13 gates that drove the replaced cones of ahb_hrdata[2:0] and the two unloaded tie cells, adds the irq pin one pitch east of the last AHB pin, and adds 10 flops to the hclk tree on two new leaf buffers of 5 sinks each"
+
+# targets of the ECO, from the trial patch on the rebuilt database
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+min = 15
+max = 15
+
+[[goal]]
+figure = "cells_added"
+max = 200
