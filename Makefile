@@ -40,7 +40,19 @@ RTL_qra_tile = rtl/qra_pkg.sv rtl/qra_clock_gate.sv rtl/qra_lockup.sv \
 	rtl/qra_boundary.sv rtl/qra_rotator.sv rtl/qra_gain.sv rtl/qra_tile.sv
 RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
 
-# An ECO level builds the top module from patched sources.
+# The ECO level of release 1.2 builds the top module from a patched copy of
+# the sources under its build folder (see "Completion interrupt" below).
+ECO_LEVEL = qra_top_interrupt
+ECO_DIR = eco/interrupt
+ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
+TOP_$(ECO_LEVEL) = qra_top
+DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
+SDC_$(ECO_LEVEL) = $(ECO_SOURCE)/constraints/qra_top_eco.sdc
+MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
+MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
+MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
+
 TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 DESIGN ?= $(DESIGN_$(LEVEL))
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) files),$(RTL_$(LEVEL)))
@@ -97,8 +109,8 @@ INPUT_9_1_eco = $(RESULTS)/9_route.odb
 INPUT_10_final = $(RESULTS)/9_1_eco.odb
 HELPERS_7_cts = flow/clock_arrival.tcl
 HELPERS_10_final = flow/clock_arrival.tcl
-STAGE_ENV = LEVEL=$(LEVEL) BUILD=$(RESULTS) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC))
-FLOW_COMMON = flow/common.tcl flow/$(LEVEL)/settings.tcl $(SDC)
+STAGE_ENV = LEVEL=$(TOP) BUILD=$(RESULTS) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC))
+FLOW_COMMON = flow/common.tcl flow/$(TOP)/settings.tcl $(SDC)
 
 floorplan: $(RESULTS)/1_floorplan.odb
 scan: $(RESULTS)/2_scan.odb
@@ -132,13 +144,14 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_STAGE = 10_final
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(LEVEL)_$(corner).lib) \
-	$(RESULTS)/views/$(LEVEL).lef
-MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(RESULTS)/views/$(LEVEL)_$(mode).sdc)
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(TOP)_$(corner).lib) \
+	$(RESULTS)/views/$(TOP).lef
+MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(RESULTS)/views/$(TOP)_$(mode).sdc)
 
 # The top's timing views and constraints also read the SRAMs and tiles at each corner.
 VIEW_MACRO_LIBS_qra_top = $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \
 	$(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib)
+VIEW_MACRO_LIBS_$(ECO_LEVEL) = $(VIEW_MACRO_LIBS_qra_top)
 VIEW_MACRO_LIBS = $(VIEW_MACRO_LIBS_$(LEVEL))
 
 views: $(VIEW_FILES)
@@ -155,10 +168,10 @@ define write_view
 	@test -f $@ || { echo "the $(1) view wrote no $@"; exit 1; }
 endef
 
-$(RESULTS)/views/$(LEVEL)_%.lib: $(RESULTS)/views/%.hash
+$(RESULTS)/views/$(TOP)_%.lib: $(RESULTS)/views/%.hash
 	$(call write_view,$*)
 
-$(RESULTS)/views/$(LEVEL).lef: $(RESULTS)/views/abstract.hash
+$(RESULTS)/views/$(TOP).lef: $(RESULTS)/views/abstract.hash
 	$(call write_view,abstract)
 
 # Constraints of each mode with the project's variables resolved, for the hand-off
@@ -166,7 +179,7 @@ $(RESULTS)/views/%.sdc.stamp: $(RESULTS)/$(VIEW_STAGE).odb $(VIEW_MACRO_LIBS) FO
 	@scripts/stamp $@ flow/mode_sdc.tcl $(FLOW_COMMON) $< $(RESULTS)/$(VIEW_STAGE)_slow.spef \
 		$(RESULTS)/$(VIEW_STAGE)_fast.spef $(VIEW_MACRO_LIBS) '=$(PLACE_ROUTE) $(STAGE_ENV)'
 
-$(RESULTS)/views/$(LEVEL)_%.sdc: $(RESULTS)/views/%.sdc.stamp
+$(RESULTS)/views/$(TOP)_%.sdc: $(RESULTS)/views/%.sdc.stamp
 	@mkdir -p $(LOGS)
 	@echo "$* constraints of $(LEVEL), log in $(LOGS)/sdc_$*.log"
 	@SIGNOFF_MODE=$* VIEW_STAGE=$(VIEW_STAGE) $(STAGE_ENV) $(PLACE_ROUTE) -log $(LOGS)/sdc_$*.log \
@@ -214,25 +227,32 @@ endif
 # patched copy under its build folder, synthesized as the equivalence
 # reference, and its layout is the base top's final database edited by the
 # ECO's script.
-ECO_LEVEL = qra_top_interrupt
-ECO_DIR = eco/interrupt
-ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
-TOP_$(ECO_LEVEL) = qra_top
-DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
-SDC_$(ECO_LEVEL) = $(ECO_SOURCE)/constraints/qra_top_eco.sdc
-MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
-MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
-MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
-VIEW_MACRO_LIBS_$(ECO_LEVEL) = $(VIEW_MACRO_LIBS_qra_top)
 
-.PHONY: eco-source eco
+.PHONY: eco-source eco-interrupt eco-figures
 
 eco-source:
 	@scripts/eco_source.py $(ECO_SOURCE) $(ECO_DIR)/irq.sdc $(ECO_PATCHES)
 
-eco: eco-source
+eco-interrupt: eco-source
 	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) final gds
+
+# Setup and hold in both modes, the hclk tree and the AHB port registers'
+# arrival, on the base top and on the ECO level
+ECO_FIGURES = $(BUILD_ROOT)/$(ECO_LEVEL)/figures
+
+eco-figures:
+	@mkdir -p $(ECO_FIGURES)
+	@set -e; for level in qra_top $(ECO_LEVEL); do \
+		sdc=$(abspath constraints/qra_top.sdc); \
+		[ $$level = $(ECO_LEVEL) ] && sdc=$(abspath $(ECO_SOURCE)/constraints/qra_top_eco.sdc); \
+		for mode in func shift; do \
+			SETTINGS=$(abspath flow/qra_top/settings.tcl) LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level THREADS=$(THREADS) \
+				SDC_FILE=$$sdc SIGNOFF_MODE=$$mode FIGURES_DB=$(BUILD_ROOT)/$$level/10_final \
+				FIGURES_OUT=$(ECO_FIGURES)/$${level}_$$mode.txt $(PLACE_ROUTE) -log $(ECO_FIGURES)/$${level}_$$mode.log \
+				$(ECO_DIR)/figures.tcl > /dev/null 2>&1 || { tail -n 20 $(ECO_FIGURES)/$${level}_$$mode.log; exit 1; }; \
+			echo "== $$level, $$mode"; cat $(ECO_FIGURES)/$${level}_$$mode.txt; \
+		done; \
+	done
 
 ifeq ($(LEVEL),$(ECO_LEVEL))
 SCRIPT_9_2_patch = $(ECO_DIR)/patch.tcl
@@ -241,8 +261,7 @@ INPUT_9_2_patch = $(BUILD_ROOT)/qra_top/10_final.odb $(NETLIST)
 INPUT_10_final = $(RESULTS)/9_2_patch.odb
 HELPERS_9_2_patch = $(ECO_DIR)/cones.py $(BUILD_ROOT)/qra_top/synth/qra_top.v
 HELPERS_10_final = flow/clock_arrival.tcl
-STAGE_ENV += SETTINGS=$(abspath flow/qra_top/settings.tcl) BASE=$(BUILD_ROOT)/qra_top
-FLOW_COMMON = flow/common.tcl flow/qra_top/settings.tcl $(SDC)
+STAGE_ENV += BASE=$(BUILD_ROOT)/qra_top
 
 $(RESULTS)/9_2_patch.odb: $(RESULTS)/%.odb: $(RESULTS)/%.stamp
 	$(run_stage)
@@ -293,17 +312,23 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # which sees the tiles through their views.
 SIGNOFF_qra_tile ?= signoff/qra_tile.toml
 SIGNOFF_qra_top ?= signoff/qra_top.toml
+SIGNOFF_$(ECO_LEVEL) ?= signoff/$(ECO_LEVEL).toml
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 early:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile $(BUILD_ROOT)/qra_tile/$(CI_STAGE).odb views
 	@$(MAKE) --no-print-directory LEVEL=qra_top synth
+	@$(MAKE) --no-print-directory eco-source
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth
 	signoff run $(SIGNOFF_qra_tile) --early $(BUILD_ROOT)/qra_tile/$(CI_STAGE).def
 	signoff run $(SIGNOFF_qra_top) --early $(BUILD_ROOT)/qra_top/synth/qra_top.v
+	signoff run $(SIGNOFF_$(ECO_LEVEL)) --early $(BUILD_ROOT)/$(ECO_LEVEL)/synth/qra_top.v
 
 signoff-quick:
 	signoff run $(SIGNOFF_qra_tile) --only $(SIGNOFF_ONLY)
 	signoff run $(SIGNOFF_qra_top) --only $(SIGNOFF_ONLY)
+	@$(MAKE) --no-print-directory eco-source
+	signoff run $(SIGNOFF_$(ECO_LEVEL)) --only $(SIGNOFF_ONLY)
 
 # Floorplan and scan targets of the placed tile
 check-floorplan:
@@ -330,26 +355,37 @@ test:
 	test $$failed -eq 0
 
 # Sign-off
-# Rebuilds both levels to GDS, tile first since the top reads its views and
-# GDS, and only then runs the sign-off command on each, tile first, and the
-# project's own checks. The tile's planted faults run the own checks, which
-# read both levels, so the top must be built before the tile is judged.
-# Every step runs even after a failure, and the target fails if any did.
-# SIGNOFF_ARGS passes more options to the sign-off command (--record, -j N).
+# Rebuilds the tile, the base top and the ECO level to GDS, tile first since
+# the tops read its views and GDS, and only then runs the sign-off command on
+# the three side by side, each with its log in the build folder, and the
+# project's own checks on both tops. The tile's planted faults run the own
+# checks, which read both levels, so the tops must be built before the tile
+# is judged. Every step runs even after a failure, and the target fails if
+# any did. SIGNOFF_ARGS passes more options to the sign-off command
+# (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults
+SIGNOFF_LEVELS = qra_tile qra_top $(ECO_LEVEL)
 SIGNOFF_ARGS ?=
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
 	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
-	signoff run $(SIGNOFF_qra_tile) $(SIGNOFF_ARGS) || failed="$$failed qra_tile"; \
-	signoff run $(SIGNOFF_qra_top) $(SIGNOFF_ARGS) || failed="$$failed qra_top"; \
+	$(MAKE) --no-print-directory eco-interrupt || failed="$$failed eco-build"; \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-,$(SIGNOFF_LEVELS)) || failed="$$failed sign-off"; \
+	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory eco-figures || failed="$$failed eco-figures"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
+
+signoff-%:
+	@echo "sign-off of $*, log in $(BUILD_ROOT)/signoff_$*.log"
+	@status=0; signoff run $(SIGNOFF_$*) $(SIGNOFF_ARGS) > $(BUILD_ROOT)/signoff_$*.log 2>&1 || status=$$?; \
+	grep "^SIGNOFF" $(BUILD_ROOT)/signoff_$*.log || tail -n 3 $(BUILD_ROOT)/signoff_$*.log; \
+	exit $$status
 
 flat-timing:
 	$(PLACE_ROUTE) scripts/flat_timing.tcl
@@ -465,27 +501,29 @@ pictures:
 	done
 
 # Hand-off views
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, gathered afresh in
-# one folder for chip integration, with their checksums.
+# GDS, LEF, Liberty, netlist, SPEF and SDC of the tile and the top, gathered
+# afresh in one folder for chip integration, with their checksums.
 HANDOFF = $(BUILD_ROOT)/handoff
-HANDOFF_LEVELS = qra_tile qra_top
+# Release 1.2 hands over release 1.1's tile and the ECO level's top, each
+# under its module's name.
+HANDOFF_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
 
-handoff:
-	@for level in $(HANDOFF_LEVELS); do \
-		$(MAKE) --no-print-directory LEVEL=$$level final gds views sdc || exit 1; \
+handoff: eco-source
+	@for pair in $(HANDOFF_LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$${pair%%:*} final gds views sdc || exit 1; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@set -e; for level in $(HANDOFF_LEVELS); do \
-		from=$(BUILD_ROOT)/$$level; \
-		cp $$from/$(VIEW_STAGE).gds $(HANDOFF)/$$level.gds; \
-		cp $$from/$(VIEW_STAGE).v $(HANDOFF)/$$level.v; \
-		cp $$from/views/$$level.lef $(HANDOFF)/; \
-		for corner in $(VIEW_CORNERS); do cp $$from/views/$${level}_$$corner.lib $(HANDOFF)/; done; \
-		cp $$from/$(VIEW_STAGE).spef $(HANDOFF)/$${level}_nominal.spef; \
-		cp $$from/$(VIEW_STAGE)_slow.spef $(HANDOFF)/$${level}_slow.spef; \
-		cp $$from/$(VIEW_STAGE)_fast.spef $(HANDOFF)/$${level}_fast.spef; \
-		for mode in $(VIEW_MODES); do cp $$from/views/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	@set -e; for pair in $(HANDOFF_LEVELS); do \
+		from=$(BUILD_ROOT)/$${pair%%:*}; name=$${pair##*:}; \
+		cp $$from/$(VIEW_STAGE).gds $(HANDOFF)/$$name.gds; \
+		cp $$from/$(VIEW_STAGE).v $(HANDOFF)/$$name.v; \
+		cp $$from/views/$$name.lef $(HANDOFF)/; \
+		for corner in $(VIEW_CORNERS); do cp $$from/views/$${name}_$$corner.lib $(HANDOFF)/; done; \
+		cp $$from/$(VIEW_STAGE).spef $(HANDOFF)/$${name}_nominal.spef; \
+		cp $$from/$(VIEW_STAGE)_slow.spef $(HANDOFF)/$${name}_slow.spef; \
+		cp $$from/$(VIEW_STAGE)_fast.spef $(HANDOFF)/$${name}_fast.spef; \
+		for mode in $(VIEW_MODES); do cp $$from/views/$${name}_$$mode.sdc $(HANDOFF)/; done; \
 	done
 	@cd $(HANDOFF) && md5sum $$(ls) > MD5SUMS
 	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)

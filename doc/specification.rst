@@ -927,3 +927,162 @@ Clocking and placement
   the channel's open end. Each compare unit stands beside its bank's capture
   register. The ``A_BIST_CLK`` pins are sinks of the SRAM branch of the clock
   tree and count in its insertion and skew like the ``A_CLK`` pins.
+
+Completion interrupt
+====================
+
+From release 1.2 the block raises a level interrupt, ``irq``, when an update
+ends, when a memory test ends and when the compute domain enters reset, so
+that firmware no longer polls ``STATUS`` and ``BIST_STATUS`` over the fabric
+(about 135 us a keyframe). The interrupt lives in the AHB slave on ``hclk``.
+Its registers and every case in which requests meet are given in the
+interface description.
+
+Sources
+  Each source sets one bit of ``IRQ_STATUS``:
+
+  ======  ==============================================================
+  bit     set in the ``hclk`` cycle in which
+  ======  ==============================================================
+  UPDATE  ``STATUS.DONE`` is set, or ``STATUS.ERROR`` is set by a refused
+          START
+  BIST    ``BIST_STATUS.DONE`` changes from 0 to 1
+  RESET   the slave sees the compute domain enter reset
+  ======  ==============================================================
+
+  The slave decides every refusal of an update START at the START write
+  (busy, sizes out of range, N of 0, compute domain in reset), so UPDATE
+  rises with ``STATUS.ERROR`` in that cycle, and firmware that waits on
+  ``irq`` also hears of a start that never ran. A size write refused during
+  an update sets ``STATUS.ERROR`` but not UPDATE, because the update goes
+  on. BIST follows the 0-to-1 change of ``BIST_STATUS.DONE`` rather than
+  each of the controller's answers, because a test started from
+  ``BIST_CONTROL`` ends with both a fall of the synchronized test level and
+  a finish toggle, one or two cycles apart, and must raise BIST once.
+
+Compute reset
+  The slave's copy of the compute reset (``compute_reset_n``, from the reset
+  synchronizer on ``hclk``) asserts as ``rst_n`` falls, at any time, so it is
+  taken as data only through a two-flop synchronizer (``qra_sync``) and a
+  previous-sample flop. RESET is set when the previous sample shows the
+  domain running and the synchronizer shows it in reset, three or four
+  ``hclk`` edges after ``rst_n`` falls. All three flops are cleared by
+  ``hresetn`` to the value that means "in reset". A reset of both domains,
+  or of ``hresetn`` alone, therefore ends with no RESET, and only a compute
+  reset that asserts after ``hresetn`` has ended sets it. An update or a
+  test that ``rst_n`` stops sets neither DONE, so RESET is what wakes the
+  firmware then. The minimum of 4 ``hclk`` cycles for ``rst_n`` (see
+  `Resets`_) leaves the synchronizer at least two edges in which to see it.
+
+Registers and output
+  A write of 1 clears a bit of ``IRQ_STATUS``, and an event in the same
+  cycle wins, so no event is lost. ``IRQ_ENABLE`` only gates the bits onto
+  ``irq``. ``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by
+  bit, registered, so it follows an event, a clear or an enable write one
+  ``hclk`` cycle after the register changes. ``hresetn`` clears both
+  registers and ``irq`` at once, and ``rst_n`` clears neither. Reads of the
+  two registers go through the slave's read multiplexer, which therefore
+  changes in ``ahb_hrdata[2:0]`` and the address decode. Addresses from
+  0x028 up read as zero.
+
+Flops and test
+  The change adds exactly 10 flops, all on ``hclk`` and reset by
+  ``hresetn``: ``IRQ_STATUS`` (3), ``IRQ_ENABLE`` (3), the synchronizer
+  (2), the previous sample (1) and ``irq`` (1). They are scan flops on the
+  top's ``hclk`` chain, which grows from 107 to 117 flops. In test mode
+  ``irq`` is a scan flop's output and carries no meaning.
+
+Crossings
+  The interrupt adds one entry to the table in `Crossings`_: the slave's
+  copy of the compute reset, asserted asynchronously by ``rst_n``, read as
+  a level through a two-flop synchronizer on ``hclk``. The sign-off's
+  crossing search sees both ends on ``hclk`` and reports no crossing there,
+  so the synchronizer is checked by the bench's reset cases.
+
+Release 1.2 as a functional ECO
+===============================
+
+Release 1.1 was signed off and handed over when the interrupt was asked
+for, so release 1.2 makes it as a functional ECO on release 1.1's routed top
+instead of a rebuild. The RTL, benches, constraints and layout scripts of
+release 1.1 stay as they are, so that ``make`` still rebuilds its database
+byte for byte, and the tile does not change at all. The change is a third
+level, ``qra_top_interrupt``, with its own sign-off configuration under the
+same limits as the top.
+
+What changes
+  ``eco/interrupt/`` holds the RTL patch (the slave and the top's new port),
+  the bench patch, the constraint lines for ``irq`` and the database
+  scripts. ``make eco-interrupt`` applies both patches to a copy of the
+  sources under ``build/qra_top_interrupt/src``, synthesizes the copy, and
+  runs the scripts on the base top's final database:
+
+  1. The cones are found from the patched netlist. A register that the
+     released netlist lacks is new (exactly 10, or the script stops), and a
+     register or output whose cone reads a new register is changed: here
+     ``ahb_hrdata[2:0]`` and ``irq``. Synthesis restructures unchanged logic
+     from run to run, so cones are not compared gate by gate; the sign-off's
+     equivalence check proves the rest unchanged.
+  2. The cones are copied into the database down to registers and ports.
+     Registers keep their names; gates and nets are new and carry an
+     ``eco_irq_`` prefix. A port is tapped behind its input buffer, and the
+     reset synchronizer's bypass mux, which the database already holds, is
+     used as it is. Each changed AHB output keeps its output buffer, which
+     now takes the new cone, and ``irq`` gets a buffer like the other AHB
+     outputs.
+  3. Where the new loads would push a net over Liberty's fanout limit of 8,
+     they move to a buffer of their own (five such buffers, on three
+     ``data_index`` bits and the ``hresetn`` net of the slave).
+  4. The ``hclk`` tree has a 16x root buffer, two 16x branch buffers and 14
+     leaf buffers (8x) of 7 or 8 flops each, so no leaf has room. The new
+     flops get two leaf buffers of their own, 5 flops each, one on each
+     branch net, which had 7 loads each. The new leaves thus sit as deep in
+     the tree as the old ones.
+  5. The new flops are mux-D scan flops, stitched into the ``hclk`` chain
+     just ahead of its output buffer in nearest-neighbour order, each taking
+     the scan enable from a nearby net of the enable tree with a free load.
+  6. Gates left without loads are swept until none is left: the 13 gates of
+     the replaced read-data cones and the two tie cells that have driven
+     nothing since release 1.0.
+  7. The ``irq`` pin is placed by query one pin pitch (1.92 um) east of the
+     last AHB pin, on Metal4 with the same shape, between the AHB group and
+     the ``mbist_`` pins.
+  8. Fill is taken out only in a window 20 um around the new cells, every
+     other cell is locked, and the legalizer places the new cells beside the
+     slave. Fill goes back into the window and into the swept cells' sites.
+  9. Every net whose pins changed loses its wires and is routed again, the
+     rest keep theirs. Timing is then read on the extracted layout, and the
+     repair may change only the new cells and their nets. Antennas are
+     checked last.
+
+What [frozen] keeps
+  The ECO's configuration compares the final layout with release 1.1's
+  routed top (its DEF) and keeps placement, outline, pins and the clock
+  tree. It lists as exceptions, with the reason, exactly the 15 removed
+  cells, the ``irq`` pin, and the 10 new flops and 2 leaf buffers of the
+  clock tree. Its targets are goals on the frozen figures: no cell moved,
+  exactly 15 cells removed, and at most 200 added.
+
+The trial
+  The targets were set from a trial of the script on the rebuilt database
+  (see ``runs/``), which the final script repeats exactly:
+
+  =============================  ======  ====================================
+  figure                         trial   what
+  =============================  ======  ====================================
+  cells added                    117     10 flops, 97 cone gates, 5 fanout
+                                         buffers, 1 output buffer, 2 clock
+                                         leaf buffers, 2 buffers of the repair
+  cells removed                  15      13 swept gates, 2 tie cells
+  cells moved or resized         0
+  fill cells replaced            1,237   1,200 in the window, 37 for the
+                                         repair's buffers
+  nets with new pins             201     of which 198 in the first routing
+  global routing from scratch    8       tracks over (release 1.1's top: 9),
+                                         the tightest area 113% in both
+  =============================  ======  ====================================
+
+  The plan estimated 100 to 150 new cells. The copied cones include the
+  refusal condition of a START (the size checks) and the address decode,
+  which the released logic also holds, because the cones are copied whole
+  down to registers.
