@@ -356,9 +356,10 @@ test:
 
 # Sign-off
 # Rebuilds the tile, the base top and the ECO level to GDS, tile first since
-# the tops read its views and GDS, and only then runs the sign-off command on
-# the three side by side, each with its log in the build folder, and the
-# project's own checks on both tops. The tile's planted faults run the own
+# the tops read its views and GDS, and only then runs the sign-off command:
+# on the tile first, since the tops' level and LVS checks look for its run,
+# then on the two tops side by side, each with its log in the build folder.
+# The project's own checks follow on both tops. The tile's planted faults run the own
 # checks, which read both levels, so the tops must be built before the tile
 # is judged. Every step runs even after a failure, and the target fails if
 # any did. SIGNOFF_ARGS passes more options to the sign-off command
@@ -372,7 +373,8 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
 	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
 	$(MAKE) --no-print-directory eco-interrupt || failed="$$failed eco-build"; \
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-,$(SIGNOFF_LEVELS)) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory signoff-qra_tile || failed="$$failed qra_tile"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-qra_top signoff-$(ECO_LEVEL) || failed="$$failed tops"; \
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -98,6 +98,13 @@ proc loads {net} {
   return $result
 }
 
+# The database keeps the brackets of a flattened name escaped, as the
+# netlist reader left them (u_ahb.sizes\[1\]), while the netlist's own
+# names have them plain.
+proc db_name {name} {
+  return [regsub -all {([][])} $name {\\\1}]
+}
+
 proc new_net {name {type SIGNAL}} {
   set net [odb::dbNet_create $::block $name]
   if {$net == "NULL"} {
@@ -164,7 +171,7 @@ foreach leaf $cone_leaves {
       }
     }
     register - macro {
-      set inst [$block findInst $name]
+      set inst [$block findInst [db_name $name]]
       if {$inst == "NULL"} {
         error "$kind $name of the patched netlist is not in the database"
       }
@@ -179,13 +186,13 @@ set scan_master $scan_flop
 set new_flops {}
 foreach register $cone_new_registers {
   lassign $register name master pins
-  set inst [new_inst $scan_master $name]
+  set inst [new_inst $scan_master [db_name $name]]
   lappend new_flops $inst
   set q_net [dict get $pins Q]
   if {$q_net eq "irq"} {
     set q_net u_ahb.irq
   }
-  set net [new_net $q_net]
+  set net [new_net [db_name $q_net]]
   [$inst findITerm Q] connect $net
   dict set edge_nets [dict get $pins Q] $net
 }
@@ -207,7 +214,7 @@ proc gate_net {name} {
 set new_gates {}
 foreach gate $cone_gates {
   lassign $gate name master pins
-  set existing [$block findInst $name]
+  set existing [$block findInst [db_name $name]]
   if {![regexp {^_\d+_$} $name] && $existing != "NULL" && [[$existing getMaster] getName] eq $master} {
     foreach {pin net} $pins {
       if {[[$existing findITerm $pin] isOutputSignal]} {
@@ -219,7 +226,7 @@ foreach gate $cone_gates {
 }
 foreach gate $cone_gates {
   lassign $gate name master pins
-  set existing [$block findInst $name]
+  set existing [$block findInst [db_name $name]]
   if {![regexp {^_\d+_$} $name] && $existing != "NULL" && [[$existing getMaster] getName] eq $master} {
     continue
   }
@@ -232,7 +239,7 @@ foreach gate $cone_gates {
 
 foreach register $cone_new_registers {
   lassign $register name master pins
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   foreach pin {D RESET_B} {
     [$inst findITerm $pin] connect [gate_net [dict get $pins $pin]]
   }
@@ -498,12 +505,25 @@ foreach group $clock_groups index {0 1} {
 }
 
 # scan
-# The new flops join the hclk chain just ahead of its scan output, in
-# nearest-neighbour order from the chain's last cell. Each takes the scan
+# The new flops join the hclk chain after its last flop, ahead of the
+# repeaters that carry the chain to scan_out[5] at the far east of the south
+# edge, in nearest-neighbour order from the last flop. Each takes the scan
 # enable from a nearby net of the enable tree with a free load.
 set chain_out [[$block findBTerm scan_out[5]] getNet]
-set out_buffer [[$chain_out getFirstOutput] getInst]
-set chain_end [[$out_buffer findITerm A] getNet]
+set tail_pin [[$chain_out getFirstOutput] getInst]
+set tail_pin [$tail_pin findITerm A]
+set chain_end [$tail_pin getNet]
+set repeaters 1
+while {1} {
+  set driver [[$chain_end getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] || [llength [loads $chain_end]] != 1} {
+    break
+  }
+  set tail_pin [$driver findITerm A]
+  set chain_end [$tail_pin getNet]
+  incr repeaters
+}
 set previous [[$chain_end getFirstOutput] getInst]
 set order {}
 set left $new_flops
@@ -518,9 +538,9 @@ foreach flop $order {
   [$flop findITerm SCD] connect $scan_in_net
   set scan_in_net [[$flop findITerm Q] getNet]
 }
-[$out_buffer findITerm A] disconnect
-[$out_buffer findITerm A] connect $scan_in_net
-note "scan: [llength $order] flops between [$chain_end getName] and [$out_buffer getName]: [join [lmap flop $order {$flop getName}] { }]"
+$tail_pin disconnect
+$tail_pin connect $scan_in_net
+note "scan: [llength $order] flops between [[[$chain_end getFirstOutput] getInst] getName] and [[$tail_pin getInst] getName], the first of $repeaters cells to scan_out\[5\]: [join [lmap flop $order {$flop getName}] { }]"
 
 set enable_nets {}
 foreach inst [$block getInsts] {
@@ -754,8 +774,9 @@ set nets_routed [net_table]
 global_route -start_incremental
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
+# No margin: nets that meet their limits are left as they are.
 if {$limit_misses > 0} {
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_design
 }
 if {[worst_slack max] < $missed_slack} {
   repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
