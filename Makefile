@@ -10,6 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
+.PHONY: bist-faults check-floorplan-top own-checks own-checks-eco
 .PHONY: all synth floorplan scan pdn gpl stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions pictures clean FORCE
@@ -45,7 +46,7 @@ RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
 ECO_LEVEL = qra_top_interrupt
 ECO_DIR = eco/interrupt
 ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch) $(ECO_DIR)/reset_bench.patch
 TOP_$(ECO_LEVEL) = qra_top
 DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
 SDC_$(ECO_LEVEL) = $(ECO_SOURCE)/constraints/qra_top_eco.sdc
@@ -359,14 +360,16 @@ test:
 # the tops read its views and GDS, and only then runs the sign-off command:
 # on the tile first, since the tops' level and LVS checks look for its run,
 # then on the two tops side by side, each with its log in the build folder.
-# The project's own checks follow on both tops. The tile's planted faults run the own
-# checks, which read both levels, so the tops must be built before the tile
-# is judged. Every step runs even after a failure, and the target fails if
-# any did. SIGNOFF_ARGS passes more options to the sign-off command
-# (--record, -j N).
-OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults
+# The project's own checks follow on the base top and on each ECO level in
+# SIGNOFF_ECO_LEVELS. The tile's planted faults run the own checks, which
+# read both levels, so the tops must be built before the tile is judged.
+# Every step runs even after a failure, and the target fails if any did.
+# SIGNOFF_ARGS passes more options to the sign-off command (--record, -j N).
+OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
+	check-floorplan-top
 SIGNOFF_LEVELS = qra_tile qra_top $(ECO_LEVEL)
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO_LEVELS ?= $(ECO_LEVEL)
 
 signoff:
 	@failed=""; \
@@ -379,6 +382,9 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	for level in $(SIGNOFF_ECO_LEVELS); do \
+		$(MAKE) --no-print-directory TOP_LEVEL=$$level own-checks || failed="$$failed own-checks-$$level"; \
+	done; \
 	$(MAKE) --no-print-directory eco-figures || failed="$$failed eco-figures"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
@@ -389,32 +395,60 @@ signoff-%:
 	grep "^SIGNOFF" $(BUILD_ROOT)/signoff_$*.log || tail -n 3 $(BUILD_ROOT)/signoff_$*.log; \
 	exit $$status
 
+# Own checks
+# They read the tile and the top level named by TOP_LEVEL, qra_top or the
+# ECO level, whose design description, constraints and benches are the
+# patched copy. The ECO level's logs go to its own build folder.
+TOP_LEVEL ?= qra_top
+TOP_DESIGN = $(or $(DESIGN_$(TOP_LEVEL)),design.json)
+TOP_SDC = $(or $(SDC_$(TOP_LEVEL)),constraints/$(TOP_LEVEL).sdc)
+CHECKS_DIR = $(BUILD_ROOT)/$(if $(filter qra_top,$(TOP_LEVEL)),,$(TOP_LEVEL)/)own_checks
+CHECK_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_DESIGN=$(TOP_DESIGN) TOP_SDC=$(TOP_SDC) CHECKS_DIR=$(CHECKS_DIR)
+
+# Every own check of one top level, each run even after a failure
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory TOP_LEVEL=$(TOP_LEVEL) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of $(TOP_LEVEL) failed:$$failed"; exit 1; fi; \
+	echo "own checks of $(TOP_LEVEL): all passed"
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory TOP_LEVEL=$(ECO_LEVEL) own-checks
+
 flat-timing:
-	$(PLACE_ROUTE) scripts/flat_timing.tcl
+	$(CHECK_ENV) $(PLACE_ROUTE) scripts/flat_timing.tcl
 model-check:
-	$(PLACE_ROUTE) scripts/model_check.tcl
+	$(CHECK_ENV) $(PLACE_ROUTE) scripts/model_check.tcl
 clock-check:
-	$(PLACE_ROUTE) scripts/clock_check.tcl
+	$(CHECK_ENV) $(PLACE_ROUTE) scripts/clock_check.tcl
 utilization-check:
-	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/utilization_check.tcl
+	$(CHECK_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/utilization_check.tcl
 scan-shift:
-	scripts/scan_shift.py
+	$(CHECK_ENV) scripts/scan_shift.py
 reset-xcheck:
-	scripts/reset_xcheck.py
+	$(CHECK_ENV) scripts/reset_xcheck.py
+
+# Floorplan and scan targets of the routed top level
+check-floorplan-top:
+	LEVEL=$(TOP_LEVEL) BUILD=$(BUILD_ROOT)/$(TOP_LEVEL) DEF=$(BUILD_ROOT)/$(TOP_LEVEL)/10_final.def \
+		SETTINGS=flow/qra_top/settings.tcl SDC_FILE=$(TOP_SDC) \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # SRAM faults for the memory BIST
 # The top's bench injects one fault class a test into the kit's behavioural
 # model of a bank and checks the result against the specification. It
 # reaches into the design, which the sign-off's own benches may not, so it
 # runs here on the RTL.
-BIST_FAULTS = $(abspath $(BUILD_ROOT))/own_checks/bist_faults
+BIST_FAULTS = $(abspath $(CHECKS_DIR))/bist_faults
 
 bist-faults:
 	@mkdir -p $(BIST_FAULTS)
 	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
-		scripts/design_files design.json files; echo tb/qra_top_tb.sv; } > $(BIST_FAULTS)/files.f
+		scripts/design_files $(TOP_DESIGN) files && scripts/design_files $(TOP_DESIGN) bench; } > $(BIST_FAULTS)/files.f
 	@status=0; THREADS=$(THREADS) tools/simulate $(BIST_FAULTS)/files.f qra_top_tb +define+FUNCTIONAL \
 		+define+QRA_MBIST_FAULTS +test=bist_faults > $(BIST_FAULTS)/simulation.log 2>&1 || status=$$?; \
 	grep "as predicted" $(BIST_FAULTS)/simulation.log; \
@@ -424,7 +458,7 @@ bist-faults:
 		echo "bist_faults: FAIL, see $(BIST_FAULTS)/simulation.log"; exit 1; \
 	fi
 tm2-spacing:
-	$(PYTHON_EXE) scripts/tm2_spacing.py
+	$(CHECK_ENV) $(PYTHON_EXE) scripts/tm2_spacing.py
 
 # Power and static drop with the memory test's activity
 # The sign-off's power and drop checks take one activity, the run named

@@ -2,8 +2,8 @@
 #
 # Run from the project's root as: LEVEL=qra_tile openroad -no_init -exit scripts/check_floorplan.tcl
 # DEF, SETTINGS and SDC_FILE name other inputs than the level's placed DEF,
-# layout settings and constraints. The script exits with 1 on any failure,
-# also when an input is missing or cannot be read.
+# layout settings and constraints, as an ECO level needs. The script exits
+# with 1 on any failure, also when an input is missing or cannot be read.
 
 set failures 0
 set passes 0
@@ -49,6 +49,8 @@ set targets {
     }
     pairs {in_ out_ scan_in scan_out}
     corner_pins {}
+    added_pins {}
+    appended_flops {}
     srams 0
     tiles 0
   }
@@ -62,10 +64,23 @@ set targets {
     }
     pairs {}
     corner_pins {clk rst_n}
+    added_pins {}
+    appended_flops {}
     srams 8
     tiles 1
   }
 }
+
+# The completion interrupt's ECO level is the top with the irq pin, which
+# the ECO script places beside the last AHB pin, so the settings do not
+# know it. Each added pin has an edge, a layer and two pin groups that it
+# must stand between on that edge. The ECO also stitches its 10 new flops
+# into chain 5 just ahead of scan_out[5], beside the slave.
+dict set targets qra_top_interrupt [dict get $targets qra_top]
+dict set targets qra_top_interrupt added_pins {
+  irq south Metal4 {ahb_* hclk hresetn} {mbist_*}
+}
+dict set targets qra_top_interrupt appended_flops {5 10}
 
 if {[catch {
   set level $::env(LEVEL)
@@ -76,6 +91,7 @@ if {[catch {
   set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$project_dir/flow/$level/settings.tcl"}]
   set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$project_dir/constraints/$level.sdc"}]
   set target [dict get $targets $level]
+  set appended_flops [dict get $target appended_flops]
   source $settings
 
   read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -90,7 +106,14 @@ if {[catch {
   read_def $def_file
   read_sdc $sdc_file
 
-  set limits_file $project_dir/signoff/$level.limits.toml
+  # the limits that the level's sign-off configuration includes
+  set handle [open $project_dir/signoff/$level.toml]
+  set configuration [read $handle]
+  close $handle
+  if {![regexp -line {^include\s*=\s*"([^"]+)"} $configuration -> limits_file]} {
+    error "signoff/$level.toml includes no limits"
+  }
+  set limits_file $project_dir/$limits_file
   set handle [open $limits_file]
   set limits [read $handle]
   close $handle
@@ -139,10 +162,11 @@ proc center {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Antenna diodes that routing adds on long nets are no loads.
 proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
       lappend loads $iterm
     }
   }
@@ -198,7 +222,7 @@ foreach net [$block getNets] {
   if {$wire != "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set opcode [$decoder next]] != 11} {
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer != "NULL" && [$layer getRoutingLevel] > $limit} {
         incr high_wires
@@ -336,6 +360,53 @@ foreach {from to} [dict get $target pairs] {
     "[llength $unmatched] apart, such as [join [lrange $unmatched 0 4] {, }]"
 }
 
+# Position of a pin along its edge
+proc along {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {[pin_side $box] in {north south} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+}
+
+foreach {name side layer first_group second_group} [dict get $target added_pins] {
+  set spans {}
+  foreach group [list $first_group $second_group] {
+    set positions {}
+    foreach other [$block getBTerms] {
+      set other_box [pin_box $other]
+      if {$other_box eq "" || [pin_side $other_box] ne $side} {
+        continue
+      }
+      foreach pattern $group {
+        if {[string match $pattern [$other getName]]} {
+          lappend positions [along $other_box]
+          break
+        }
+      }
+    }
+    if {[llength $positions] > 0} {
+      lappend spans [list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
+    }
+  }
+  set bterm [$block findBTerm $name]
+  set box [expr {$bterm == "NULL" ? "" : [pin_box $bterm]}]
+  set placed 0
+  if {$box eq ""} {
+    set detail "no pin"
+  } elseif {[llength $spans] < 2} {
+    set detail "a group has no pin on the $side edge"
+  } else {
+    set position [along $box]
+    lassign $spans first second
+    set between [expr {([lindex $first 1] < $position && $position < [lindex $second 0]) ||
+      ([lindex $second 1] < $position && $position < [lindex $first 0])}]
+    set placed [expr {$between && [pin_side $box] eq $side && [lindex $box 4] eq $layer}]
+    set detail [format "on the %s edge on %s at %.2f um, the groups span %.2f to %.2f and %.2f to %.2f um" \
+      [pin_side $box] [lindex $box 4] [um $position] [um [lindex $first 0]] [um [lindex $first 1]] \
+      [um [lindex $second 0]] [um [lindex $second 1]]]
+  }
+  expect {$placed} "design: $name on the $side edge on $layer, between the $first_group pins and the $second_group pins" \
+    $detail
+}
+
 foreach name [dict get $target corner_pins] {
   lassign [pin_box [$block findBTerm $name]] x0 y0 x1 y1
   expect {$x0 >= [$die xMin] + 0.8 * [$die dx]} "design: $name at the east corner of the north edge"
@@ -390,20 +461,28 @@ foreach inst $macros {
 expect {$outside == 0} "design: every macro inside the core" "$outside outside"
 
 if {[llength $srams] > 0} {
+  # The routed top holds some 200,000 cells with its fill, so each cell is
+  # read once and tested against every halo.
   set intruders 0
   set halo [expr {round($sram_halo * $dbu)}]
+  set halos {}
   foreach sram $srams {
     set box [$sram getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-        continue
-      }
-      set cell [$inst getBBox]
-      if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+    lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set cell_x0 [$cell xMin]
+    set cell_y0 [$cell yMin]
+    set cell_x1 [$cell xMax]
+    set cell_y1 [$cell yMax]
+    foreach box $halos {
+      lassign $box x0 y0 x1 y1
+      if {$cell_x1 > $x0 && $cell_x0 < $x1 && $cell_y1 > $y0 && $cell_y0 < $y1} {
         incr intruders
       }
     }
@@ -628,6 +707,7 @@ dict for {name inst} $flops {
 set on_chain {}
 set chain_faults {}
 set sync_faults {}
+set appended_syncs 0
 foreach {index clock} $scan_chains {
   set in_port [$block findBTerm "$scan_in_port\[$index\]"]
   set out_port [$block findBTerm "$scan_out_port\[$index\]"]
@@ -693,10 +773,14 @@ foreach {index clock} $scan_chains {
 
   # West to east, and synchronizers whole. The stitch orders flops by
   # columns of the global placement, and legalizing moves them a little, so
-  # a step back west of up to three columns is allowed.
+  # a step back west of up to three columns is allowed. Flops that an ECO
+  # appends stand beside their logic, so the direction is judged without
+  # them.
+  set appended [expr {[dict exists $appended_flops $index] ? [dict get $appended_flops $index] : 0}]
+  set stitched [lrange $order 0 end-$appended]
   set westward {}
   set previous {}
-  foreach inst $order {
+  foreach inst $stitched {
     set x [lindex [center $inst] 0]
     if {$previous ne "" && $x < $previous - 3 * $scan_column_width} {
       lappend westward [format "%s by %.0f um" [$inst getName] [expr {$previous - $x}]]
@@ -706,9 +790,9 @@ foreach {index clock} $scan_chains {
   if {[llength $westward] > 0} {
     lappend chain_faults "chain $index steps west at [join [lrange $westward 0 2] {, }]"
   }
-  if {[llength $order] > 1} {
-    lassign [center [lindex $order 0]] first_x
-    lassign [center [lindex $order end]] last_x
+  if {[llength $stitched] > 1} {
+    lassign [center [lindex $stitched 0]] first_x
+    lassign [center [lindex $stitched end]] last_x
     if {$first_x >= $last_x} {
       lappend chain_faults "chain $index does not run from west to east"
     }
@@ -723,12 +807,32 @@ foreach {index clock} $scan_chains {
       lappend sync_faults "chain $index goes on from the first stage $name elsewhere than to its second stage"
     }
   }
-  pass "chain $index: [llength $order] flops on $clock, [expr {$west eq "" ? "between the ports" : "between lockup latches"}]"
+
+  # The stitch's own search misses a synchronizer whose input is a register
+  # of its own clock that another reset changes at any time, so among the
+  # appended flops a synchronizer is known by its wrapper's flop names.
+  for {set position [llength $stitched]} {$position < [llength $order]} {incr position} {
+    set name [[lindex $order $position] getName]
+    set next [expr {$position + 1 < [llength $order] ? [[lindex $order [expr {$position + 1}]] getName] : ""}]
+    if {![regexp {^(.+)\.first_stage\$} $name -> wrapper]} {
+      continue
+    }
+    incr appended_syncs
+    if {[string first "$wrapper.q\$" $next] != 0} {
+      lappend sync_faults "chain $index goes on from the appended first stage $name elsewhere than to its second stage"
+    }
+  }
+  set ends [expr {$west eq "" ? "between the ports" : "between lockup latches"}]
+  if {$appended > 0} {
+    append ends ", the last $appended appended"
+  }
+  pass "chain $index: [llength $order] flops on $clock, $ends"
 }
 expect {[llength $chain_faults] == 0} "design: chains whole, west to east" [join $chain_faults {, }]
 set missing [expr {[dict size $flops] - [dict size $on_chain]}]
 expect {$missing == 0} "design: every flop on a chain" "$missing off"
-expect {[llength $sync_faults] == 0} "design: [dict size $first_stages] synchronizers, none split or ended by a chain" \
+expect {[llength $sync_faults] == 0} \
+  "design: [expr {[dict size $first_stages] + $appended_syncs}] synchronizers, none split or ended by a chain" \
   [join $sync_faults {, }]
 
 # Chains through the tiles enter tile 0 from scan_in and leave the last tile

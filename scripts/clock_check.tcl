@@ -3,13 +3,13 @@
 # Run from the project's root in a batch session of the timer, for example
 #   sta -no_init -no_splash -threads 4 -exit scripts/clock_check.tcl
 # The layout tool of the make include runs it too, and much faster.
-# LEVELS (qra_tile qra_top by default) names the levels to check. The top is
-# timed flat at the slow corner, the rule for the stream flops at both.
+# LEVELS (qra_tile and TOP_LEVEL by default) names the levels to check. The
+# top is timed flat at the slow corner, the rule for the stream flops at both.
 # Arrivals are midway between early and late, insertion is the late one.
 
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
-set work $build_root/own_checks/clock_check
-set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "qra_tile qra_top"}]
+set work $checks_dir/clock_check
+set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "qra_tile $top_level"}]
 
 set insertion_limit 4.6
 set skew_limit 0.7

@@ -9,7 +9,18 @@ if {[info exists ::env(BUILD_ROOT)]} {
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-set flow_stages {10_final 9_1_eco 9_route 8_grt 7_cts 6_place 5_stitch 4_gpl 3_pdn 2_scan 1_floorplan}
+# TOP_LEVEL names the top's build folder, qra_top or an ECO level of it,
+# and TOP_SDC its constraints. The module is qra_top in every one.
+set top_level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "qra_top"}]
+set top_sdc [file join $project_dir \
+  [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/qra_top.sdc"}]]
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? [file join $project_dir $::env(CHECKS_DIR)] : "$build_root/own_checks"}]
+
+proc module_of {level} {
+  return [expr {$level eq $::top_level ? "qra_top" : $level}]
+}
+
+set flow_stages {10_final 9_2_patch 9_1_eco 9_route 8_grt 7_cts 6_place 5_stitch 4_gpl 3_pdn 2_scan 1_floorplan}
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set corner_libs [dict create \
   slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -61,7 +72,7 @@ proc read_corner_libs {corner {extra {}}} {
 proc read_mode_sdc {level mode} {
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  read_sdc $::project_dir/constraints/$level.sdc
+  read_sdc [expr {$level eq $::top_level ? $::top_sdc : "$::project_dir/constraints/$level.sdc"}]
 }
 
 # The top with each tile's netlist under its instance. Parasitics that are
@@ -72,12 +83,12 @@ proc read_mode_sdc {level mode} {
 proc read_flat {corner mode} {
   set ::missing_parasitics {}
   set tile [level_layout qra_tile $corner]
-  set top [level_layout qra_top $corner]
+  set top [level_layout $::top_level $corner]
   read_corner_libs $corner
   read_verilog [dict get $tile netlist]
   read_verilog [dict get $top netlist]
   link_design qra_top
-  read_mode_sdc qra_top $mode
+  read_mode_sdc $::top_level $mode
 
   set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == qra_tile" *] {get_full_name $cell}]]
   if {[llength $tiles] == 0} {
@@ -91,7 +102,7 @@ proc read_flat {corner mode} {
     }
   }
   if {[dict get $top spef] eq ""} {
-    lappend ::missing_parasitics "qra_top ([dict get $top origin])"
+    lappend ::missing_parasitics "$::top_level ([dict get $top origin])"
   } else {
     read_spef [dict get $top spef]
   }
@@ -104,7 +115,7 @@ proc read_level {level corner mode {extra_libs {}}} {
   set layout [level_layout $level $corner]
   read_corner_libs $corner $extra_libs
   read_verilog [dict get $layout netlist]
-  link_design $level
+  link_design [module_of $level]
   read_mode_sdc $level $mode
   if {[dict get $layout spef] eq ""} {
     lappend ::missing_parasitics "$level ([dict get $layout origin])"

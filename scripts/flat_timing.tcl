@@ -7,7 +7,7 @@
 # reported for every one, and any negative slack fails the check.
 
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
-set work $build_root/own_checks/flat_timing
+set work $checks_dir/flat_timing
 
 # session
 if {[info exists ::env(FLAT_SESSION)]} {
@@ -36,9 +36,9 @@ foreach {mode corner} $sessions {
     continue
   }
   if {$mode eq "func" && $corner eq "slow"} {
-    foreach level {tile top} {
-      set layout [dict get $result $level]
-      puts "qra_$level: [dict get $layout netlist], [dict get $layout origin]"
+    foreach {key level} [list tile qra_tile top $top_level] {
+      set layout [dict get $result $key]
+      puts "$level: [dict get $layout netlist], [dict get $layout origin]"
     }
     puts "tiles: [join [dict get $result tiles] {, }]"
   }

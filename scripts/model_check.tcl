@@ -11,7 +11,7 @@
 # TILE_VIEWS names another folder of tile views.
 
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
-set work $build_root/own_checks/model_check
+set work $checks_dir/model_check
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 0.100}]
 set judged {in_* out_* rst_n}
 
@@ -88,7 +88,7 @@ if {[info exists ::env(MODEL_SESSION)]} {
   } else {
     set views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "$build_root/qra_tile/views"}]
     set view $views/qra_tile_$corner.lib
-    read_level qra_top $corner $mode [list $view]
+    read_level $top_level $corner $mode [list $view]
     set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == qra_tile" *] {get_full_name $cell}]]
   }
   set result [dict create missing $missing_parasitics tiles $tiles slacks [pin_slacks $tiles]]

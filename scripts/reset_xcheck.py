@@ -2,12 +2,15 @@
 """Four-state check that no control output of the top or of a tile is unknown after reset.
 
 Run from the project's root as: scripts/reset_xcheck.py
-The top's bench (tb/qra_reset_tb.sv) runs on the RTL of design.json and on the
-synthesized netlists of the top and the tile, and the tile's bench
-(tb/qra_tile_reset_tb.sv) on the RTL and on the tile's netlist alone. --rtl
-takes the RTL files from another folder, for example a copy with a reset
-taken out, and --netlists takes other netlists. BUILD_ROOT names another
-build folder and SIMULATE another simulator command.
+The top's bench (qra_reset_tb.sv) runs on the RTL of the design description
+and on the synthesized netlists of the top and the tile, and the tile's bench
+(qra_tile_reset_tb.sv) on the RTL and on the tile's netlist alone. TOP_LEVEL
+names the top's build folder (qra_top by default) and TOP_DESIGN its design
+description (design.json), whose bench folder holds both benches, so that an
+ECO level runs on its patched copy. --rtl takes the RTL files from another
+folder, for example a copy with a reset taken out, and --netlists takes other
+netlists. BUILD_ROOT names another build folder and SIMULATE another simulator
+command.
 """
 
 import argparse
@@ -21,7 +24,9 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_ROOT", PROJECT / "build")).resolve()
-WORK = BUILD / "own_checks" / "reset_xcheck"
+WORK = Path(os.environ.get("CHECKS_DIR", BUILD / "own_checks")).resolve() / "reset_xcheck"
+TOP_LEVEL = os.environ.get("TOP_LEVEL", "qra_top")
+TOP_DESIGN = PROJECT / os.environ.get("TOP_DESIGN", "design.json")
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 MODELS = [f"-v {KIT / 'sg13g2_stdcell' / 'verilog' / 'sg13g2_stdcell.v'}",
@@ -30,14 +35,14 @@ MODELS = [f"-v {KIT / 'sg13g2_stdcell' / 'verilog' / 'sg13g2_stdcell.v'}",
           str(KIT / "sg13g2_sram" / "verilog" / f"{SRAM}.v")]
 
 
-def simulate(name, bench, sources):
+def simulate(name, bench, sources, benches):
     missing = [source for source in sources if not source.startswith("-") and not Path(source).exists()]
     if missing:
         return f"{name}: missing {', '.join(missing)}"
     work = WORK / name.replace(" ", "_")
     work.mkdir(parents=True, exist_ok=True)
     files = work / "files.f"
-    files.write_text("\n".join(sources + [str(PROJECT / "tb" / f"{bench}.sv")]) + "\n")
+    files.write_text("\n".join(sources + [str(benches / f"{bench}.sv")]) + "\n")
     command = shlex.split(os.environ.get("SIMULATE", str(PROJECT / "tools" / "simulate")))
     command += [str(files), bench]
     log = work / "simulation.log"
@@ -61,7 +66,8 @@ def main():
                         help="netlists that stand in for the synthesized ones")
     arguments = parser.parse_args()
 
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads(TOP_DESIGN.read_text())
+    benches = PROJECT / Path(design["bench"]["files"][0]).parent
     rtl = []
     for file in design["files"]:
         path = PROJECT / file
@@ -70,7 +76,7 @@ def main():
         rtl.append(str(path))
 
     # The tile is the synthesized tile in both netlists.
-    netlists = [str(BUILD / "qra_tile" / "synth" / "qra_tile.v"), str(BUILD / "qra_top" / "synth" / "qra_top.v")]
+    netlists = [str(BUILD / "qra_tile" / "synth" / "qra_tile.v"), str(BUILD / TOP_LEVEL / "synth" / "qra_top.v")]
     if arguments.netlists:
         netlists = [str(path.resolve()) for path in arguments.netlists]
 
@@ -83,7 +89,7 @@ def main():
 
     failures = []
     for name, bench, sources in runs:
-        fault = simulate(name, bench, sources)
+        fault = simulate(name, bench, sources, benches)
         if fault:
             failures.append(fault)
     if failures:

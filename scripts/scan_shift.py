@@ -2,10 +2,12 @@
 """Scan shift simulation of each level's newest netlist through every chain.
 
 Run from the project's root as: scripts/scan_shift.py [LEVEL ...]
-The chains are traced in the netlist from scan_in to scan_out, and the bench
-(tb/qra_scan_tb.sv) checks that a pattern arrives unchanged after exactly as
-many cycles as a chain has flops. BUILD_ROOT names another build folder and
-SIMULATE another simulator command (tools/simulate by default).
+The chains are traced in the netlist from scan_in to scan_out, each must hold
+as many flops as the integration notes give, and the bench (tb/qra_scan_tb.sv)
+checks that a pattern arrives unchanged after exactly as many cycles as a
+chain has flops. The levels are the tile and TOP_LEVEL (qra_top, or an ECO
+level of it) by default. BUILD_ROOT names another build folder and SIMULATE
+another simulator command (tools/simulate by default).
 """
 
 import argparse
@@ -18,11 +20,20 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_ROOT", PROJECT / "build")).resolve()
-WORK = BUILD / "own_checks" / "scan_shift"
+WORK = Path(os.environ.get("CHECKS_DIR", BUILD / "own_checks")).resolve() / "scan_shift"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-STAGES = ["10_final", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
+STAGES = ["10_final", "9_2_patch", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+TOP_LEVEL = os.environ.get("TOP_LEVEL", "qra_top")
 CHAINS = {"qra_tile": 4, "qra_top": 6}
+
+# Chain lengths by level, from the integration notes (section Test). The
+# completion interrupt adds 10 flops to the hclk chain.
+LENGTHS = {
+    "qra_tile": [620, 621, 620, 621],
+    "qra_top": [3720, 3726, 3720, 3726, 1761, 107],
+    "qra_top_interrupt": [3720, 3726, 3720, 3726, 1761, 117],
+}
 
 
 class CheckError(Exception):
@@ -311,22 +322,27 @@ def tile_netlist():
     return stage, path
 
 
+def module_of(level):
+    return "qra_top" if level == TOP_LEVEL else level
+
+
 def check_level(level, liberty, bits, seed):
+    module = module_of(level)
     origin, tile = tile_netlist()
     netlists = [tile]
-    if level == "qra_top":
-        origin, top = newest("qra_top")
+    if module == "qra_top":
+        origin, top = newest(level)
         if top is None:
-            raise CheckError(f"qra_top has no stitched netlist in {BUILD / 'qra_top'}")
+            raise CheckError(f"{level} has no stitched netlist in {BUILD / level}")
         netlists.append(top)
     print(f"{level}: {netlists[-1]} ({origin})")
 
     modules = read_netlists(netlists)
-    tiles = [instance for cell, instance, _ in modules[level].instances if cell == "qra_tile"]
+    tiles = [instance for cell, instance, _ in modules[module].instances if cell == "qra_tile"]
     tracer = Tracer(modules, liberty)
     lengths = []
-    for chain in range(CHAINS[level]):
-        flops, inversions, passed = tracer.trace(level, f"scan_in[{chain}]", f"scan_out[{chain}]",
+    for chain in range(CHAINS[module]):
+        flops, inversions, passed = tracer.trace(module, f"scan_in[{chain}]", f"scan_out[{chain}]",
                                                  f"{level} chain {chain}")
         through = f" through {len(passed)} tiles" if passed else ""
         note = f", {inversions} inversions on the way" if inversions else ""
@@ -334,17 +350,21 @@ def check_level(level, liberty, bits, seed):
         lengths.append(flops)
 
         # chains 0 to 3 of the top run through every tile, the others through none
-        expected = sorted(tiles) if level == "qra_top" and chain < 4 else []
+        expected = sorted(tiles) if module == "qra_top" and chain < 4 else []
         if sorted(passed) != expected:
             raise CheckError(f"{level} chain {chain} passes {len(passed)} of {len(tiles)} tiles")
     if 0 in lengths:
         raise CheckError(f"{level} has a chain without flops")
+    wrong = [f"chain {chain} has {length} flops, not {planned}"
+             for chain, (length, planned) in enumerate(zip(lengths, LENGTHS[level])) if length != planned]
+    if wrong:
+        raise CheckError(f"{level} {', '.join(wrong)}")
 
     work = WORK / level
     work.mkdir(parents=True, exist_ok=True)
     sources = [f"-v {KIT / 'sg13g2_stdcell' / 'verilog' / 'sg13g2_stdcell.v'}",
                str(KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v")]
-    if level == "qra_top":
+    if module == "qra_top":
         sources += [str(KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                     str(KIT / "sg13g2_sram" / "verilog" / f"{SRAM}.v")]
     sources += [str(path) for path in netlists] + [str(PROJECT / "tb" / "qra_scan_tb.sv")]
@@ -354,7 +374,7 @@ def check_level(level, liberty, bits, seed):
     command = shlex.split(os.environ.get("SIMULATE", str(PROJECT / "tools" / "simulate")))
     command += [str(files), "qra_scan_tb", f"+bits={bits}", f"+seed={seed}"]
     command += [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
-    if level == "qra_top":
+    if module == "qra_top":
         command.append("+define+SCAN_TOP")
     log = work / "simulation.log"
     with open(log, "w") as handle:
@@ -369,14 +389,14 @@ def check_level(level, liberty, bits, seed):
         if line.startswith("chain ") or line.startswith("SCAN "):
             print(f"  {line}")
     passed = [int(number) for number in re.findall(r"^chain (\d+): \d+ bits arrived unchanged", text, re.M)]
-    if status != 0 or "SCAN PASS" not in text or sorted(passed) != list(range(CHAINS[level])):
+    if status != 0 or "SCAN PASS" not in text or sorted(passed) != list(range(CHAINS[module])):
         raise CheckError(f"{level} shift simulation failed (exit {status}), see {log}")
     return lengths
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("levels", nargs="*", default=["qra_tile", "qra_top"])
+    parser.add_argument("levels", nargs="*", default=["qra_tile", TOP_LEVEL])
     parser.add_argument("--bits", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -389,7 +409,7 @@ def main():
         print(f"scan_shift: FAIL the kit's Liberty could not be read: {error}")
         return 1
     for level in arguments.levels:
-        if level not in CHAINS:
+        if level not in LENGTHS or module_of(level) not in CHAINS:
             failures.append(f"unknown level {level}")
             continue
         try:

@@ -3,9 +3,10 @@
 
 Run from the project's root with KLayout's Python module, as
   $PYTHON_EXE scripts/tm2_spacing.py [GDS ...]
-By default the final GDS of the tile and the top are read. A TopMetal2 line
-wider than 5 um that runs beside another TopMetal2 shape for more than
-50 um must keep 5 um from it. The layer is looked up in the kit's layer map.
+By default the final GDS of the tile and of TOP_LEVEL (qra_top, or an ECO
+level of it) are read. A TopMetal2 line wider than 5 um that runs beside
+another TopMetal2 shape for more than 50 um must keep 5 um from it. The layer
+is looked up in the kit's layer map.
 """
 
 import argparse
@@ -17,6 +18,7 @@ import klayout.db as db
 
 PROJECT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_ROOT", PROJECT / "build")).resolve()
+TOP_LEVEL = os.environ.get("TOP_LEVEL", "qra_top")
 LAYER_MAP = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "sg13g2.map"
 WIDTH = 5.0
 SPACE = 5.0
@@ -67,7 +69,7 @@ def check(path, top_metal, metal1):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds", nargs="*", type=Path,
-                        default=[BUILD / "qra_tile" / "10_final.gds", BUILD / "qra_top" / "10_final.gds"])
+                        default=[BUILD / "qra_tile" / "10_final.gds", BUILD / TOP_LEVEL / "10_final.gds"])
     arguments = parser.parse_args()
 
     try:

@@ -2,13 +2,13 @@
 #
 # Run from the project's root, for example
 #   openroad -no_init -no_splash -threads 4 -exit scripts/utilization_check.tcl
-# LEVELS (qra_tile qra_top by default) names the levels. Each is read from
-# the DEF of its newest stage, which must be placed. Cell area leaves out
+# LEVELS (qra_tile and TOP_LEVEL by default) names the levels. Each is read
+# from the DEF of its newest stage, which must be placed. Cell area leaves out
 # fill, taps and decap. At the top, SRAMs and tile outlines count as taken.
 
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
-set work $build_root/own_checks/utilization_check
-set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "qra_tile qra_top"}]
+set work $checks_dir/utilization_check
+set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "qra_tile $top_level"}]
 
 set targets {qra_tile 0.60 qra_top 0.52}
 set tolerance 0.05
@@ -25,7 +25,7 @@ if {[info exists ::env(AREA_SESSION)]} {
   }
   read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  if {$level eq "qra_top"} {
+  if {[module_of $level] eq "qra_top"} {
     read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
     read_lef $build_root/qra_tile/views/qra_tile.lef
   }
@@ -86,7 +86,7 @@ foreach level $levels {
   set counts [dict get $result counts]
   set taken [expr {[dict get $areas cells] + [dict get $areas srams] + [dict get $areas tiles]}]
   set utilization [expr {$taken / [dict get $result core]}]
-  set target [dict get $targets $level]
+  set target [dict get $targets [module_of $level]]
   puts [format "%s at %s: core %.1f x %.1f um (%.0f um2)" $level $stage {*}[dict get $result core_size] [dict get $result core]]
   puts [format "  %d cells %.0f um2, %d SRAMs %.0f um2, %d tile outlines %.0f um2" \
     [dict get $counts cells] [dict get $areas cells] [dict get $counts srams] [dict get $areas srams] \
@@ -98,7 +98,7 @@ foreach level $levels {
     lappend failures $message
   }
 
-  if {$level eq "qra_top"} {
+  if {[module_of $level] eq "qra_top"} {
     set channels [dict get $result channels]
     if {[llength $channels] == 0} {
       lappend failures "no channel between tiles found"

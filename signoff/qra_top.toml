@@ -180,3 +180,10 @@ build = "python3 tests/faults/tm2_pair.py build/qra_top/10_final.gds"
 command = "make tm2-spacing"
 says = "TopMetal2 spacings under 5.0 um in qra_top"
 needs = ["build/qra_tile/10_final.gds", "build/qra_top/10_final.gds"]
+
+[[fault]]
+name = "check_floorplan_clock_pin_moved"
+build = "python3 tests/faults/move_pin.py build/qra_top/10_final.def clk -2000"
+command = "make check-floorplan-top"
+says = "FAIL design: clk at the east corner of the north edge"
+needs = ["build/qra_top/10_final.def"]

@@ -163,3 +163,83 @@ max = 15
 [[goal]]
 figure = "cells_added"
 max = 200
+
+# Planted faults of the own checks on the ECO level. Each damages a copy of a
+# built file of the ECO level, or patches a source that make eco-source
+# copies, and its check must fail with the message.
+[[fault]]
+name = "eco_bist_faults_results_never_loaded"
+patch = "tests/faults/bist_results_never_loaded.patch"
+build = "make eco-source"
+command = "make bist-faults TOP_LEVEL=qra_top_interrupt"
+says = "bist_faults: FAIL"
+needs = []
+
+[[fault]]
+name = "eco_flat_timing_top_capacitance"
+build = "python3 tests/faults/scale_spef.py build/qra_top_interrupt/10_final_slow.spef build/signoff/qra_top_interrupt/parasitics/slow_*.spef --nets '.*' --capacitance 2"
+command = "make flat-timing TOP_LEVEL=qra_top_interrupt"
+says = "flat_timing: FAIL func setup at slow"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top_interrupt/10_final.v", "build/qra_top_interrupt/10_final_slow.spef",
+         "build/qra_top_interrupt/10_final_fast.spef"]
+
+[[fault]]
+name = "eco_model_check_missing_extraction"
+build = "rm -f build/qra_top_interrupt/10_final_fast.spef build/signoff/qra_top_interrupt/parasitics/fast_*.spef"
+command = "make model-check TOP_LEVEL=qra_top_interrupt"
+says = "model_check: FAIL no parasitics of qra_top_interrupt"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top_interrupt/10_final.v", "build/qra_top_interrupt/10_final_slow.spef",
+         "build/qra_top_interrupt/10_final_fast.spef"]
+
+[[fault]]
+name = "eco_clock_check_slow_irq_leaves"
+build = "python3 tests/faults/scale_spef.py build/qra_top_interrupt/10_final_slow.spef build/signoff/qra_top_interrupt/parasitics/slow_*.spef --nets 'clknet_leaf_eco_irq_.*' --capacitance 3 --resistance 3000"
+command = "make clock-check TOP_LEVEL=qra_top_interrupt"
+says = "FAIL hclk skew"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top_interrupt/10_final.v", "build/qra_top_interrupt/10_final_slow.spef",
+         "build/qra_top_interrupt/10_final_fast.spef"]
+
+[[fault]]
+name = "eco_utilization_check_wide_channel"
+build = "python3 tests/faults/move_instance.py build/qra_top_interrupt/10_final.def 'g_tile[5].u_tile' 20"
+command = "make utilization-check TOP_LEVEL=qra_top_interrupt"
+says = "utilization_check: FAIL channels between tiles"
+needs = ["build/qra_tile/10_final.def", "build/qra_top_interrupt/10_final.def"]
+
+[[fault]]
+name = "eco_scan_shift_base_netlist"
+build = "cp build/qra_top/10_final.v build/qra_top_interrupt/10_final.v"
+command = "make scan-shift TOP_LEVEL=qra_top_interrupt"
+says = "qra_top_interrupt chain 5 has 107 flops, not 117"
+needs = ["build/qra_tile/10_final.v", "build/qra_top/10_final.v", "build/qra_top_interrupt/10_final.v"]
+
+[[fault]]
+name = "eco_scan_shift_inverted_input"
+build = "python3 tests/faults/invert_scan_input.py build/qra_top_interrupt/10_final.v 5"
+command = "make scan-shift TOP_LEVEL=qra_top_interrupt"
+says = "scan_shift: FAIL qra_top_interrupt shift simulation failed"
+needs = ["build/qra_tile/10_final.v", "build/qra_top_interrupt/10_final.v"]
+
+[[fault]]
+name = "eco_reset_xcheck_irq_reset"
+build = "python3 tests/faults/drop_reset.py build/qra_top_interrupt/synth/qra_top.v irq"
+command = "make reset-xcheck TOP_LEVEL=qra_top_interrupt"
+says = "reset_xcheck: FAIL netlist"
+needs = ["build/qra_tile/synth/qra_tile.v", "build/qra_top_interrupt/synth/qra_top.v"]
+
+[[fault]]
+name = "eco_tm2_spacing_top_pair"
+build = "python3 tests/faults/tm2_pair.py build/qra_top_interrupt/10_final.gds"
+command = "make tm2-spacing TOP_LEVEL=qra_top_interrupt"
+says = "TopMetal2 spacings under 5.0 um in qra_top"
+needs = ["build/qra_tile/10_final.gds", "build/qra_top_interrupt/10_final.gds"]
+
+[[fault]]
+name = "eco_check_floorplan_irq_beyond_mbist"
+build = "python3 tests/faults/move_pin.py build/qra_top_interrupt/10_final.def irq 1000"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_interrupt"
+says = "FAIL design: irq on the south edge on Metal4, between the ahb_* hclk hresetn pins and the mbist_* pins"
+needs = ["build/qra_top_interrupt/10_final.def"]

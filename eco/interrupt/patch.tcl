@@ -525,13 +525,38 @@ while {1} {
   incr repeaters
 }
 set previous [[$chain_end getFirstOutput] getInst]
+
+# A new flop whose D is another new flop's Q (the synchronizer's second
+# stage and the previous sample) follows that flop directly, so that no
+# synchronizer stage drives the scan input of an unrelated flop.
+set follows {}
+foreach flop $new_flops {
+  set driver [[[$flop findITerm D] getNet] getFirstOutput]
+  if {$driver != "NULL" && [lsearch -exact $new_flops [$driver getInst]] >= 0} {
+    dict set follows [[$driver getInst] getName] $flop
+  }
+}
+set left {}
+foreach flop $new_flops {
+  if {[lsearch -exact [dict values $follows] $flop] < 0} {
+    lappend left $flop
+  }
+}
 set order {}
-set left $new_flops
 while {[llength $left] > 0} {
   set next [nearest $previous $left]
-  lappend order $next
   set left [lsearch -all -inline -not -exact $left $next]
-  set previous $next
+  while {1} {
+    lappend order $next
+    set previous $next
+    if {![dict exists $follows [$next getName]]} {
+      break
+    }
+    set next [dict get $follows [$next getName]]
+  }
+}
+if {[llength $order] != [llength $new_flops]} {
+  error "the scan order holds [llength $order] of [llength $new_flops] new flops"
 }
 set scan_in_net $chain_end
 foreach flop $order {
