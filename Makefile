@@ -255,6 +255,15 @@ eco-figures:
 		done; \
 	done
 
+# Port arcs of the ECO level's timing views against the port budgets, the
+# table of the integration notes. It reads the views and functional
+# constraints that make handoff writes, and times the mean clock arrival on
+# the routed level.
+.PHONY: port-arcs
+
+port-arcs:
+	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/$(ECO_LEVEL)
+
 ifeq ($(LEVEL),$(ECO_LEVEL))
 SCRIPT_9_2_patch = $(ECO_DIR)/patch.tcl
 SCRIPT_10_final = $(ECO_DIR)/finish.tcl
