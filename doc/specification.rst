@@ -1065,24 +1065,44 @@ What [frozen] keeps
 
 The trial
   The targets were set from a trial of the script on the rebuilt database
-  (see ``runs/``), which the final script repeats exactly:
+  (run 23 in ``runs/``). Two faults of the trial changed the script before
+  its targets were fixed. It stitched the new flops after the repeaters
+  that carry the ``hclk`` chain to ``scan_out[5]``, 3.2 mm east, so the
+  last new flop drove that wire alone and broke its capacitance limit; the
+  repair buffered it, and with its usual 10% margin also buffered a memory
+  BIST bus net that met its limit. And it put an unrelated flop between
+  the two stages of the new synchronizer, which the floorplan check fails.
+  The script now stitches the new flops after the chain's last flop, ahead
+  of the repeaters, keeps the synchronizer's stages and the previous sample
+  in a row, and repairs without margin:
 
-  =============================  ======  ====================================
-  figure                         trial   what
-  =============================  ======  ====================================
-  cells added                    117     10 flops, 97 cone gates, 5 fanout
-                                         buffers, 1 output buffer, 2 clock
-                                         leaf buffers, 2 buffers of the repair
-  cells removed                  15      13 swept gates, 2 tie cells
-  cells moved or resized         0
-  fill cells replaced            1,237   1,200 in the window, 37 for the
-                                         repair's buffers
-  nets with new pins             201     of which 198 in the first routing
-  global routing from scratch    8       tracks over (release 1.1's top: 9),
-                                         the tightest area 113% in both
-  =============================  ======  ====================================
+  =============================  ======  ======  ============================
+  figure                         trial   script  what
+  =============================  ======  ======  ============================
+  cells added                    117     115     10 flops, 97 cone gates, 5
+                                                 fanout buffers, 1 output
+                                                 buffer, 2 clock leaf buffers
+                                                 (the trial: 2 more from the
+                                                 repair)
+  cells removed                  15      15      13 swept gates, 2 tie cells
+  cells moved or resized         0       0
+  fill cells replaced            1,200   1,200   in the window, and the
+                                 + 37            trial's repair
+  nets with new pins             201     198
+  nets routed again (sign-off)   262     259     includes neighbours that the
+                                                 router moved to make way
+  global routing from scratch    8       8       tracks over (release 1.1's
+                                                 top: 9), tightest area 113%
+  =============================  ======  ======  ============================
 
   The plan estimated 100 to 150 new cells. The copied cones include the
   refusal condition of a START (the size checks) and the address decode,
   which the released logic also holds, because the cones are copied whole
   down to registers.
+
+  The router also moves short pieces of unchanged nets near the new cells
+  to make way (60 nets with the same pins were rewired, the four ``hclk``
+  leaf nets beside the slave among them) and drops stray patches elsewhere.
+  Their cells and pins are unchanged, and marking them as not to be touched
+  made no difference. The ``hclk`` skew at the flops went from 0.005 to
+  0.017 ns.
