@@ -228,3 +228,70 @@ models and Liberty.
        vertical neighbours (words a and a + 2) is caught, in both orders.
        That fault is first found in the solid pass; no fault of the table
        is found by the checkerboard pass alone.
+
+Release 1.2: completion interrupt
+=================================
+
+The plan to add the interrupt as a functional ECO on release 1.1's routed
+top was reviewed in the same way before the patch was written, against the
+requirements, the whole plan and the sign-off's description of its frozen
+and equivalence checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The new read multiplexer replaces the cones of ``ahb_hrdata[2:0]``,
+       so the gates that drove them lose their loads and are swept:
+       cells_removed is at least 5 against a goal of exactly 2, and the
+       placement check fails on every swept gate. cells_added also counts
+       the copied fan-in of IRQ_STATUS, which the estimate of 100 cells
+       left out.
+     - serious
+     - The goals come from a trial on the rebuilt database: exactly the 15
+       removed cells (13 swept gates and the 2 tie cells), each listed under
+       the frozen table's exceptions, and at most 200 added, with the
+       trial's 117 and the script's 115 in the specification.
+     - the trial (run 23) and the ECO run's frozen figures and check (run
+       24)
+   * - Every ``hclk`` leaf drives 7 or 8 sinks under Liberty's fanout limit
+       of 8, so 10 new flops on the nearest leaf give it about 18, the
+       electrical check fails on that net, and the extra load moves the
+       slave's port registers off the mean arrival.
+     - serious
+     - Two new leaf buffers of 5 flops each, each on a branch net of the
+       tree with a free load, listed with the flops under the clock tree's
+       exceptions; the AHB port registers' arrival is measured before and
+       after.
+     - the electrical and clocks checks of the ECO level, the clock check
+       (117 ``hclk`` sinks), ``make eco-figures`` (run 24)
+   * - A START refused after its toggle reached ``clk`` sets ERROR some
+       cycles after the write and never DONE, so an UPDATE bit tied to the
+       START write never rises and firmware that waits on ``irq`` hangs.
+     - serious
+     - UPDATE is set whenever ERROR is set by a refused START, wherever the
+       refusal is decided; as released the slave decides all of them at
+       the write.
+     - bench: every kind of refused START (busy, sizes out of range, N of
+       0, compute domain in reset) raises UPDATE and ``irq`` when enabled
+   * - With the synchronizer and previous-sample flops cleared to 0 by
+       ``hresetn``, a reset of both domains ends with the compute reset's
+       copy rising two cycles later, and RESET is set three cycles after
+       ``hresetn`` although ``hresetn`` clears it.
+     - minor
+     - The three flops reset to the value that means "compute domain in
+       reset", so only a compute reset that asserts after ``hresetn`` has
+       ended sets RESET.
+     - bench: both resets together and ``hresetn`` alone at their minimum
+       length, IRQ_STATUS read as 0 afterwards
+   * - The plan gave about 8 and about 10 new flops, while the scan shift
+       simulation checks an exact chain length.
+     - minor
+     - Exactly 10 new flops (the script stops on any other count), and the
+       ``hclk`` chain of 117 flops in the plan and the specification.
+     - the scan shift simulation of the ECO level (117 flops on chain 5)
+       and the floorplan check of its routed top
