@@ -20,6 +20,7 @@ edge     layer      along the edge    ports
 =======  =========  ================  =================================================
 west     Metal3     y 1,324 to 1,465  ``factor_*``, ``prior_*``
 south    Metal4     x 527 to 695      ``hclk``, ``hresetn``, ``ahb_*``
+south    Metal4     x 696             ``irq`` (release 1.2)
 south    Metal4     x 1,017 to 1,020  ``mbist_done``, ``mbist_fail``, ``mbist_start``
 south    Metal4     x 1,052 to 1,066  ``test_mode``, ``scan_en``, ``scan_in[5:0]``
 south    Metal4     x 3,906 to 3,916  ``scan_out[5:0]``
@@ -147,7 +148,7 @@ chain  ports                            clock  length  contents
 2      ``scan_in[2]``, ``scan_out[2]``  clk    3,720   tiles 0 to 5, west to east
 3      ``scan_in[3]``, ``scan_out[3]``  clk    3,726   tiles 0 to 5, west to east
 4      ``scan_in[4]``, ``scan_out[4]``  clk    1,761   the top's ``clk`` flops
-5      ``scan_in[5]``, ``scan_out[5]``  hclk   107     the top's ``hclk`` flops
+5      ``scan_in[5]``, ``scan_out[5]``  hclk   117     the top's ``hclk`` flops
 =====  ===============================  =====  ======  ==========================
 
 A full load of the longest chain takes 3,726 shift cycles, 149 us at 25 MHz.
@@ -193,6 +194,40 @@ From firmware
 
 In functional use ``mbist_start`` is tied low if the chip has no test
 controller.
+
+Interrupt
+=========
+
+From release 1.2 the block has a level interrupt, ``irq``, active high, for
+the chip's interrupt controller. It comes from a flop on ``hclk``, and its
+pin sits on the south edge one pin pitch east of ``ahb_hresp`` (x 696.4 um,
+Metal4). It is timed like the AHB outputs: it is valid 6.8 ns before the
+next ``hclk`` edge at the chip's registers, counted from the mean ``hclk``
+arrival below. The interrupt controller samples it on ``hclk``, or on
+another clock through its own synchronizer. ``irq`` is low while
+``hresetn`` is asserted and carries no meaning in test mode.
+
+Firmware uses it in place of polling ``STATUS`` and ``BIST_STATUS``:
+
+1. After ``hresetn``, write 1 to the bits of ``IRQ_ENABLE`` that it wants:
+   bit 0 for the end of an update (UPDATE), bit 1 for the end of a memory
+   test (BIST), bit 2 for a compute reset (RESET).
+2. Start an update or a test as before.
+3. On the interrupt, read ``IRQ_STATUS``, write the bits that it read back
+   to ``IRQ_STATUS`` to clear them, and then read ``STATUS``,
+   ``BIST_STATUS`` and ``CYCLES`` as before. A bit that an event sets again
+   in the cycle of the clear stays set, so the interrupt comes back and no
+   end is lost.
+
+UPDATE is set by the normal end of an update and also by every refused
+START, which sets ``STATUS.ERROR`` at the same time, so firmware waiting on
+the interrupt learns of a start that never ran. A size write refused
+during an update sets ``STATUS.ERROR`` but not UPDATE. BIST is set once per
+test, and by a START of ``BIST_CONTROL`` that is refused because an update
+runs. RESET is set when ``rst_n`` stops the compute domain, which ends a
+running update or test without DONE. ``hresetn`` clears both registers, so
+firmware enables the interrupt again after it. The registers and every case
+in which requests meet are in the interface description.
 
 Fill
 ====

@@ -1091,8 +1091,9 @@ The trial
   nets with new pins             201     198
   nets routed again (sign-off)   262     259     includes neighbours that the
                                                  router moved to make way
-  global routing from scratch    8       8       tracks over (release 1.1's
+  global routing from scratch    8       6       tracks over (release 1.1's
                                                  top: 9), tightest area 113%
+                                                 and 112% (release 1.1: 113%)
   =============================  ======  ======  ============================
 
   The plan estimated 100 to 150 new cells. The copied cones include the
