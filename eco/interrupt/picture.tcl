@@ -51,8 +51,8 @@ foreach name $added {
   set y_max [expr {max($y_max, [$box yMax])}]
 }
 
-# upper layers and supply straps hidden, so the cells and lower wires show
-foreach layer {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+# Wires are hidden, so that the cells show, the new ones selected.
+foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
