@@ -4,6 +4,50 @@ QR array release notes
 
 Each release is a commit on main, named in the README and below, and is
 rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
+Release 1.2 hands over release 1.1's tile and the ECO level's top.
+
+Release 1.2
+===========
+
+Release 1.2 is commit RELEASE_COMMIT on main. It adds a level interrupt,
+``irq``, raised at the end of an update, at the end of a memory test and
+when the compute domain enters reset, with the registers ``IRQ_STATUS`` and
+``IRQ_ENABLE`` (interface, "Interrupt" and "Registers"; specification,
+"Completion interrupt"). Firmware waits on it instead of polling ``STATUS``
+and ``BIST_STATUS`` over the fabric.
+
+Release 1.1 had been signed off and handed over, so the change is a
+functional ECO on its routed top, not a rebuild (specification, "Release
+1.2 as a functional ECO"). Release 1.1's RTL, benches, constraints and
+layout scripts are unchanged on main, and ``make`` rebuilds its tile and
+top byte for byte. The RTL and bench changes are patches in
+``eco/interrupt/``, applied to a copy under the build folder, and a
+database script copies the new logic into the rebuilt top as a third level,
+``qra_top_interrupt``, with its own sign-off configuration, the top's
+locked limits, a frozen table and its own targets. The tile does not
+change.
+
+Changes against 1.1
+  - Port ``irq`` on the south edge, one pin pitch east of ``ahb_hresp``, and
+    registers at 0x020 and 0x024. Offsets 0x020 and 0x024 read as unmapped
+    addresses in 1.1; the first unmapped address is now 0x028.
+  - A refused START now also raises UPDATE, so a start that never ran is
+    not missed by firmware that waits on the interrupt.
+  - 10 flops on ``hclk``, the ``hclk`` scan chain grows from 107 to 117
+    flops. The ECO adds 115 cells and removes 15 (13 gates of the replaced
+    read-data cones and the two tie cells that had driven nothing since
+    release 1.0), and moves none.
+  - The integration notes gain "Interrupt" and a regenerated port-arc
+    table, made by ``make port-arcs`` from the released top's views.
+  - The floorplan check now finishes on a routed top and runs on both tops
+    as an own check; every own check runs on the ECO level.
+
+Sign-off
+  The release run (run 25 in ``runs/``) was one ``make signoff`` from a
+  clean clone with an empty build folder, with ``--record``, which rebuilt
+  the tile, the base top and the ECO level and judged all three, followed
+  by ``signoff run --release`` on each. Its verdict lines and figures are in
+  the record and in the README.
 
 Release 1.1
 ===========

@@ -6,15 +6,28 @@ Givens-rotation QR engine that triangularizes a 48-column stacked matrix (up to
 the new square-root prior. It is built on IHP SG13G2 at 133 MHz as six
 identical hardened tiles (`qra_tile`, one folded row of the triangular array
 each) and a top level (`qra_top`) with eight 256x32 SRAMs, the pass sequencer,
-two streaming ports, an AHB-Lite slave on a 66 MHz fabric clock and a memory
-BIST that runs March C- on all eight SRAMs in 42 us.
+two streaming ports, an AHB-Lite slave on a 66 MHz fabric clock, a memory
+BIST that runs March C- on all eight SRAMs in 42 us, and a completion
+interrupt.
 
 ![top level after routing](runs/qra_top_final.png)
 
-The routed top level (run 22 in `runs/`): the SRAM field at the west, the
-six tiles in one row, the three return-path regions along the north strip,
-and the memory BIST controller's region at the south edge under the SRAM
-field.
+The routed top level of release 1.2 (run 25 in `runs/`): the SRAM field at
+the west, the six tiles in one row, the three return-path regions along the
+north strip, and the memory BIST controller's region at the south edge
+under the SRAM field. The interrupt's 115 cells stand beside the AHB slave
+at the south edge (`runs/qra_top_interrupt_region.png`).
+
+Release 1.2 adds the interrupt as a functional ECO on release 1.1's routed
+top. Release 1.1's RTL, benches, constraints and layout scripts stay on main
+unchanged, so that `make` rebuilds its database; the change lives in
+`eco/interrupt/`: the RTL and bench patches, which `make eco-interrupt`
+applies to a copy under the build folder and synthesizes, the constraint
+lines for `irq`, and the database scripts that copy the new logic into the
+rebuilt top. The result is a third level, `qra_top_interrupt`, signed off
+with the top's limits by `signoff/qra_top_interrupt.toml`, whose frozen
+table holds it to release 1.1's placement, pins, outline and clock tree
+(specification, "Release 1.2 as a functional ECO").
 
 ## Targets
 
