@@ -276,8 +276,11 @@ and equivalence checks.
      - UPDATE is set whenever ERROR is set by a refused START, wherever the
        refusal is decided; as released the slave decides all of them at
        the write.
-     - bench: every kind of refused START (busy, sizes out of range, N of
-       0, compute domain in reset) raises UPDATE and ``irq`` when enabled
+     - run ``errors``: every kind of refused START (P, F or M out of
+       range, N of 0, all ones, busy, compute domain in reset), each twice,
+       raises UPDATE at the end of its data phase and ``irq`` one edge
+       later; run ``reset_compute``: in the start-handshake sweep UPDATE
+       equals ``STATUS.ERROR``
    * - With the synchronizer and previous-sample flops cleared to 0 by
        ``hresetn``, a reset of both domains ends with the compute reset's
        copy rising two cycles later, and RESET is set three cycles after
@@ -286,8 +289,11 @@ and equivalence checks.
      - The three flops reset to the value that means "compute domain in
        reset", so only a compute reset that asserts after ``hresetn`` has
        ended sets RESET.
-     - bench: both resets together and ``hresetn`` alone at their minimum
-       length, IRQ_STATUS read as 0 afterwards
+     - every run: IRQ_STATUS and IRQ_ENABLE read 0 after the power-on
+       reset of both domains; run ``reset_both``: both resets at 60 ns from
+       a random state, twice in mid-update and twice in mid-test, both
+       registers read 0 at once and 16 cycles later with every source
+       enabled; run ``reset_fabric``: ``hresetn`` alone at 30 ns
    * - The plan gave about 8 and about 10 new flops, while the scan shift
        simulation checks an exact chain length.
      - minor

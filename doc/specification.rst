@@ -463,6 +463,11 @@ flops (153 on ``clk`` and 38 on ``hclk``). The top's own logic grows from
 6,464 to about 7,550 cells, inside its limit of 13,000, and its
 utilization from 52.1% to 52.4%. Both outlines stay as fixed at RTL freeze.
 
+The interrupt of release 1.2 adds 10 flops and, as an ECO on the routed
+top, 115 cells and removes 15 (`Release 1.2 as a functional ECO`_). The
+top's own logic grows from 6,987 to 7,047 cells after layout, buffers
+aside, and its utilization from 52.4% to 52.5%.
+
 RTL freeze
 ==========
 
@@ -651,6 +656,7 @@ view                            ``scan_in[3:0]`` chains       ``scan_in[5:4]`` c
 ==============================  ============================  ======================
 RTL, synthesized netlist        lockup latches only, 0        open, output tied low
 final netlist                   lockup latches only, 0        1,761 and 107 flops
+ECO level's final netlist       lockup latches only, 0        1,761 and 117 flops
 ==============================  ============================  ======================
 
 The tile chains read 0 at the top in every view because the tiles are

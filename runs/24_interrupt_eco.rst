@@ -58,7 +58,7 @@ hold, func                              +0.154 ns             +0.154 ns
 setup, shift                            +6.132 ns             +6.139 ns
 hold, shift                             +0.154 ns             +0.154 ns
 setup and hold, func (flow)             +0.274, +0.142 ns     +0.274, +0.142 ns
-``hclk`` insertion, skew (own)          0.483 ns, 0.005 ns    0.501 ns, 0.017 ns
+``hclk`` insertion, skew (own, (1))     0.483 ns, 0.005 ns    0.501 ns, 0.017 ns
 ``hclk`` sinks                          107                   117
 ``hclk`` mean arrival                   0.446 ns              0.457 ns
 AHB port registers (flow)               0.449 ns (98 flops)   0.460 ns (the same
@@ -72,6 +72,10 @@ power, IR drop                          123.1 mW, 0.122%      123.2 mW, 0.122%
 wire length                             935,484 um            942,210 um
 global route from scratch (flow)        9 over, 113%          6 over, 112%
 ======================================  ====================  ====================
+
+(1) on the flow's extraction, since this build had no sign-off extraction of
+the top; on the sign-off's own extraction the release run reads 0.480 and
+0.006 ns before and 0.497 and 0.017 ns after (run 25).
 
 The frozen figures: 115 cells added, 15 removed (exactly the cells that the
 frozen table lists), none moved or resized, 259 nets routed again. The

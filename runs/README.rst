@@ -38,6 +38,12 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
                route
 22   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
 22   qra_top   sign-off   +0.549      0           +0.154   0           0      3,456,823 (2)
+23   ECO (7)   ECO trial  +0.549      0           +0.154   8 (8)       n/a    n/a (9)
+24   ECO (7)   ECO        +0.549      0           +0.154   6 (8)       not    3,458,303 (2)
+                                                                       run
+25   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
+25   qra_top   sign-off   +0.549      0           +0.154   0           0      3,456,823 (2)
+25   ECO (7)   sign-off   +0.549      0           +0.154   0           0      3,458,303 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -54,6 +60,13 @@ sign-off; an estimate (see the record).
 
 (6) tracks over at the last iteration, on gcell edges that still have free
 tracks; the first RTL's wide BIST bus gave 2,057 (see the record).
+
+(7) ``qra_top_interrupt``, the ECO level of release 1.2.
+
+(8) tracks over when the whole level is routed globally from scratch
+(``make eco-figures``); release 1.1's top reads 9 in the same way.
+
+(9) the trial's database was replaced by run 24's; it had two cells more.
 
 Records:
 
@@ -80,3 +93,6 @@ Records:
 - `20_release.rst`: release 1.0, `make signoff` from a clean clone and `--release` at both levels, SIGNOFF PASS
 - `21_mbist_global_route.rst`: the memory BIST at the top judged at global route, the wide bus against the narrowed one, congestion maps
 - `22_release.rst`: release 1.1, `make signoff` from a clean clone and `--release` at both levels, SIGNOFF PASS
+- `23_interrupt_trial.rst`: trial of the interrupt ECO on release 1.1's rebuilt top, the counts that set its targets, and the three faults it showed
+- `24_interrupt_eco.rst`: the interrupt ECO with its final script, and the table before and after
+- `25_release.rst`: release 1.2, `make signoff` from a clean clone and `--release` on the tile, release 1.1's top and the ECO level

@@ -27,3 +27,19 @@ qra_top,synth_cells,7508
 qra_top,timed_endpoints,10704
 qra_top,update_cycles_at_six_tiles,17762
 qra_top,wire_length_um,935484
+qra_top_interrupt,bench_tiles,6
+qra_top_interrupt,bench_update_cycles,17762
+qra_top_interrupt,cell_area_um2,203039
+qra_top_interrupt,core_area_um2,6.59106e+06
+qra_top_interrupt,die_area_um2,6.68387e+06
+qra_top_interrupt,excepted_endpoints,318
+qra_top_interrupt,exceptions,10
+qra_top_interrupt,hold_slack_ns,0.153794
+qra_top_interrupt,max_delays_ns,22.5
+qra_top_interrupt,period_ns,7.5
+qra_top_interrupt,power_mw,123.163
+qra_top_interrupt,setup_slack_ns,0.549084
+qra_top_interrupt,synth_cells,7594
+qra_top_interrupt,timed_endpoints,10755
+qra_top_interrupt,update_cycles_at_six_tiles,17762
+qra_top_interrupt,wire_length_um,942210

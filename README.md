@@ -32,60 +32,68 @@ table holds it to release 1.1's placement, pins, outline and clock tree
 ## Targets
 
 Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
-for setup and at the fast corner (1.32 V, -40 C) for hold. Every figure comes
-from run 22, the release run of 1.1: `make signoff` and `signoff run
---release` on a clean clone of commit 54c70f6, unless the run column names
-another. The tile is byte for byte that of release 1.0, so its figures equal
-run 20's. Runs are listed in `runs/README.rst`.
+for setup and at the fast corner (1.32 V, -40 C) for hold. The top's figures
+are those of the ECO level, the top of release 1.2. Every figure comes from
+run 25, the release run of 1.2: `make signoff` and `signoff run --release`
+on a clean clone of commit df338d4, unless the run column names another. The
+tile is byte for byte that of releases 1.0 and 1.1. Runs are listed in
+`runs/README.rst`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns in the flow's final report), hold +0.100 ns | setup +0.549 ns, hold +0.154 ns | 22 |
-| fabric clock | 15 ns | n/a | met | 22 |
-| port budgets | factor 3.0, prior 3.4, AHB 6.8 ns | n/a | met (sign-off sdc, slack and clocks) | 22 |
-| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 22 (bench `workload`) |
-| memory test | none | n/a | 5,636 cycles (42.3 us); every fault of the specification's table found where predicted | 22 (bench `sizes`, `make bist-faults`) |
-| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | 22 (tile bench) |
-| utilization | tile about 60%, top about 52% | 59.1% | 52.4% | 22 |
-| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 22 |
-| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 22 |
-| cells | tile 24,000, top 13,000 | 11,490 | 6,987 (top's own) | 22 |
-| channels between tiles | 15 um at most | n/a | 10.08 um | 22 |
-| clock insertion | 4.6 ns | n/a | 3.159 ns | 22 |
-| clock skew | 0.7 ns | 0.180 ns | 0.199 ns | 22 |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.349 ns in place | 22 |
-| static IR drop | 3% per rail (tile 2%, top 1%) | 0.123% | 0.122% (VDD); 0.116% during a memory test (own run) | 22 |
-| power (typical) | none | 17.0 mW | 123.1 mW on the workload; 149.4 mW during a memory test (own run, tiles at their workload power) | 22 |
-| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 22 |
-| tile models against flat timing | 100 ps | n/a | 20 ps | 22 |
-| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 22 |
-| coverage (lines, branches) | 90% each | 100%, 100% | 99.3%, 97.9% | 22 |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.122 ns in the flow's final report), hold +0.100 ns | setup +0.549 ns, hold +0.154 ns | 25 |
+| fabric clock | 15 ns | n/a | met | 25 |
+| port budgets | factor 3.0, prior 3.4, AHB and `irq` 6.8 ns | n/a | met (sign-off sdc, slack and clocks); smallest margin +0.73 ns (`make port-arcs`) | 25 |
+| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles, the bench waiting on `irq` | 25 (bench `workload`) |
+| memory test | none | n/a | 5,636 cycles (42.3 us); every fault of the specification's table found where predicted | 25 (bench `sizes`, `make bist-faults`) |
+| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 | n/a | 25 (tile bench) |
+| utilization | tile about 60%, top about 52% | 59.1% | 52.5% | 25 |
+| aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 25 |
+| outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | 25 |
+| cells | tile 24,000, top 13,000 | 11,490 | 7,047 (top's own) | 25 |
+| ECO | cells moved 0, removed exactly 15, added 200 at most | n/a | 0, 15, 115 | 25 |
+| channels between tiles | 15 um at most | n/a | 10.08 um | 25 |
+| clock insertion | 4.6 ns | n/a | 3.159 ns (`clk`), 0.497 ns (`hclk`) | 25 |
+| clock skew | 0.7 ns | 0.180 ns | 0.199 ns (`clk`), 0.017 ns (`hclk`) | 25 |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.172 to 1.339 ns | 1.167 to 1.349 ns in place | 25 |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 0.123% | 0.122% (VDD); 0.116% during a memory test (own run on release 1.1's top) | 25, 22 |
+| power (typical) | none | 17.0 mW | 123.2 mW on the workload; 149.4 mW during a memory test (own run on release 1.1's top, tiles at their workload power) | 25, 22 |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | 25 |
+| tile models against flat timing | 100 ps | n/a | 20 ps | 25 |
+| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 25 |
+| coverage (lines, branches) | 90% each | 100%, 100% | 99.3%, 98.0% | 25 |
 
 The raw cycle count is given because it grows a little less than in proportion
 to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
 
 ## Status
 
-**Signed off.** Release 1.1 passed its release run (run 22): one `make
-signoff` with `--record` from a clean clone of commit 54c70f6 with an empty
-build folder, and `signoff run --release` at each level on what it built.
-The release commit differs from 54c70f6 only in documents and run records.
+**Signed off.** Release 1.2 passed its release run (run 25): one `make
+signoff` with `--record` from a clean clone of commit df338d4 with an empty
+build folder, which rebuilt the tile, release 1.1's top and the ECO level,
+and `signoff run --release` on each level on what it built. The release
+commit differs from df338d4 only in documents and run records.
 
 - `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`),
-  byte for byte the tile of release 1.0.
-- `qra_top`: SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules included, 32 with
-  `--release`), DRC and LVS included.
-- The project's own checks passed: flat timing, model check, clock check,
-  utilization, scan shift, four-state reset check, TopMetal2 spacing and the
-  SRAM fault run of the memory BIST.
+  byte for byte the tile of releases 1.0 and 1.1.
+- `qra_top`, release 1.1's top: SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules
+  included, 32 with `--release`), byte for byte as
+  released (GDS, DEF and netlist).
+- `qra_top_interrupt`, the top of release 1.2: SIGNOFF PASS (32 checks with `--record`,
+  DRC with the kit's extra rules included, 33 with `--release`), DRC, LVS,
+  equivalence with the patched RTL and the frozen table included.
+- The project's own checks passed on both tops: flat timing, model check,
+  clock check, utilization, scan shift, four-state reset check, TopMetal2
+  spacing, the SRAM fault run of the memory BIST, and the floorplan check
+  of the routed top.
 
 Nothing is pending, and there is no `signoff/pending`. The figures are
 recorded in `runs/signoff.csv`.
 
-**RTL freeze.** The RTL was frozen at release 1.0 and changed for release
-1.1 only to add the memory BIST (the specification's section "Memory
-BIST"); the tile's RTL did not change. A later RTL change needs a reason
-from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at release 1.0. Release 1.1 changed it to
+add the memory BIST, and release 1.2 changes it only through the ECO's
+patch (`eco/interrupt/rtl.patch`), which leaves `rtl/` as released. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -93,7 +101,7 @@ from a report, a review or a failing test.
   chip adds fill (integration notes, "Fill"). A fill at the kit's rules costs
   up to 0.21 ns of setup slack at the top (run 16, on release 1.0's layout,
   an estimate, since the extraction takes fill as grounded; not measured
-  again on 1.1).
+  again since).
 - The memory BIST does not find retention faults (it has no pause),
   neighbourhood pattern-sensitive, linked or read-disturb faults, and does
   not reach the SRAMs' functional inputs or the port select inside the
@@ -101,11 +109,10 @@ from a report, a review or a failing test.
 - Mutants: at the top `u_feeder.due` and `g_tile[5].sum_valid` never reset
   survive as in release 1.0 (no output can differ within the
   specification, run 12), and in control the BIST's result registers never
-  loading (`qra_mbist.sv` line 443). Only a failing memory test shows that
-  one, and only the SRAM fault run (`make bist-faults`) can make a test
-  fail, by reaching into the SRAM model, which the sign-off's benches may
-  not; the run catches it and is seen to fail on it as a planted fault. The
-  bars are met (28 of 30, 19 of 20).
+  loading (`qra_mbist.sv` line 443), which only the SRAM fault run (`make
+  bist-faults`) reaches; the run catches it and is seen to fail on it as a
+  planted fault. The bars are met at the ECO level (28 of 30, 19 of 20),
+  whose draw holds one mutant of the interrupt's logic, caught.
 - Bench weaknesses: every fault of the specification's fault table is first
   found in the solid pass or the mask element, so no fault shows what the
   checkerboard pass adds (its mapping is checked operation by operation in
@@ -117,39 +124,48 @@ from a report, a review or a failing test.
   it); a west lockup latch that is open in both phases passes the
   zero-delay flush; prior data is not checked in test mode, where it is
   undefined; the reset check simulates the synthesized netlists, not the
-  routed ones, and not in test mode.
-- Layout: global routing of the top ends 7 tracks over on gcell edges with
-  free tracks (release 1.0: 0) and is tightest, at 112%, at the mouth of a
-  west channel at the gap between the SRAM columns (run 21). Detailed
-  routing is clean. The write packer moved from above the SRAM field into
-  the strip east of it; a placement region for it was not tried. The floorplan check passes on the
-  placed top but does not finish on the routed top; `make check-floorplan`
-  runs it on the tile.
-- The port-arc table of the integration notes is release 1.0's; release
-  1.1's views were checked through the sign-off's port budgets only.
-- The ECO stage was shown to repair setup (run 15); in a trial with a tighter
-  hold uncertainty its hold repair left 17 tile output ports 0.020 ns short.
-  The tile did not change in 1.1, and the trial was not repeated.
-- Two tie cells (`sg13g2_tielo`) that held `scan_out[5:4]` low before the
-  stitch drive nothing in the routed top; they are the two tie outputs among
-  flat timing's 16 drivers without parasitics.
+  routed ones, and not in test mode. From release 1.2's bench patch: `irq` is
+  not checked in test mode, where it carries no meaning; RESET and BIST are
+  never set in the same cycle, and no reset is swept across the BIST finish
+  crossing; RESET was always seen at the third `hclk` edge after `rst_n`
+  fell, never at the fourth that the interface allows; in draws other than
+  the sign-off's (seeds 2 and 3, run for review only) `compute_reset_seen`
+  never reset survives, since `hclk` runs through the minimum `hresetn` and
+  reloads the flop with its reset value, so no legal stimulus shows it.
+- Layout: global routing of release 1.1's top ends 7 tracks over at its
+  global-route stage on gcell edges with free tracks (release 1.0: 0), and
+  is tightest, at 112%, at the mouth of a west channel at the gap between
+  the SRAM columns (run 21); the ECO level routed from scratch ends 6 over
+  (run 24). Detailed routing is clean. The write packer moved from above the
+  SRAM field into the strip east of it; a placement region for it was not
+  tried.
+- The ECO's router rewired short pieces of 60 unchanged nets near the new
+  cells to make way, with the same pins (run 24). The plan asked that only
+  new and changed nets be touched; marking the others as not to be touched
+  made no difference, and holding them as special wiring was not tried.
+- Scan: chain 4 of release 1.1's top runs from the first stage of the
+  `mbist_start` synchronizer (`u_mbist.u_pin_sync.first_stage`) into an
+  unrelated flop; the floorplan check looks only at synchronizers fed from
+  another clock domain, so it passes. The ECO's own synchronizer is stitched
+  whole.
+- The power and drop during a memory test (`make power-bist`) and the fill
+  cost were measured on earlier layouts and not again on the ECO level.
+- The ECO stage of the base flow was shown to repair setup (run 15); in a
+  trial with a tighter hold uncertainty its hold repair left 17 tile output
+  ports 0.020 ns short. The tile did not change in 1.1 or 1.2, and the trial
+  was not repeated.
 
-Resolved in 1.1: the SRAMs' missing structural test; the top's power
-difference between runs 19 and 20 (122.5 and 123.9 mW), which is the
-tile's recorded power moving from 17.27 to 17.05 mW (6 x 0.22 = 1.33 mW,
-since the top counts each tile at its own run's power); the poppler-utils
-package that a helper had installed for reading a kit document, now
-removed from the machine; and the 16 drivers without parasitics in flat
-timing, listed on run 22's layout: the 14 AHB input bits that the slave does
-not read (`ahb_haddr[1:0]`, `ahb_hsize`, `ahb_htrans[0]`,
-`ahb_hwdata[31:24]`) and the two unloaded tie cells above, none of which
-drives a timed path.
+Resolved in 1.2: the two unloaded tie cells (swept by the ECO), the
+port-arc table of the integration notes (now generated from the released
+top's views), and the floorplan check on the routed top (it finishes in
+about 20 s and runs on both tops).
 
 ## Release
 
-Release 1.1 is commit e5e2664 on main, and run 22 in `runs/` is its
-release run. Release 1.0 stays commit 214f711 (run 20). Both are described
-in `doc/release_notes.rst`.
+Release 1.2 is the commit titled "Release 1.2" on main, and run 25 in `runs/` is its
+release run. It hands over release 1.1's tile and the ECO level's top.
+Release 1.1 stays commit e5e2664 (run 22) and release 1.0 commit 214f711
+(run 20). All three are described in `doc/release_notes.rst`.
 
 ## Tools
 
@@ -164,23 +180,30 @@ Verilator) for pictures and the rest. The PDK is IHP SG13G2 in `$PDK_ROOT`.
     make test
 
 CI runs it through `.ci/run`. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks at both levels, the tile's flow through stitching with its log
-checks, the equivalence check of that netlist against the RTL, the early
-sign-off of both levels and the floorplan check.
+bench, coverage and mutants checks on the tile, release 1.1's top and the
+ECO level, the tile's flow through stitching with its log checks, the
+equivalence check of that netlist against the RTL, the early sign-off of the
+three levels and the floorplan check of the placed tile.
 
 ## Build commands
 
-    make signoff      # both levels to GDS, the sign-off command on each, the own checks
-    make handoff      # GDS, LEF, netlist, Liberty, SPEF and SDC of both levels in build/handoff
-    make pictures     # the layout pictures in runs/
-    make power-bist   # the sign-off's power and drop checks with a memory test as the workload
-    make bist-faults  # the SRAM fault run of the memory BIST (one of the own checks)
+    make signoff        # tile, release 1.1's top and the ECO level to GDS, the sign-off command on each, the own checks
+    make handoff        # GDS, LEF, netlist, Liberty, SPEF and SDC of the tile and the ECO level's top in build/handoff
+    make eco-interrupt  # the ECO level alone: patched copy, its synthesis, the database scripts, GDS
+    make eco-figures    # setup, hold, hclk tree and global routing of release 1.1's top and the ECO level
+    make own-checks-eco # every own check on the ECO level
+    make port-arcs      # the integration notes' port-arc table, from the ECO level's views
+    make pictures       # the layout pictures in runs/
+    make power-bist     # the sign-off's power and drop checks with a memory test as the workload
+    make bist-faults    # the SRAM fault run of the memory BIST (one of the own checks)
 
 `make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
 `SIGNOFF_ARGS="--record -j 4"`). A single level builds with
-`make final LEVEL=qra_tile` (or `qra_top`), and each layout stage has its own
-target (`floorplan`, `place`, `cts`, `route`, `eco`, `final`). The integration
-notes (`doc/integration.rst`) list the hand-off's files.
+`make final LEVEL=qra_tile` (or `qra_top`, or `qra_top_interrupt`), and each
+layout stage of the tile and the base top has its own target (`floorplan`,
+`place`, `cts`, `route`, `eco`, `final`). The own checks take the top level
+from `TOP_LEVEL` (`qra_top` by default). The integration notes
+(`doc/integration.rst`) list the hand-off's files.
 
 ## Layout of the repository
 
@@ -192,7 +215,8 @@ notes (`doc/integration.rst`) list the hand-off's files.
 | `model/` | bit-exact C model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | layout stages and the settings of each level |
-| `scripts/` | stage checks, floorplan check, pictures |
+| `eco/interrupt/` | release 1.2's ECO: RTL and bench patches, SDC lines, database scripts |
+| `scripts/` | stage checks, own checks, floorplan check, pictures |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | the tool layer |
