@@ -9,7 +9,7 @@ Release 1.2 hands over release 1.1's tile and the ECO level's top.
 Release 1.2
 ===========
 
-Release 1.2 is the commit titled "Release 1.2" on main. It adds a level interrupt,
+Release 1.2 is commit e03bfe6 on main. It adds a level interrupt,
 ``irq``, raised at the end of an update, at the end of a memory test and
 when the compute domain enters reset, with the registers ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` (interface, "Interrupt" and "Registers"; specification,

@@ -162,7 +162,7 @@ about 20 s and runs on both tops).
 
 ## Release
 
-Release 1.2 is the commit titled "Release 1.2" on main, and run 25 in `runs/` is its
+Release 1.2 is commit e03bfe6 on main, and run 25 in `runs/` is its
 release run. It hands over release 1.1's tile and the ECO level's top.
 Release 1.1 stays commit e5e2664 (run 22) and release 1.0 commit 214f711
 (run 20). All three are described in `doc/release_notes.rst`.
