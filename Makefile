@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
-.PHONY: bist-faults check-floorplan-top own-checks own-checks-eco
+.PHONY: bist-faults check-floorplan-top own-checks
 .PHONY: all synth floorplan scan pdn gpl stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions pictures clean FORCE
@@ -41,20 +41,7 @@ RTL_qra_tile = rtl/qra_pkg.sv rtl/qra_clock_gate.sv rtl/qra_lockup.sv \
 	rtl/qra_boundary.sv rtl/qra_rotator.sv rtl/qra_gain.sv rtl/qra_tile.sv
 RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
 
-# The ECO level of release 1.2 builds the top module from a patched copy of
-# the sources under its build folder (see "Completion interrupt" below).
-ECO_LEVEL = qra_top_interrupt
-ECO_DIR = eco/interrupt
-ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch $(ECO_DIR)/reset_bench.patch
-TOP_$(ECO_LEVEL) = qra_top
-DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
-SDC_$(ECO_LEVEL) = $(ECO_SOURCE)/constraints/qra_top_eco.sdc
-MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
-MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
-MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
-
-TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
+TOP = $(LEVEL)
 DESIGN ?= $(DESIGN_$(LEVEL))
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) files),$(RTL_$(LEVEL)))
 RTL_INCLUDES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) inc))
@@ -152,7 +139,6 @@ MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(RESULTS)/views/$(TOP)_$(mode).sd
 # The top's timing views and constraints also read the SRAMs and tiles at each corner.
 VIEW_MACRO_LIBS_qra_top = $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \
 	$(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib)
-VIEW_MACRO_LIBS_$(ECO_LEVEL) = $(VIEW_MACRO_LIBS_qra_top)
 VIEW_MACRO_LIBS = $(VIEW_MACRO_LIBS_$(LEVEL))
 
 views: $(VIEW_FILES)
@@ -222,63 +208,13 @@ $(TILE_VIEW_FILES) $(BUILD_ROOT)/qra_tile/views/qra_tile_typ.lib:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile views
 endif
 
-# Completion interrupt
-# Release 1.2 adds the interrupt as a functional ECO on release 1.1's routed
-# top, which the stages above still build. The ECO level's sources are a
-# patched copy under its build folder, synthesized as the equivalence
-# reference, and its layout is the base top's final database edited by the
-# ECO's script.
-
-.PHONY: eco-source eco-interrupt eco-figures
-
-eco-source:
-	@scripts/eco_source.py $(ECO_SOURCE) $(ECO_DIR)/irq.sdc $(ECO_PATCHES)
-
-eco-interrupt: eco-source
-	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) final gds
-
-# Setup and hold in both modes, the hclk tree and the AHB port registers'
-# arrival, on the base top and on the ECO level
-ECO_FIGURES = $(BUILD_ROOT)/$(ECO_LEVEL)/figures
-
-eco-figures:
-	@mkdir -p $(ECO_FIGURES)
-	@set -e; for level in qra_top $(ECO_LEVEL); do \
-		sdc=$(abspath constraints/qra_top.sdc); \
-		[ $$level = $(ECO_LEVEL) ] && sdc=$(abspath $(ECO_SOURCE)/constraints/qra_top_eco.sdc); \
-		for mode in func shift; do \
-			SETTINGS=$(abspath flow/qra_top/settings.tcl) LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level THREADS=$(THREADS) \
-				SDC_FILE=$$sdc SIGNOFF_MODE=$$mode FIGURES_DB=$(BUILD_ROOT)/$$level/10_final \
-				FIGURES_OUT=$(ECO_FIGURES)/$${level}_$$mode.txt $(PLACE_ROUTE) -log $(ECO_FIGURES)/$${level}_$$mode.log \
-				$(ECO_DIR)/figures.tcl > /dev/null 2>&1 || { tail -n 20 $(ECO_FIGURES)/$${level}_$$mode.log; exit 1; }; \
-			echo "== $$level, $$mode"; cat $(ECO_FIGURES)/$${level}_$$mode.txt; \
-		done; \
-	done
-
-# Port arcs of the ECO level's timing views against the port budgets, the
-# table of the integration notes. It reads the views and functional
-# constraints that make handoff writes, and times the mean clock arrival on
-# the routed level.
+# Port arcs of the top's timing views against the port budgets, the table of
+# the integration notes. It reads the views and functional constraints that
+# make handoff writes, and times the mean clock arrival on the routed level.
 .PHONY: port-arcs
 
 port-arcs:
-	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/$(ECO_LEVEL)
-
-ifeq ($(LEVEL),$(ECO_LEVEL))
-SCRIPT_9_2_patch = $(ECO_DIR)/patch.tcl
-SCRIPT_10_final = $(ECO_DIR)/finish.tcl
-INPUT_9_2_patch = $(BUILD_ROOT)/qra_top/10_final.odb $(NETLIST)
-INPUT_10_final = $(RESULTS)/9_2_patch.odb
-HELPERS_9_2_patch = $(ECO_DIR)/cones.py $(BUILD_ROOT)/qra_top/synth/qra_top.v
-HELPERS_10_final = flow/clock_arrival.tcl
-STAGE_ENV += BASE=$(BUILD_ROOT)/qra_top
-
-$(RESULTS)/9_2_patch.odb: $(RESULTS)/%.odb: $(RESULTS)/%.stamp
-	$(run_stage)
-
-$(BUILD_ROOT)/qra_top/10_final.odb:
-	@$(MAKE) --no-print-directory LEVEL=qra_top final
-endif
+	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/qra_top
 
 # CI flow
 # The tile is laid out through stitching, and the stage checks read the logs.
@@ -322,23 +258,17 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # which sees the tiles through their views.
 SIGNOFF_qra_tile ?= signoff/qra_tile.toml
 SIGNOFF_qra_top ?= signoff/qra_top.toml
-SIGNOFF_$(ECO_LEVEL) ?= signoff/$(ECO_LEVEL).toml
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 early:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile $(BUILD_ROOT)/qra_tile/$(CI_STAGE).odb views
 	@$(MAKE) --no-print-directory LEVEL=qra_top synth
-	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth
 	signoff run $(SIGNOFF_qra_tile) --early $(BUILD_ROOT)/qra_tile/$(CI_STAGE).def
 	signoff run $(SIGNOFF_qra_top) --early $(BUILD_ROOT)/qra_top/synth/qra_top.v
-	signoff run $(SIGNOFF_$(ECO_LEVEL)) --early $(BUILD_ROOT)/$(ECO_LEVEL)/synth/qra_top.v
 
 signoff-quick:
 	signoff run $(SIGNOFF_qra_tile) --only $(SIGNOFF_ONLY)
 	signoff run $(SIGNOFF_qra_top) --only $(SIGNOFF_ONLY)
-	@$(MAKE) --no-print-directory eco-source
-	signoff run $(SIGNOFF_$(ECO_LEVEL)) --only $(SIGNOFF_ONLY)
 
 # Floorplan and scan targets of the placed tile
 check-floorplan:
@@ -365,36 +295,32 @@ test:
 	test $$failed -eq 0
 
 # Sign-off
-# Rebuilds the tile, the base top and the ECO level to GDS, tile first since
-# the tops read its views and GDS, and only then runs the sign-off command:
-# on the tile first, since the tops' level and LVS checks look for its run,
-# then on the two tops side by side, each with its log in the build folder.
-# The project's own checks follow on the base top and on each ECO level in
-# SIGNOFF_ECO_LEVELS. The tile's planted faults run the own checks, which
-# read both levels, so the tops must be built before the tile is judged.
-# Every step runs even after a failure, and the target fails if any did.
-# SIGNOFF_ARGS passes more options to the sign-off command (--record, -j N).
+# Rebuilds the tile and the top to GDS, tile first since the top reads its
+# views and GDS, and only then runs the sign-off command: on the tile first,
+# since the top's level and LVS checks look for its run, then on the top,
+# each with its log in the build folder. The project's own checks and the
+# power and drop of the memory test follow. The tile's
+# planted faults run the own checks, which read both levels, so the top must
+# be built before the tile is judged. Every step runs even after a failure,
+# and the target fails if any did. SIGNOFF_ARGS passes more options to the
+# sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
 	check-floorplan-top
-SIGNOFF_LEVELS = qra_tile qra_top $(ECO_LEVEL)
+SIGNOFF_LEVELS = qra_tile qra_top
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO_LEVELS ?= $(ECO_LEVEL)
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
 	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
-	$(MAKE) --no-print-directory eco-interrupt || failed="$$failed eco-build"; \
-	$(MAKE) --no-print-directory signoff-qra_tile || failed="$$failed qra_tile"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-qra_top signoff-$(ECO_LEVEL) || failed="$$failed tops"; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
+	done; \
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in $(SIGNOFF_ECO_LEVELS); do \
-		$(MAKE) --no-print-directory TOP_LEVEL=$$level own-checks || failed="$$failed own-checks-$$level"; \
-	done; \
-	$(MAKE) --no-print-directory eco-figures || failed="$$failed eco-figures"; \
+	$(MAKE) --no-print-directory power-bist || failed="$$failed power-bist"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
@@ -405,26 +331,17 @@ signoff-%:
 	exit $$status
 
 # Own checks
-# They read the tile and the top level named by TOP_LEVEL, qra_top or the
-# ECO level, whose design description, constraints and benches are the
-# patched copy. The ECO level's logs go to its own build folder.
-TOP_LEVEL ?= qra_top
-TOP_DESIGN = $(or $(DESIGN_$(TOP_LEVEL)),design.json)
-TOP_SDC = $(or $(SDC_$(TOP_LEVEL)),constraints/$(TOP_LEVEL).sdc)
-CHECKS_DIR = $(BUILD_ROOT)/$(if $(filter qra_top,$(TOP_LEVEL)),,$(TOP_LEVEL)/)own_checks
-CHECK_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_DESIGN=$(TOP_DESIGN) TOP_SDC=$(TOP_SDC) CHECKS_DIR=$(CHECKS_DIR)
+# They read the tile and the top, and write their logs under the build folder.
+CHECK_ENV = TOP_LEVEL=qra_top TOP_DESIGN=design.json TOP_SDC=constraints/qra_top.sdc CHECKS_DIR=$(BUILD_ROOT)/own_checks
 
-# Every own check of one top level, each run even after a failure
+# Every own check, each run even after a failure
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory TOP_LEVEL=$(TOP_LEVEL) $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks of $(TOP_LEVEL) failed:$$failed"; exit 1; fi; \
-	echo "own checks of $(TOP_LEVEL): all passed"
-
-own-checks-eco:
-	@$(MAKE) --no-print-directory TOP_LEVEL=$(ECO_LEVEL) own-checks
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
 
 flat-timing:
 	$(CHECK_ENV) $(PLACE_ROUTE) scripts/flat_timing.tcl
@@ -441,8 +358,7 @@ reset-xcheck:
 
 # Floorplan and scan targets of the routed top level
 check-floorplan-top:
-	LEVEL=$(TOP_LEVEL) BUILD=$(BUILD_ROOT)/$(TOP_LEVEL) DEF=$(BUILD_ROOT)/$(TOP_LEVEL)/10_final.def \
-		SETTINGS=flow/qra_top/settings.tcl SDC_FILE=$(TOP_SDC) \
+	LEVEL=qra_top BUILD=$(BUILD_ROOT)/qra_top DEF=$(BUILD_ROOT)/qra_top/10_final.def \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # SRAM faults for the memory BIST
@@ -450,14 +366,14 @@ check-floorplan-top:
 # model of a bank and checks the result against the specification. It
 # reaches into the design, which the sign-off's own benches may not, so it
 # runs here on the RTL.
-BIST_FAULTS = $(abspath $(CHECKS_DIR))/bist_faults
+BIST_FAULTS = $(abspath $(BUILD_ROOT))/own_checks/bist_faults
 
 bist-faults:
 	@mkdir -p $(BIST_FAULTS)
 	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
-		scripts/design_files $(TOP_DESIGN) files && scripts/design_files $(TOP_DESIGN) bench; } > $(BIST_FAULTS)/files.f
+		scripts/design_files design.json files && scripts/design_files design.json bench; } > $(BIST_FAULTS)/files.f
 	@status=0; THREADS=$(THREADS) tools/simulate $(BIST_FAULTS)/files.f qra_top_tb +define+FUNCTIONAL \
 		+define+QRA_MBIST_FAULTS +test=bist_faults > $(BIST_FAULTS)/simulation.log 2>&1 || status=$$?; \
 	grep "as predicted" $(BIST_FAULTS)/simulation.log; \
@@ -533,41 +449,33 @@ fill-density:
 	done
 
 # Pictures
-# The routed layout of each level, drawn small for the README and runs/. The
-# top is drawn from the ECO level, the top of the release. The region that
-# the ECO changed is drawn large with the new cells selected.
-PICTURE_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
+# The routed layout of each level, drawn small for the README and runs/, with
+# the spare clusters marked.
+PICTURE_LEVELS = qra_tile qra_top
 
 pictures:
-	@for pair in $(PICTURE_LEVELS); do \
-		level=$${pair%%:*}; name=$${pair##*:}; \
-		width=400; [ $$name = qra_tile ] && width=200; \
-		QT_QPA_PLATFORM=offscreen LEVEL=$$name PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
-			PICTURE=runs/$${name}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
+	@for level in $(PICTURE_LEVELS); do \
+		width=400; [ $$level = qra_tile ] && width=200; \
+		QT_QPA_PLATFORM=offscreen LEVEL=$$level PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
+			PICTURE=runs/$${level}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
 			> $(BUILD_ROOT)/$$level/logs/picture.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/$$level/logs/picture.log; exit 1; }; \
-		test -f runs/$${name}_final.png || exit 1; \
+		test -f runs/$${level}_final.png || exit 1; \
 	done
-	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD_ROOT)/$(ECO_LEVEL)/10_final.def REPORT=$(BUILD_ROOT)/$(ECO_LEVEL)/9_2_patch.rpt \
-		PICTURE=runs/$(ECO_LEVEL)_region.png openroad -no_init -gui $(ECO_DIR)/picture.tcl \
-		> $(BUILD_ROOT)/$(ECO_LEVEL)/logs/region_picture.log 2>&1 || \
-		{ tail -n 20 $(BUILD_ROOT)/$(ECO_LEVEL)/logs/region_picture.log; exit 1; }
 
 # Hand-off views
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the tile and the top, gathered
 # afresh in one folder for chip integration, with their checksums.
 HANDOFF = $(BUILD_ROOT)/handoff
-# Release 1.2 hands over release 1.1's tile and the ECO level's top, each
-# under its module's name.
-HANDOFF_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
+HANDOFF_LEVELS = qra_tile qra_top
 
-handoff: eco-source
-	@for pair in $(HANDOFF_LEVELS); do \
-		$(MAKE) --no-print-directory LEVEL=$${pair%%:*} final gds views sdc || exit 1; \
+handoff:
+	@for level in $(HANDOFF_LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$$level final gds views sdc || exit 1; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@set -e; for pair in $(HANDOFF_LEVELS); do \
-		from=$(BUILD_ROOT)/$${pair%%:*}; name=$${pair##*:}; \
+	@set -e; for name in $(HANDOFF_LEVELS); do \
+		from=$(BUILD_ROOT)/$$name; \
 		cp $$from/$(VIEW_STAGE).gds $(HANDOFF)/$$name.gds; \
 		cp $$from/$(VIEW_STAGE).v $(HANDOFF)/$$name.v; \
 		cp $$from/views/$$name.lef $(HANDOFF)/; \

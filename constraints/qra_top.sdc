@@ -86,6 +86,12 @@ set_input_delay {*}$hclk_outside -min 0.1 $ahb_in
 set_output_delay {*}$hclk_outside -max 6.8 $ahb_out
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_out
 
+# Interrupt
+# irq is a level from a flop on hclk, read by the chip's interrupt
+# controller on hclk, so it gets the AHB outputs' budget.
+set_output_delay {*}$hclk_outside -max 6.8 [get_ports irq]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports irq]
+
 # Compute reset
 # rst_n asserts at any time and is taken into each domain by a reset
 # synchronizer, so it has no clock of its own. It is bounded to one clk

@@ -330,7 +330,23 @@ foreach {side layer fraction patterns} $pin_groups {
     set length $die_width
   }
   set pitch [expr {round($pin_pitch / $step) * $step}]
-  set first [expr {$fraction * $length - ([llength $names] - 1) * $pitch / 2.0}]
+
+  # A group given as {after PATTERN} follows the pins of PATTERN at the same
+  # pitch, so that adding it moves none of them.
+  if {[lindex $fraction 0] eq "after"} {
+    set offsets {}
+    foreach port [get_ports [lindex $fraction 1]] {
+      set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+      lappend offsets [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2.0 / $dbu :
+        ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    if {[llength $offsets] == 0} {
+      error "no placed pin matches [lindex $fraction 1]"
+    }
+    set first [expr {[tcl::mathfunc::max {*}$offsets] + $pitch}]
+  } else {
+    set first [expr {$fraction * $length - ([llength $names] - 1) * $pitch / 2.0}]
+  }
   set first [expr {round($first / $step) * $step}]
   set index 0
   foreach name $names {

@@ -2,7 +2,7 @@
 // path, read-out, memory BIST, the two streaming ports and the AHB-Lite
 // slave. The slave runs on hclk and everything else on clk, joined by the
 // start toggles, the busy levels and the held sizes, cycle count and BIST
-// results.
+// results. The slave also drives the completion interrupt.
 module qra_top
   import qra_pkg::*;
 (
@@ -32,6 +32,9 @@ module qra_top
   output logic [31:0] ahb_hrdata,
   output logic ahb_hreadyout,
   output logic ahb_hresp,
+
+  // interrupt
+  output logic irq,
 
   // memory BIST
   input  logic mbist_start,
@@ -122,7 +125,8 @@ module qra_top
     .bist_result_valid(bist_result_valid),
     .bist_result_bank(bist_result_bank),
     .bist_result_word(bist_result_word),
-    .bist_result_element(bist_result_element)
+    .bist_result_element(bist_result_element),
+    .irq(irq)
   );
 
   qra_sync u_start_sync (

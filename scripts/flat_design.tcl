@@ -9,8 +9,8 @@ if {[info exists ::env(BUILD_ROOT)]} {
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-# TOP_LEVEL names the top's build folder, qra_top or an ECO level of it,
-# and TOP_SDC its constraints. The module is qra_top in every one.
+# TOP_LEVEL names the top's build folder (qra_top by default) and TOP_SDC
+# its constraints.
 set top_level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "qra_top"}]
 set top_sdc [file join $project_dir \
   [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/qra_top.sdc"}]]
@@ -20,7 +20,7 @@ proc module_of {level} {
   return [expr {$level eq $::top_level ? "qra_top" : $level}]
 }
 
-set flow_stages {10_final 9_2_patch 9_1_eco 9_route 8_grt 7_cts 6_place 5_stitch 4_gpl 3_pdn 2_scan 1_floorplan}
+set flow_stages {10_final 9_1_eco 9_route 8_grt 7_cts 6_place 5_stitch 4_gpl 3_pdn 2_scan 1_floorplan}
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set corner_libs [dict create \
   slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

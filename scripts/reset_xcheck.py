@@ -6,8 +6,7 @@ The top's bench (qra_reset_tb.sv) runs on the RTL of the design description
 and on the synthesized netlists of the top and the tile, and the tile's bench
 (qra_tile_reset_tb.sv) on the RTL and on the tile's netlist alone. TOP_LEVEL
 names the top's build folder (qra_top by default) and TOP_DESIGN its design
-description (design.json), whose bench folder holds both benches, so that an
-ECO level runs on its patched copy. --rtl takes the RTL files from another
+description (design.json), whose bench folder holds both benches. --rtl takes the RTL files from another
 folder, for example a copy with a reset taken out, and --netlists takes other
 netlists. BUILD_ROOT names another build folder and SIMULATE another simulator
 command.

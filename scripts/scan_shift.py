@@ -5,8 +5,8 @@ Run from the project's root as: scripts/scan_shift.py [LEVEL ...]
 The chains are traced in the netlist from scan_in to scan_out, each must hold
 as many flops as the integration notes give, and the bench (tb/qra_scan_tb.sv)
 checks that a pattern arrives unchanged after exactly as many cycles as a
-chain has flops. The levels are the tile and TOP_LEVEL (qra_top, or an ECO
-level of it) by default. BUILD_ROOT names another build folder and SIMULATE
+chain has flops. The levels are the tile and TOP_LEVEL (qra_top by default).
+BUILD_ROOT names another build folder and SIMULATE
 another simulator command (tools/simulate by default).
 """
 
@@ -22,17 +22,16 @@ PROJECT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_ROOT", PROJECT / "build")).resolve()
 WORK = Path(os.environ.get("CHECKS_DIR", BUILD / "own_checks")).resolve() / "scan_shift"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-STAGES = ["10_final", "9_2_patch", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
+STAGES = ["10_final", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 TOP_LEVEL = os.environ.get("TOP_LEVEL", "qra_top")
 CHAINS = {"qra_tile": 4, "qra_top": 6}
 
-# Chain lengths by level, from the integration notes (section Test). The
-# completion interrupt adds 10 flops to the hclk chain.
+# Chain lengths by level, from the integration notes (section Test). Spare
+# flops are on no chain.
 LENGTHS = {
     "qra_tile": [620, 621, 620, 621],
-    "qra_top": [3720, 3726, 3720, 3726, 1761, 107],
-    "qra_top_interrupt": [3720, 3726, 3720, 3726, 1761, 117],
+    "qra_top": [3720, 3726, 3720, 3726, 1761, 117],
 }
 
 

@@ -3,8 +3,8 @@
 
 Run from the project's root with KLayout's Python module, as
   $PYTHON_EXE scripts/tm2_spacing.py [GDS ...]
-By default the final GDS of the tile and of TOP_LEVEL (qra_top, or an ECO
-level of it) are read. A TopMetal2 line wider than 5 um that runs beside
+By default the final GDS of the tile and of TOP_LEVEL (qra_top by
+default) are read. A TopMetal2 line wider than 5 um that runs beside
 another TopMetal2 shape for more than 50 um must keep 5 um from it. The layer
 is looked up in the kit's layer map.
 """

@@ -43,6 +43,12 @@ input_ns = [0.1, 6.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 6.8]
+load_ff = 20
+
+[[timing.port]]
 name = "*"
 input_ns = [0.1, 1.5]
 output_ns = [0.0, 1.5]

@@ -98,6 +98,7 @@ set pin_groups {
   west  Metal3 0.85 {factor_valid factor_ready factor_data* prior_valid prior_ready prior_data*}
   south Metal4 0.15 {hclk hresetn ahb_hsel ahb_hready ahb_hwrite ahb_htrans* ahb_hsize* ahb_haddr*
                      ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp}
+  south Metal4 {after ahb_*} {irq}
   south Metal4 0.25 {mbist_*}
   south Metal4 0.26 {test_mode scan_en scan_in*}
   south Metal4 0.96 {scan_out*}

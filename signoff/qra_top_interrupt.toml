@@ -1,245 +1,0 @@
-include = "signoff/qra_top.limits.toml"
-name = "qra_top_interrupt"
-design = "build/qra_top_interrupt/src/design.json"
-
-# The kit's decks with their extra rules take about two hours on the top's
-# 6.7 mm2, near the time-out of three.
-patience = 2
-
-# The ECO level: release 1.1's routed top with the completion interrupt.
-# files.synth is the patched RTL's netlist, the reference of the ECO.
-[files]
-synth = "build/qra_top_interrupt/synth/qra_top.v"
-def = "build/qra_top_interrupt/10_final.def"
-gds = "build/qra_top_interrupt/10_final.gds"
-
-# The layout is made with the kit's own technology LEF. Its rule for the via
-# arrays from Metal5 to TopMetal1 under the top's supply straps
-# (viaTop1Array) has another name in the flow platform's copy, which cannot
-# read the top's DEF.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["build/qra_top_interrupt/src/constraints/qra_top_eco.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/qra_top_interrupt/src/constraints/qra_top_eco.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "qra_tile"
-lef = "build/qra_tile/views/qra_tile.lef"
-gds = "build/qra_tile/10_final.gds"
-lib = { slow = "build/qra_tile/views/qra_tile_slow.lib", typical = "build/qra_tile/views/qra_tile_typ.lib", fast = "build/qra_tile/views/qra_tile_fast.lib" }
-
-# budgets of the ports that the specification sets beside the locked ones
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.1, 6.8]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "irq"
-modes = ["func"]
-output_ns = [0.0, 6.8]
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-input_ns = [0.1, 1.5]
-output_ns = [0.0, 1.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# scan, added by the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop of the top for a mux-D scan flop and stitches the top's own chains from scan_in[5:4] to scan_out[5:4], which the RTL leaves open and tied low"
-
-# AHB-Lite signals that the interface leaves unused
-[[allow]]
-what = "constant_output"
-names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]",
-         "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]",
-         "ahb_hreadyout", "ahb_hresp"]
-reason = "no register has a field in read data bits 30:24 (BIST_FAIL.VALID is bit 31), and the slave has no wait states and no error response"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
-         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
-         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "every transfer is taken as a word at a word address, htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register takes write data bits 31:24"
-
-# crossings between clk and hclk, and the resets, as the specification lists them
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.start_toggle", "u_sequencer.busy"]
-reason = "the start toggle crosses into clk and the busy level into hclk, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.bist_toggle", "u_mbist.running", "u_mbist.finish_toggle", "u_mbist.refuse_toggle"]
-reason = "the memory BIST's start toggle crosses into clk, and its test level and the two answer toggles into hclk, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.result_fail", "u_mbist.result_banks", "u_mbist.result_valid", "u_mbist.result_bank",
-        "u_mbist.result_word", "u_mbist.result_element"]
-to = ["u_ahb.bist_fail", "u_ahb.bist_banks", "u_ahb.bist_valid", "u_ahb.bist_bank",
-      "u_ahb.bist_word", "u_ahb.bist_element"]
-reason = "the BIST results change only at the end of a test, and the slave samples them when the synchronized test level falls or the answer toggle is seen, at least 5,600 clk cycles before they can change again"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.sizes"]
-to = ["u_sequencer.factor_count", "u_sequencer.marginal", "u_sequencer.prior_count"]
-reason = "the sizes are held stable from an accepted start to the end of the update, and the sequencer samples them under the synchronized start toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sequencer.cycles_high", "u_sequencer.cycles_low"]
-to = ["u_ahb.cycles"]
-reason = "the cycle count is still once busy has fallen, and the slave samples it when the synchronized busy level falls"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_compute_reset.stages", "u_compute_reset_hclk.stages", "u_start_reset.stages"]
-reason = "rst_n asserts asynchronously and is released into clk and into hclk through reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_start_reset.stages"]
-reason = "hresetn also clears the clk end of the start crossing, through a reset synchronizer on clk"
-
-# scan path of the RTL, from scan_in[3:0] through the lockup latches of every tile to scan_out[3:0]
-[[extra_bench]]
-top = "qra_top_scanpath_tb"
-files = ["build/qra_top_interrupt/src/tb/qra_top_scanpath_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-# The ECO changes release 1.1's routed top only where the interrupt needs it.
-[frozen]
-start = "build/qra_top/10_final.def"
-keep = ["placement", "pins", "outline", "clock_tree"]
-except = [
-  # gates of the replaced cones of ahb_hrdata[2:0], swept once they lost their loads
-  "_06229_", "_06237_", "_06238_", "_06239_", "_06241_", "_06245_", "_06246_",
-  "_06248_", "_06249_", "_06250_", "_06251_", "_06252_", "_06253_",
-  # tie cells that have driven nothing since release 1.0
-  "_11611__1365", "_11612__1366",
-  # the new output pin
-  "irq",
-  # the 10 new flops on hclk and their two leaf buffers
-  "u_ahb.irq$_DFF_PN0_", "u_ahb.irq_status[0]$_DFF_PN0_", "u_ahb.irq_status[1]$_DFF_PN0_",
-  "u_ahb.irq_status[2]$_DFF_PN0_", "u_ahb.irq_enable[0]$_DFFE_PN0P_", "u_ahb.irq_enable[1]$_DFFE_PN0P_",
-  "u_ahb.irq_enable[2]$_DFFE_PN0P_", "u_ahb.u_compute_reset_sync.first_stage$_DFF_PN0_",
-  "u_ahb.u_compute_reset_sync.q$_DFF_PN0_", "u_ahb.compute_reset_seen$_DFF_PN0_",
-  "clkbuf_leaf_eco_irq_0_hclk", "clkbuf_leaf_eco_irq_1_hclk",
-]
-reason = "the ECO removes the 13 gates that drove the replaced cones of ahb_hrdata[2:0] and the two unloaded tie cells, adds the irq pin one pitch east of the last AHB pin, and adds 10 flops to the hclk tree on two new leaf buffers of 5 sinks each"
-
-# targets of the ECO, from the trial patch on the rebuilt database
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-min = 15
-max = 15
-
-[[goal]]
-figure = "cells_added"
-max = 200
-
-# Planted faults of the own checks on the ECO level. Each damages a copy of a
-# built file of the ECO level, or patches a source that make eco-source
-# copies, and its check must fail with the message.
-[[fault]]
-name = "eco_bist_faults_results_never_loaded"
-patch = "tests/faults/bist_results_never_loaded.patch"
-build = "make eco-source"
-command = "make bist-faults TOP_LEVEL=qra_top_interrupt"
-says = "bist_faults: FAIL"
-needs = []
-
-[[fault]]
-name = "eco_flat_timing_top_capacitance"
-build = "python3 tests/faults/scale_spef.py build/qra_top_interrupt/10_final_slow.spef build/signoff/qra_top_interrupt/parasitics/slow_*.spef --nets '.*' --capacitance 2"
-command = "make flat-timing TOP_LEVEL=qra_top_interrupt"
-says = "flat_timing: FAIL func setup at slow"
-needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
-         "build/qra_top_interrupt/10_final.v", "build/qra_top_interrupt/10_final_slow.spef",
-         "build/qra_top_interrupt/10_final_fast.spef"]
-
-[[fault]]
-name = "eco_model_check_missing_extraction"
-build = "rm -f build/qra_top_interrupt/10_final_fast.spef build/signoff/qra_top_interrupt/parasitics/fast_*.spef"
-command = "make model-check TOP_LEVEL=qra_top_interrupt"
-says = "model_check: FAIL no parasitics of qra_top_interrupt"
-needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
-         "build/qra_top_interrupt/10_final.v", "build/qra_top_interrupt/10_final_slow.spef",
-         "build/qra_top_interrupt/10_final_fast.spef"]
-
-[[fault]]
-name = "eco_clock_check_slow_irq_leaves"
-build = "python3 tests/faults/scale_spef.py build/qra_top_interrupt/10_final_slow.spef build/signoff/qra_top_interrupt/parasitics/slow_*.spef --nets 'clknet_leaf_eco_irq_.*' --capacitance 3 --resistance 3000"
-command = "make clock-check TOP_LEVEL=qra_top_interrupt"
-says = "FAIL hclk skew"
-needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
-         "build/qra_top_interrupt/10_final.v", "build/qra_top_interrupt/10_final_slow.spef",
-         "build/qra_top_interrupt/10_final_fast.spef"]
-
-[[fault]]
-name = "eco_utilization_check_wide_channel"
-build = "python3 tests/faults/move_instance.py build/qra_top_interrupt/10_final.def 'g_tile[5].u_tile' 20"
-command = "make utilization-check TOP_LEVEL=qra_top_interrupt"
-says = "utilization_check: FAIL channels between tiles"
-needs = ["build/qra_tile/10_final.def", "build/qra_top_interrupt/10_final.def"]
-
-[[fault]]
-name = "eco_scan_shift_base_netlist"
-build = "cp build/qra_top/10_final.v build/qra_top_interrupt/10_final.v"
-command = "make scan-shift TOP_LEVEL=qra_top_interrupt"
-says = "qra_top_interrupt chain 5 has 107 flops, not 117"
-needs = ["build/qra_tile/10_final.v", "build/qra_top/10_final.v", "build/qra_top_interrupt/10_final.v"]
-
-[[fault]]
-name = "eco_scan_shift_inverted_input"
-build = "python3 tests/faults/invert_scan_input.py build/qra_top_interrupt/10_final.v 5"
-command = "make scan-shift TOP_LEVEL=qra_top_interrupt"
-says = "scan_shift: FAIL qra_top_interrupt shift simulation failed"
-needs = ["build/qra_tile/10_final.v", "build/qra_top_interrupt/10_final.v"]
-
-[[fault]]
-name = "eco_reset_xcheck_irq_reset"
-build = "python3 tests/faults/drop_reset.py build/qra_top_interrupt/synth/qra_top.v irq"
-command = "make reset-xcheck TOP_LEVEL=qra_top_interrupt"
-says = "reset_xcheck: FAIL netlist"
-needs = ["build/qra_tile/synth/qra_tile.v", "build/qra_top_interrupt/synth/qra_top.v"]
-
-[[fault]]
-name = "eco_tm2_spacing_top_pair"
-build = "python3 tests/faults/tm2_pair.py build/qra_top_interrupt/10_final.gds"
-command = "make tm2-spacing TOP_LEVEL=qra_top_interrupt"
-says = "TopMetal2 spacings under 5.0 um in qra_top"
-needs = ["build/qra_tile/10_final.gds", "build/qra_top_interrupt/10_final.gds"]
-
-[[fault]]
-name = "eco_check_floorplan_irq_beyond_mbist"
-build = "python3 tests/faults/move_pin.py build/qra_top_interrupt/10_final.def irq 1000"
-command = "make check-floorplan-top TOP_LEVEL=qra_top_interrupt"
-says = "FAIL design: irq on the south edge on Metal4, between the ahb_* hclk hresetn pins and the mbist_* pins"
-needs = ["build/qra_top_interrupt/10_final.def"]
