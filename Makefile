@@ -11,7 +11,7 @@ include tools/tools.mk
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
 .PHONY: bist-faults check-floorplan-top own-checks
-.PHONY: all synth floorplan scan pdn gpl stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
+.PHONY: all synth floorplan scan pdn gpl spare stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions pictures clean FORCE
 
@@ -72,11 +72,12 @@ $(NETLIST): $(RESULTS)/synth/inputs.stamp
 # Layout
 # Each stage is a script in flow/ that reads the previous stage's database
 # and writes its own. A stage redoes when the hash of its inputs changes.
-STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place 7_cts 8_grt 9_route 9_1_eco 10_final
+STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 4_1_spare 5_stitch 6_place 7_cts 8_grt 9_route 9_1_eco 10_final
 SCRIPT_1_floorplan = flow/floorplan.tcl
 SCRIPT_2_scan = flow/scan_swap.tcl
 SCRIPT_3_pdn = flow/pdn.tcl
 SCRIPT_4_gpl = flow/global_place.tcl
+SCRIPT_4_1_spare = flow/spare_cells.tcl
 SCRIPT_5_stitch = flow/scan_stitch.tcl
 SCRIPT_6_place = flow/detail_place.tcl
 SCRIPT_7_cts = flow/cts.tcl
@@ -88,13 +89,15 @@ INPUT_1_floorplan = $(NETLIST)
 INPUT_2_scan = $(RESULTS)/1_floorplan.odb
 INPUT_3_pdn = $(RESULTS)/2_scan.odb
 INPUT_4_gpl = $(RESULTS)/3_pdn.odb
-INPUT_5_stitch = $(RESULTS)/4_gpl.odb
+INPUT_4_1_spare = $(RESULTS)/4_gpl.odb
+INPUT_5_stitch = $(RESULTS)/4_1_spare.odb
 INPUT_6_place = $(RESULTS)/5_stitch.odb
 INPUT_7_cts = $(RESULTS)/6_place.odb
 INPUT_8_grt = $(RESULTS)/7_cts.odb
 INPUT_9_route = $(RESULTS)/8_grt.odb
 INPUT_9_1_eco = $(RESULTS)/9_route.odb
 INPUT_10_final = $(RESULTS)/9_1_eco.odb
+HELPERS_4_1_spare = flow/spare_sites.py
 HELPERS_7_cts = flow/clock_arrival.tcl
 HELPERS_10_final = flow/clock_arrival.tcl
 STAGE_ENV = LEVEL=$(TOP) BUILD=$(RESULTS) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC))
@@ -104,6 +107,7 @@ floorplan: $(RESULTS)/1_floorplan.odb
 scan: $(RESULTS)/2_scan.odb
 pdn: $(RESULTS)/3_pdn.odb
 gpl: $(RESULTS)/4_gpl.odb
+spare: $(RESULTS)/4_1_spare.odb
 stitch: $(RESULTS)/5_stitch.odb
 place: $(RESULTS)/6_place.odb
 cts: $(RESULTS)/7_cts.odb
@@ -219,7 +223,7 @@ port-arcs:
 # CI flow
 # The tile is laid out through stitching, and the stage checks read the logs.
 CI_LEVEL = qra_tile
-CI_STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch
+CI_STAGES = 1_floorplan 2_scan 3_pdn 4_gpl 4_1_spare 5_stitch
 CI_STAGE = $(lastword $(CI_STAGES))
 
 ci-flow:

@@ -14,7 +14,7 @@ if {[info exists ::env(SETTINGS)]} {
 }
 file mkdir $build
 
-set stages {1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_place}
+set stages {1_floorplan 2_scan 3_pdn 4_gpl 4_1_spare 5_stitch 6_place}
 set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set corner_libs [dict create \

@@ -82,9 +82,32 @@ proc port_location {port} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Synchronizer pairs: a first stage feeds only the D pin of a second stage,
-# and its own D comes from a register of another clock or from a constant.
-# A D pin behind a tie cell is its own startpoint.
+# Synchronizer pairs: every instance of a synchronizer wrapper, whose
+# first_stage flop is followed by its q flop whatever drives it, and any
+# other first stage that feeds only the D pin of a second stage and whose
+# own D comes from a register of another clock or from a constant. A D pin
+# behind a tie cell is its own startpoint.
+proc wrapper_pairs {} {
+  set firsts {}
+  set seconds {}
+  foreach inst [flop_insts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(.*)\.first_stage($|\$)} $name -> path]} {
+      dict set firsts $path [$inst getName]
+    } elseif {[regexp {^(.*)\.q($|\$)} $name -> path]} {
+      dict set seconds $path [$inst getName]
+    }
+  }
+  set pairs {}
+  dict for {path first} $firsts {
+    if {![dict exists $seconds $path]} {
+      error "synchronizer $path has a first stage and no q flop"
+    }
+    dict set pairs $first [dict get $seconds $path]
+  }
+  return $pairs
+}
+
 proc synchronizer_pairs {} {
   set clock_of {}
   foreach clock [all_clocks] {
@@ -162,14 +185,14 @@ foreach {index clock} $scan_chains {
 # Flops go to the chains of their clock, with each synchronizer's second
 # stage kept right behind its first. Flops of no chain's clock join the
 # chains of the first clock.
-set pairs [synchronizer_pairs]
+set pairs [dict merge [synchronizer_pairs] [wrapper_pairs]]
 set seconds [dict values $pairs]
 set pools {}
 set pooled {}
 foreach clock [dict keys $chains] {
   foreach inst [flop_insts $clock] {
     set name [$inst getName]
-    if {$name ni $seconds && ![dict exists $pooled $name]} {
+    if {$name ni $seconds && ![dict exists $pooled $name] && ![string match spare_* $name]} {
       dict lappend pools $clock [list $inst {*}[location $inst]]
       dict set pooled $name 1
     }
@@ -177,7 +200,7 @@ foreach clock [dict keys $chains] {
 }
 foreach inst [flop_insts] {
   set name [$inst getName]
-  if {$name ni $seconds && ![dict exists $pooled $name]} {
+  if {$name ni $seconds && ![dict exists $pooled $name] && ![string match spare_* $name]} {
     dict lappend pools [lindex [dict keys $chains] 0] [list $inst {*}[location $inst]]
   }
 }
@@ -206,6 +229,17 @@ dict for {clock clock_chains} $chains {
     }
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
+
+    # A chain starts at a flop of its own, never at a synchronizer.
+    for {set position 0} {$position < [llength $ordered]} {incr position} {
+      if {![dict exists $pairs [[lindex $ordered $position 0] getName]]} {
+        if {$position > 0} {
+          set entry [lindex $ordered $position]
+          set ordered [linsert [lreplace $ordered $position $position] 0 $entry]
+        }
+        break
+      }
+    }
 
     # cut between the latches, or take the ports, and thread the flops
     set out_bterm [$block findBTerm "$scan_out_port\[$index\]"]
@@ -284,6 +318,9 @@ set buffer_master [[ord::get_db] findMaster $scan_buffer]
 set loads {}
 set old_nets {}
 foreach inst [flop_insts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set iterm [$inst findITerm SCE]
   set net [$iterm getNet]
   if {$net ne $root} {

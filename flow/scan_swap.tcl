@@ -26,6 +26,9 @@ proc tie_high_net {} {
 set swapped 0
 set kept 0
 foreach inst [flop_insts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   if {[$master findMTerm SCE] != "NULL"} {
     [$inst findITerm SCE] connect $enable_net

@@ -119,6 +119,30 @@ set scan_column_width 100.0
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 
+# spare cells
+# A cluster holds gates for small logic changes, a delay cell for a hold
+# fix at an SRAM input and two scan flops, every input on a tie cell of its
+# own, so that a change in metal only cuts a tie connection.
+set spare_cells {
+  inv sg13g2_inv_2 2  nand sg13g2_nand2_1 2  nor sg13g2_nor2_1 2  aoi sg13g2_a21oi_1 1  oai sg13g2_o21ai_1 1
+  mux sg13g2_mux2_1 1  xor sg13g2_xor2_1 1  buf sg13g2_buf_4 1  delay sg13g2_dlygate4sd3_1 1  flop sg13g2_sdfrbpq_1 2
+}
+set spare_tie_low sg13g2_tielo/L_LO
+set spare_tie_high sg13g2_tiehi/L_HI
+set spare_tie_fanout 8
+set spare_rows 3
+set spare_gap_sites 4
+set spare_macro_clearance 10.0
+set spare_clock_vote 16
+
+# Every cell is within 250 um of a cluster. A cluster's flops take the clock
+# of most of the flops around it.
+set spare_distance 250.0
+set spare_margin 10.0
+set spare_clocks {clk hclk}
+set spare_keepout_ports {}
+set spare_keepout_margin 10.0
+
 # power grid
 # The Metal1 rails reach the Metal5 straps through narrow Metal4 straps, as
 # in the tile, because stacked vias from the rails straight up to TopMetal1
