@@ -179,30 +179,36 @@ if {[llength $sites] == 0} {
   error "the coverage pass placed no cluster"
 }
 
-# clock of each spare flop
-# A flop takes the clock of most of the nearest flops around it.
+# clocks of the spare flops
+# A cluster's flops take the clock of most of the flops within reach of it.
+# Where flops of another clock are within reach too, the second spare flop
+# takes that clock.
 set clock_flops {}
 foreach clock $spare_clocks {
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
       lassign [box_um [$inst getBBox]] x0 y0 x1 y1
       lappend clock_flops [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $clock]
     }
   }
 }
 
-proc clock_near {x y} {
-  set distances {}
+proc clocks_near {x y} {
+  set votes {}
   foreach flop $::clock_flops {
     lassign $flop fx fy clock
-    lappend distances [list [expr {hypot($fx - $x, $fy - $y)}] $clock]
+    if {hypot($fx - $x, $fy - $y) <= $::spare_distance} {
+      dict incr votes $clock
+    }
   }
-  set votes {}
-  foreach entry [lrange [lsort -real -index 0 $distances] 0 [expr {$::spare_clock_vote - 1}]] {
-    dict incr votes [lindex $entry 1]
+  set order [lsort -integer -stride 2 -index 1 -decreasing $votes]
+  if {[llength $order] == 0} {
+    return [lrepeat 2 [lindex $::spare_clocks 0]]
   }
-  return [lindex [lsort -integer -stride 2 -index 1 -decreasing $votes] 0]
+  set first [lindex $order 0]
+  set second [expr {[llength $order] > 2 ? [lindex $order 2] : $first}]
+  return [list $first $second]
 }
 
 # clusters
@@ -215,9 +221,7 @@ foreach site $sites {
   set name spare_$index
   set column [dict get $site column]
   set first [dict get $site row]
-  set clock [expr {[llength $spare_clocks] == 1 ? [lindex $spare_clocks 0] :
-    [clock_near [dict get $site x] [dict get $site y]]}]
-  set clock_net [[$block findBTerm $clock] getNet]
+  set clocks [clocks_near [dict get $site x] [dict get $site y]]
 
   set insts {}
   set tie_nets {}
@@ -264,7 +268,10 @@ foreach site $sites {
         continue
       }
       switch [$mterm getName] {
-        CLK { $iterm connect $clock_net }
+        CLK {
+          set clock [lindex $clocks [string index $role end]]
+          $iterm connect [[$block findBTerm $clock] getNet]
+        }
         RESET_B { $iterm connect [dict get $tie_nets tiehi0] }
         default {
           if {$low_count == $spare_tie_fanout} {
@@ -279,7 +286,7 @@ foreach site $sites {
   }
 
   foreach role [dict keys $insts flop*] {
-    if {[[[dict get $insts $role] findITerm CLK] getNet] != $clock_net} {
+    if {[[[dict get $insts $role] findITerm CLK] getNet] == "NULL"} {
       error "${name}_$role has no clock"
     }
   }
@@ -294,7 +301,7 @@ foreach site $sites {
   dict for {role net} $tie_nets {
     $net setDoNotTouch 1
   }
-  puts [format "cluster %s: %.1f %.1f, flops on %s" $name [dict get $site x] [dict get $site y] $clock]
+  puts [format "cluster %s: %.1f %.1f, flops on %s" $name [dict get $site x] [dict get $site y] [join [lsort -unique $clocks] " and "]]
   incr index
 }
 puts [format "spare cells: %d clusters, %d cells, %.0f um2, limit %.0f um, sites %d by %d rows" \

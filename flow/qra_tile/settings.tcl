@@ -71,7 +71,6 @@ set spare_tie_fanout 8
 set spare_rows 3
 set spare_gap_sites 4
 set spare_macro_clearance 10.0
-set spare_clock_vote 16
 
 # Every cell is within 150 um of a cluster. The pass that places them aims
 # 10 um closer, for the cells that the tree and repair add later. Clusters

@@ -133,10 +133,8 @@ set spare_tie_fanout 8
 set spare_rows 3
 set spare_gap_sites 4
 set spare_macro_clearance 10.0
-set spare_clock_vote 16
 
-# Every cell is within 250 um of a cluster. A cluster's flops take the clock
-# of most of the flops around it.
+# Every cell is within 250 um of a cluster.
 set spare_distance 250.0
 set spare_margin 10.0
 set spare_clocks {clk hclk}
