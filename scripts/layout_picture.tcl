@@ -41,6 +41,26 @@ foreach group [$block getGroups] {
   }
 }
 
+# spare clusters, highlighted and numbered
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+    gui::highlight_inst [$inst getName] 3
+    set box [$inst getBBox]
+    if {![dict exists $clusters $index]} {
+      dict set clusters $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $clusters $index] x0 y0 x1 y1
+    dict set clusters $index [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+dict for {index box} $clusters {
+  lassign $box x0 y0 x1 y1
+  gui::add_label [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] "s$index" "bottom left" yellow
+}
+puts "spare clusters drawn: [dict size $clusters]"
+
 # The layout view is drawn only once the window has come up, so the first
 # pictures can come out empty and the save is tried again after a fit.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 400}]

@@ -219,7 +219,10 @@ set layer_rc {
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
 }
-set grt_layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# Metal5 has no pin to reach, so it keeps only 5% for the router. With 15%
+# global routing left five edges in the gap between the SRAM columns one
+# track over, all on Metal5.
+set grt_layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.05}
 set grt_congestion_iterations 100
 
 # The global routes are the ones that detailed routing follows, so the clock
