@@ -154,6 +154,7 @@ puts $handle "{"
 puts $handle "\"site_width\": $site_width, \"row_height\": $row_height,"
 puts $handle "\"limit\": [expr {$spare_distance - $spare_margin}],"
 puts $handle "\"cluster_sites\": $cluster_sites, \"cluster_rows\": $spare_rows, \"gap_sites\": $spare_gap_sites,"
+puts $handle "\"area_step\": $spare_area_step,"
 puts $handle "\"rows\": [json_list [lmap row $row_list {
   format {{"x0": %s, "x1": %s, "y": %s}} [dict get $row x0] [dict get $row x1] [dict get $row y]}]],"
 puts $handle "\"blocked\": [json_list [lmap box $blocked {json_list $box}]],"

@@ -62,7 +62,17 @@ def legal_map(free):
 
 
 legal = legal_map(free)
-cells = np.array(spec["cells"], dtype=float).reshape(-1, 2)
+
+# The tree, the repairs and the stitch later put cells where none stands
+# yet, such as repeaters along the die's edges, so the free rows are
+# covered too, sampled on a grid.
+step_columns = max(1, int(round(spec["area_step"] / site)))
+step_rows = max(1, int(round(spec["area_step"] / row_height)))
+area_rows, area_columns = np.nonzero(free[::step_rows, ::step_columns])
+area = np.column_stack([x_origin + (area_columns * step_columns + 0.5) * site,
+                        y_origin + (area_rows * step_rows + 0.5) * row_height])
+cells = np.vstack([np.array(spec["cells"], dtype=float).reshape(-1, 2), area])
+print(f"spare_sites: {len(spec['cells'])} cells and {len(area)} points of free rows to cover")
 covered = np.zeros(len(cells), dtype=bool)
 half_width = width_sites * site / 2
 half_height = height_rows * row_height / 2

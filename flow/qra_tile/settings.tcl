@@ -70,6 +70,7 @@ set spare_tie_high sg13g2_tiehi/L_HI
 set spare_tie_fanout 8
 set spare_rows 3
 set spare_gap_sites 4
+set spare_area_step 20.0
 set spare_macro_clearance 10.0
 
 # Every cell is within 150 um of a cluster. The pass that places them aims
