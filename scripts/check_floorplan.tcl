@@ -2,8 +2,9 @@
 #
 # Run from the project's root as: LEVEL=qra_tile openroad -no_init -exit scripts/check_floorplan.tcl
 # DEF, SETTINGS and SDC_FILE name other inputs than the level's placed DEF,
-# layout settings and constraints, as an ECO level needs. The script exits
-# with 1 on any failure, also when an input is missing or cannot be read.
+# layout settings and constraints, such as a routed DEF or an older
+# release's settings. The script exits with 1 on any failure, also when an
+# input is missing or cannot be read.
 
 set failures 0
 set passes 0
@@ -35,7 +36,8 @@ proc expect {condition message {detail ""}} {
 }
 
 # Targets by level: outline, pin edges and layers, stream pairs that must
-# leave at the same offset, and macro rules.
+# leave at the same offset, macro rules, and the largest distance in um from
+# a standard cell to a spare cluster.
 set targets {
   qra_tile {
     utilization 0.60
@@ -49,38 +51,47 @@ set targets {
     }
     pairs {in_ out_ scan_in scan_out}
     corner_pins {}
-    added_pins {}
-    appended_flops {}
     srams 0
     tiles 0
+    spare_reach 150.0
   }
   qra_top {
     utilization 0.52
     aspect 0.4
     pins {
       {factor_* prior_*} west {}
-      {ahb_* hclk hresetn scan_* test_mode mbist_*} south {}
+      {ahb_* hclk hresetn irq scan_* test_mode mbist_*} south {}
       {clk rst_n} north {}
     }
     pairs {}
     corner_pins {clk rst_n}
-    added_pins {}
-    appended_flops {}
     srams 8
     tiles 1
+    spare_reach 250.0
   }
 }
 
-# The completion interrupt's ECO level is the top with the irq pin, which
-# the ECO script places beside the last AHB pin, so the settings do not
-# know it. Each added pin has an edge, a layer and two pin groups that it
-# must stand between on that edge. The ECO also stitches its 10 new flops
-# into chain 5 just ahead of scan_out[5], beside the slave.
-dict set targets qra_top_interrupt [dict get $targets qra_top]
-dict set targets qra_top_interrupt added_pins {
-  irq south Metal4 {ahb_* hclk hresetn} {mbist_*}
+# spare cluster contents: role, master and count, where a count of 0 means
+# one or more
+set spare_plan {
+  inv sg13g2_inv_2 2
+  nand sg13g2_nand2_1 2
+  nor sg13g2_nor2_1 2
+  aoi sg13g2_a21oi_1 1
+  oai sg13g2_o21ai_1 1
+  mux sg13g2_mux2_1 1
+  xor sg13g2_xor2_1 1
+  buf sg13g2_buf_4 1
+  delay sg13g2_dlygate4sd3_1 1
+  flop sg13g2_sdfrbpq_1 2
+  tielo sg13g2_tielo 0
+  tiehi sg13g2_tiehi 1
 }
-dict set targets qra_top_interrupt appended_flops {5 10}
+set spare_roles {}
+foreach {role master count} $spare_plan {
+  dict set spare_roles $role $master
+}
+set spare_tie_fanout 8
 
 if {[catch {
   set level $::env(LEVEL)
@@ -91,7 +102,6 @@ if {[catch {
   set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$project_dir/flow/$level/settings.tcl"}]
   set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$project_dir/constraints/$level.sdc"}]
   set target [dict get $targets $level]
-  set appended_flops [dict get $target appended_flops]
   source $settings
 
   read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -360,53 +370,6 @@ foreach {from to} [dict get $target pairs] {
     "[llength $unmatched] apart, such as [join [lrange $unmatched 0 4] {, }]"
 }
 
-# Position of a pin along its edge
-proc along {box} {
-  lassign $box x0 y0 x1 y1
-  return [expr {[pin_side $box] in {north south} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
-}
-
-foreach {name side layer first_group second_group} [dict get $target added_pins] {
-  set spans {}
-  foreach group [list $first_group $second_group] {
-    set positions {}
-    foreach other [$block getBTerms] {
-      set other_box [pin_box $other]
-      if {$other_box eq "" || [pin_side $other_box] ne $side} {
-        continue
-      }
-      foreach pattern $group {
-        if {[string match $pattern [$other getName]]} {
-          lappend positions [along $other_box]
-          break
-        }
-      }
-    }
-    if {[llength $positions] > 0} {
-      lappend spans [list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
-    }
-  }
-  set bterm [$block findBTerm $name]
-  set box [expr {$bterm == "NULL" ? "" : [pin_box $bterm]}]
-  set placed 0
-  if {$box eq ""} {
-    set detail "no pin"
-  } elseif {[llength $spans] < 2} {
-    set detail "a group has no pin on the $side edge"
-  } else {
-    set position [along $box]
-    lassign $spans first second
-    set between [expr {([lindex $first 1] < $position && $position < [lindex $second 0]) ||
-      ([lindex $second 1] < $position && $position < [lindex $first 0])}]
-    set placed [expr {$between && [pin_side $box] eq $side && [lindex $box 4] eq $layer}]
-    set detail [format "on the %s edge on %s at %.2f um, the groups span %.2f to %.2f and %.2f to %.2f um" \
-      [pin_side $box] [lindex $box 4] [um $position] [um [lindex $first 0]] [um [lindex $first 1]] \
-      [um [lindex $second 0]] [um [lindex $second 1]]]
-  }
-  expect {$placed} "design: $name on the $side edge on $layer, between the $first_group pins and the $second_group pins" \
-    $detail
-}
-
 foreach name [dict get $target corner_pins] {
   lassign [pin_box [$block findBTerm $name]] x0 y0 x1 y1
   expect {$x0 >= [$die xMin] + 0.8 * [$die dx]} "design: $name at the east corner of the north edge"
@@ -594,12 +557,176 @@ if {[llength $tiles] > 0} {
   expect {$west_sram <= [[[lindex $tiles 0] getBBox] xMin]} "design: SRAMs west of tile 0"
 }
 
+# spare clusters
+set clusters {}
+set spare_cells {}
+set strangers {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_(\d+)_([a-z]+)(\d+)$} $name -> cluster role index] || ![dict exists $spare_roles $role]} {
+    lappend strangers $name
+    continue
+  }
+  dict set spare_cells $name [list $inst $cluster $role]
+  dict lappend clusters $cluster [list $role $index $inst]
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set cluster_count [dict size $clusters]
+expect {$cluster_count > 0 && [llength $strangers] == 0} \
+  [format "design: %d spare clusters of %d cells and %.0f um2" $cluster_count [dict size $spare_cells] $spare_area] \
+  [expr {$cluster_count == 0 ? "no cluster" : "[llength $strangers] spare_ cells of no planned role, such as [join [lrange $strangers 0 2] {, }]"}]
+
+set wrong {}
+dict for {cluster members} $clusters {
+  foreach {role master count} $spare_plan {
+    set indices {}
+    foreach member $members {
+      lassign $member member_role index inst
+      if {$member_role ne $role} {
+        continue
+      }
+      lappend indices $index
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend wrong "[$inst getName] is [[$inst getMaster] getName]"
+      }
+    }
+    set expected [expr {$count > 0 ? $count : max(1, [llength $indices])}]
+    set planned {}
+    for {set index 0} {$index < $expected} {incr index} {
+      lappend planned $index
+    }
+    if {[lsort -integer $indices] ne $planned} {
+      lappend wrong "spare_${cluster} has ${role} [join [lsort -integer $indices] {,}], planned [join $planned {,}]"
+    }
+  }
+}
+expect {$cluster_count > 0 && [llength $wrong] == 0} "design: every spare cluster holds the planned cells" \
+  [expr {$cluster_count == 0 ? "no cluster" : "[llength $wrong] faults, such as [join [lrange $wrong 0 2] {, }]"}]
+
+set loose {}
+dict for {name entry} $spare_cells {
+  if {[[lindex $entry 0] getPlacementStatus] ne "FIRM"} {
+    lappend loose "$name [[lindex $entry 0] getPlacementStatus]"
+  }
+}
+expect {$cluster_count > 0 && [llength $loose] == 0} "design: every spare cell fixed" \
+  [expr {$cluster_count == 0 ? "no cluster" : "[llength $loose] not, such as [join [lrange $loose 0 2] {, }]"}]
+
+# A cluster's centre is the centre of the bounding box of its cells.
+set centres {}
+dict for {cluster members} $clusters {
+  set boxes [lmap member $members {[lindex $member 2] getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [list spare_$cluster [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
+}
+set spare_reach [dict get $target spare_reach]
+set worst 0.0
+set worst_cell ""
+set worst_cluster ""
+if {$cluster_count > 0} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [dict exists $spare_cells [$inst getName]] ||
+        [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} ||
+        [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre cluster cluster_x cluster_y
+      set distance [expr {hypot($x - $cluster_x, $y - $cluster_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $cluster
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [$inst getName]
+      set worst_cluster $nearest_cluster
+    }
+  }
+}
+if {$cluster_count > 0} {
+  expect {$worst <= $spare_reach} \
+    [format "design: largest distance from a standard cell to a spare cluster %.1f um (%s to %s), limit %.0f um" \
+      $worst $worst_cell $worst_cluster $spare_reach]
+} else {
+  fail [format "design: largest distance from a standard cell to a spare cluster, limit %.0f um: no cluster" $spare_reach]
+}
+
+# Every input of a spare gate or flop is tied within its cluster, the
+# flops' D, SCD and SCE low and RESET_B high, and the flops' CLK is left to
+# the clock check below.
+set untied {}
+dict for {name entry} $spare_cells {
+  lassign $entry inst cluster role
+  if {$role in {tielo tiehi}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$role eq "flop" && $pin eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [expr {$net == "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver == "NULL"} {
+      lappend untied "$name/$pin open"
+      continue
+    }
+    set tie [[$driver getInst] getName]
+    set tie_role [expr {[dict exists $spare_cells $tie] ? [lindex [dict get $spare_cells $tie] 2] : ""}]
+    if {$tie_role ni {tielo tiehi} || [lindex [dict get $spare_cells $tie] 1] ne $cluster} {
+      lappend untied "$name/$pin on $tie"
+    } elseif {$role eq "flop" && $tie_role ne [expr {$pin eq "RESET_B" ? "tiehi" : "tielo"}]} {
+      lappend untied "$name/$pin on $tie"
+    }
+  }
+}
+dict for {name entry} $spare_cells {
+  lassign $entry inst cluster role
+  if {$role ni {tielo tiehi}} {
+    continue
+  }
+  set net [[$inst findITerm [expr {$role eq "tielo" ? "L_LO" : "L_HI"}]] getNet]
+  set loads [expr {$net == "NULL" ? {} : [input_loads $net]}]
+  if {[llength $loads] > $spare_tie_fanout} {
+    lappend untied "$name drives [llength $loads] inputs"
+  }
+  foreach iterm $loads {
+    set load [[$iterm getInst] getName]
+    if {![dict exists $spare_cells $load] || [lindex [dict get $spare_cells $load] 1] ne $cluster} {
+      lappend untied "$name drives $load"
+    }
+  }
+}
+expect {$cluster_count > 0 && [llength $untied] == 0} \
+  "design: every spare input on a tie cell of its cluster, at most $spare_tie_fanout to a tie cell" \
+  [expr {$cluster_count == 0 ? "no cluster" : "[llength $untied] faults, such as [join [lrange $untied 0 2] {, }]"}]
+
 # scan chains
+# Spare flops are kept apart from the functional ones, which the chains take.
 set flops {}
+set spare_flops {}
 set sta_cell {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {![[$inst getMaster] isBlock]} {
+  if {[dict exists $spare_cells [$inst getName]]} {
+    dict set spare_flops [$inst getName] $cell
+  } elseif {![[$inst getMaster] isBlock]} {
     dict set flops [$inst getName] $inst
     dict set sta_cell [$inst getName] $cell
   }
@@ -702,12 +829,57 @@ dict for {name inst} $flops {
   }
 }
 
+# Synchronizer wrappers, found by the names of their flops whatever drives
+# them: <path>.first_stage and then <path>.q, each with the suffix that
+# synthesis gave the flop. The first stage feeds its second stage's D and,
+# on the chain, its SCD, and nothing else.
+set wrapper_firsts {}
+set wrapper_seconds {}
+dict for {name inst} $flops {
+  set plain_name [string map {\\ {}} $name]
+  if {[regexp {^(.+)\.first_stage(\W.*)?$} $plain_name -> path]} {
+    dict lappend wrapper_firsts $path $inst
+  } elseif {[regexp {^(.+)\.q(\W.*)?$} $plain_name -> path]} {
+    dict lappend wrapper_seconds $path $inst
+  }
+}
+set wrapper_faults {}
+dict for {path firsts} $wrapper_firsts {
+  set seconds [expr {[dict exists $wrapper_seconds $path] ? [dict get $wrapper_seconds $path] : {}}]
+  if {[llength $firsts] != 1 || [llength $seconds] != 1} {
+    lappend wrapper_faults "$path has [llength $firsts] first and [llength $seconds] second stages"
+    continue
+  }
+  set first [lindex $firsts 0]
+  set second [lindex $seconds 0]
+  dict set first_stages [$first getName] [$second getName]
+  set net [[$first findITerm Q] getNet]
+  set loads {}
+  if {$net != "NULL"} {
+    foreach iterm [through_buffers [input_loads $net]] {
+      if {$iterm eq "inverted"} {
+        lappend loads "an inverted input"
+      } else {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads "the port [$bterm getName]"
+    }
+  }
+  if {[lsort $loads] ne [lsort [list "[$second getName]/D" "[$second getName]/SCD"]]} {
+    lappend wrapper_faults "[$first getName] feeds [expr {$loads eq "" ? "nothing" : [join $loads {, }]}]"
+  }
+}
+expect {[llength $wrapper_faults] == 0} \
+  "design: [dict size $wrapper_firsts] synchronizer wrappers, each first stage feeding only its second stage's D and SCD" \
+  [join $wrapper_faults {, }]
+
 # The top's own chains and the tile's run between lockup latches or between
 # the ports, over flops of their clock.
 set on_chain {}
 set chain_faults {}
 set sync_faults {}
-set appended_syncs 0
 foreach {index clock} $scan_chains {
   set in_port [$block findBTerm "$scan_in_port\[$index\]"]
   set out_port [$block findBTerm "$scan_out_port\[$index\]"]
@@ -773,14 +945,10 @@ foreach {index clock} $scan_chains {
 
   # West to east, and synchronizers whole. The stitch orders flops by
   # columns of the global placement, and legalizing moves them a little, so
-  # a step back west of up to three columns is allowed. Flops that an ECO
-  # appends stand beside their logic, so the direction is judged without
-  # them.
-  set appended [expr {[dict exists $appended_flops $index] ? [dict get $appended_flops $index] : 0}]
-  set stitched [lrange $order 0 end-$appended]
+  # a step back west of up to three columns is allowed.
   set westward {}
   set previous {}
-  foreach inst $stitched {
+  foreach inst $order {
     set x [lindex [center $inst] 0]
     if {$previous ne "" && $x < $previous - 3 * $scan_column_width} {
       lappend westward [format "%s by %.0f um" [$inst getName] [expr {$previous - $x}]]
@@ -790,12 +958,17 @@ foreach {index clock} $scan_chains {
   if {[llength $westward] > 0} {
     lappend chain_faults "chain $index steps west at [join [lrange $westward 0 2] {, }]"
   }
-  if {[llength $stitched] > 1} {
-    lassign [center [lindex $stitched 0]] first_x
-    lassign [center [lindex $stitched end]] last_x
+  if {[llength $order] > 1} {
+    lassign [center [lindex $order 0]] first_x
+    lassign [center [lindex $order end]] last_x
     if {$first_x >= $last_x} {
       lappend chain_faults "chain $index does not run from west to east"
     }
+  }
+
+  # no chain starts or ends at a first stage
+  if {[llength $order] > 0 && [dict exists $first_stages [[lindex $order 0] getName]]} {
+    lappend sync_faults "chain $index starts at the first stage [[lindex $order 0] getName]"
   }
   if {[llength $order] > 0 && [dict exists $first_stages [[lindex $order end] getName]]} {
     lappend sync_faults "chain $index ends on the first stage [[lindex $order end] getName]"
@@ -807,33 +980,53 @@ foreach {index clock} $scan_chains {
       lappend sync_faults "chain $index goes on from the first stage $name elsewhere than to its second stage"
     }
   }
-
-  # The stitch's own search misses a synchronizer whose input is a register
-  # of its own clock that another reset changes at any time, so among the
-  # appended flops a synchronizer is known by its wrapper's flop names.
-  for {set position [llength $stitched]} {$position < [llength $order]} {incr position} {
-    set name [[lindex $order $position] getName]
-    set next [expr {$position + 1 < [llength $order] ? [[lindex $order [expr {$position + 1}]] getName] : ""}]
-    if {![regexp {^(.+)\.first_stage\$} $name -> wrapper]} {
-      continue
-    }
-    incr appended_syncs
-    if {[string first "$wrapper.q\$" $next] != 0} {
-      lappend sync_faults "chain $index goes on from the appended first stage $name elsewhere than to its second stage"
-    }
-  }
   set ends [expr {$west eq "" ? "between the ports" : "between lockup latches"}]
-  if {$appended > 0} {
-    append ends ", the last $appended appended"
-  }
   pass "chain $index: [llength $order] flops on $clock, $ends"
 }
 expect {[llength $chain_faults] == 0} "design: chains whole, west to east" [join $chain_faults {, }]
-set missing [expr {[dict size $flops] - [dict size $on_chain]}]
+set missing 0
+dict for {name inst} $flops {
+  if {![dict exists $on_chain $name]} {
+    incr missing
+  }
+}
 expect {$missing == 0} "design: every flop on a chain" "$missing off"
 expect {[llength $sync_faults] == 0} \
-  "design: [expr {[dict size $first_stages] + $appended_syncs}] synchronizers, none split or ended by a chain" \
+  "design: [dict size $first_stages] synchronizers, none split, started or ended by a chain" \
   [join $sync_faults {, }]
+
+# Spare flops are clocked by a functional clock and sit on no chain: D, SCD
+# and SCE tied, Q without loads, and no chain reaching them.
+set spare_faults {}
+set spare_clocks {}
+dict for {name cell} $spare_flops {
+  set inst [sta::sta_to_db_inst $cell]
+  set clocks [get_property [get_pins -of_objects $cell -filter "lib_pin_name==CLK"] clocks]
+  if {[llength $clocks] == 0} {
+    lappend spare_faults "$name unclocked"
+  }
+  foreach clock $clocks {
+    dict set spare_clocks [get_name $clock] 1
+  }
+  foreach pin {D SCD SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net == "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver == "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend spare_faults "$name/$pin not tied"
+    }
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net != "NULL" && ([llength [input_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+    lappend spare_faults "$name/Q has loads"
+  }
+  if {[dict exists $on_chain $name]} {
+    lappend spare_faults "$name on chain [dict get $on_chain $name]"
+  }
+}
+set spare_flop_count [dict size $spare_flops]
+expect {$spare_flop_count > 0 && [llength $spare_faults] == 0} \
+  "design: $spare_flop_count spare flops clocked[expr {[dict size $spare_clocks] > 0 ? " ([join [dict keys $spare_clocks] {, }])" : ""}] and on no chain" \
+  [expr {$spare_flop_count == 0 ? "no spare flop" : "[llength $spare_faults] faults, such as [join [lrange $spare_faults 0 2] {, }]"}]
 
 # Chains through the tiles enter tile 0 from scan_in and leave the last tile
 # to scan_out, each tile's scan_out joined to the next tile's scan_in.
