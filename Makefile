@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
-.PHONY: bist-faults check-floorplan-top own-checks
+.PHONY: bist-faults check-floorplan-tile check-floorplan-top own-checks
 .PHONY: all synth floorplan scan pdn gpl stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions pictures clean FORCE
@@ -305,7 +305,7 @@ test:
 # and the target fails if any did. SIGNOFF_ARGS passes more options to the
 # sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
-	check-floorplan-top
+	check-floorplan-tile check-floorplan-top
 SIGNOFF_LEVELS = qra_tile qra_top
 SIGNOFF_ARGS ?=
 
@@ -356,7 +356,11 @@ scan-shift:
 reset-xcheck:
 	$(CHECK_ENV) scripts/reset_xcheck.py
 
-# Floorplan and scan targets of the routed top level
+# Floorplan, scan and spare-cell targets of the routed levels
+check-floorplan-tile:
+	LEVEL=qra_tile BUILD=$(BUILD_ROOT)/qra_tile DEF=$(BUILD_ROOT)/qra_tile/10_final.def \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
 check-floorplan-top:
 	LEVEL=qra_top BUILD=$(BUILD_ROOT)/qra_top DEF=$(BUILD_ROOT)/qra_top/10_final.def \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
