@@ -91,7 +91,7 @@ set spare_roles {}
 foreach {role master count} $spare_plan {
   dict set spare_roles $role $master
 }
-set spare_tie_fanout 8
+set spare_tie_limit 8
 
 if {[catch {
   set level $::env(LEVEL)
@@ -559,7 +559,7 @@ if {[llength $tiles] > 0} {
 
 # spare clusters
 set clusters {}
-set spare_cells {}
+set spare_instances {}
 set strangers {}
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -571,14 +571,14 @@ foreach inst [$block getInsts] {
     lappend strangers $name
     continue
   }
-  dict set spare_cells $name [list $inst $cluster $role]
+  dict set spare_instances $name [list $inst $cluster $role]
   dict lappend clusters $cluster [list $role $index $inst]
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set cluster_count [dict size $clusters]
 expect {$cluster_count > 0 && [llength $strangers] == 0} \
-  [format "design: %d spare clusters of %d cells and %.0f um2" $cluster_count [dict size $spare_cells] $spare_area] \
+  [format "design: %d spare clusters of %d cells and %.0f um2" $cluster_count [dict size $spare_instances] $spare_area] \
   [expr {$cluster_count == 0 ? "no cluster" : "[llength $strangers] spare_ cells of no planned role, such as [join [lrange $strangers 0 2] {, }]"}]
 
 set wrong {}
@@ -606,10 +606,10 @@ dict for {cluster members} $clusters {
   }
 }
 expect {$cluster_count > 0 && [llength $wrong] == 0} "design: every spare cluster holds the planned cells" \
-  [expr {$cluster_count == 0 ? "no cluster" : "[llength $wrong] faults, such as [join [lrange $wrong 0 2] {, }]"}]
+  [expr {$cluster_count == 0 ? "no cluster" : "[llength $wrong] found, such as [join [lrange $wrong 0 2] {, }]"}]
 
 set loose {}
-dict for {name entry} $spare_cells {
+dict for {name entry} $spare_instances {
   if {[[lindex $entry 0] getPlacementStatus] ne "FIRM"} {
     lappend loose "$name [[lindex $entry 0] getPlacementStatus]"
   }
@@ -634,7 +634,7 @@ set worst_cluster ""
 if {$cluster_count > 0} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced] || [dict exists $spare_cells [$inst getName]] ||
+    if {[$master isBlock] || ![$inst isPlaced] || [dict exists $spare_instances [$inst getName]] ||
         [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} ||
         [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
       continue
@@ -668,7 +668,7 @@ if {$cluster_count > 0} {
 # flops' D, SCD and SCE low and RESET_B high, and the flops' CLK is left to
 # the clock check below.
 set untied {}
-dict for {name entry} $spare_cells {
+dict for {name entry} $spare_instances {
   lassign $entry inst cluster role
   if {$role in {tielo tiehi}} {
     continue
@@ -688,34 +688,34 @@ dict for {name entry} $spare_cells {
       continue
     }
     set tie [[$driver getInst] getName]
-    set tie_role [expr {[dict exists $spare_cells $tie] ? [lindex [dict get $spare_cells $tie] 2] : ""}]
-    if {$tie_role ni {tielo tiehi} || [lindex [dict get $spare_cells $tie] 1] ne $cluster} {
+    set tie_role [expr {[dict exists $spare_instances $tie] ? [lindex [dict get $spare_instances $tie] 2] : ""}]
+    if {$tie_role ni {tielo tiehi} || [lindex [dict get $spare_instances $tie] 1] ne $cluster} {
       lappend untied "$name/$pin on $tie"
     } elseif {$role eq "flop" && $tie_role ne [expr {$pin eq "RESET_B" ? "tiehi" : "tielo"}]} {
       lappend untied "$name/$pin on $tie"
     }
   }
 }
-dict for {name entry} $spare_cells {
+dict for {name entry} $spare_instances {
   lassign $entry inst cluster role
   if {$role ni {tielo tiehi}} {
     continue
   }
   set net [[$inst findITerm [expr {$role eq "tielo" ? "L_LO" : "L_HI"}]] getNet]
   set loads [expr {$net == "NULL" ? {} : [input_loads $net]}]
-  if {[llength $loads] > $spare_tie_fanout} {
+  if {[llength $loads] > $spare_tie_limit} {
     lappend untied "$name drives [llength $loads] inputs"
   }
   foreach iterm $loads {
     set load [[$iterm getInst] getName]
-    if {![dict exists $spare_cells $load] || [lindex [dict get $spare_cells $load] 1] ne $cluster} {
+    if {![dict exists $spare_instances $load] || [lindex [dict get $spare_instances $load] 1] ne $cluster} {
       lappend untied "$name drives $load"
     }
   }
 }
 expect {$cluster_count > 0 && [llength $untied] == 0} \
-  "design: every spare input on a tie cell of its cluster, at most $spare_tie_fanout to a tie cell" \
-  [expr {$cluster_count == 0 ? "no cluster" : "[llength $untied] faults, such as [join [lrange $untied 0 2] {, }]"}]
+  "design: every spare input on a tie cell of its cluster, at most $spare_tie_limit to a tie cell" \
+  [expr {$cluster_count == 0 ? "no cluster" : "[llength $untied] found, such as [join [lrange $untied 0 2] {, }]"}]
 
 # scan chains
 # Spare flops are kept apart from the functional ones, which the chains take.
@@ -724,7 +724,7 @@ set spare_flops {}
 set sta_cell {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[dict exists $spare_cells [$inst getName]]} {
+  if {[dict exists $spare_instances [$inst getName]]} {
     dict set spare_flops [$inst getName] $cell
   } elseif {![[$inst getMaster] isBlock]} {
     dict set flops [$inst getName] $inst
@@ -1001,6 +1001,9 @@ set spare_faults {}
 set spare_clocks {}
 dict for {name cell} $spare_flops {
   set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $on_chain $name]} {
+    lappend spare_faults "$name on chain [dict get $on_chain $name]"
+  }
   set clocks [get_property [get_pins -of_objects $cell -filter "lib_pin_name==CLK"] clocks]
   if {[llength $clocks] == 0} {
     lappend spare_faults "$name unclocked"
@@ -1019,14 +1022,11 @@ dict for {name cell} $spare_flops {
   if {$net != "NULL" && ([llength [input_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
     lappend spare_faults "$name/Q has loads"
   }
-  if {[dict exists $on_chain $name]} {
-    lappend spare_faults "$name on chain [dict get $on_chain $name]"
-  }
 }
 set spare_flop_count [dict size $spare_flops]
 expect {$spare_flop_count > 0 && [llength $spare_faults] == 0} \
   "design: $spare_flop_count spare flops clocked[expr {[dict size $spare_clocks] > 0 ? " ([join [dict keys $spare_clocks] {, }])" : ""}] and on no chain" \
-  [expr {$spare_flop_count == 0 ? "no spare flop" : "[llength $spare_faults] faults, such as [join [lrange $spare_faults 0 2] {, }]"}]
+  [expr {$spare_flop_count == 0 ? "no spare flop" : "[llength $spare_faults] found, such as [join [lrange $spare_faults 0 2] {, }]"}]
 
 # Chains through the tiles enter tile 0 from scan_in and leave the last tile
 # to scan_out, each tile's scan_out joined to the next tile's scan_in.
