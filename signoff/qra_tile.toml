@@ -119,3 +119,17 @@ build = "python3 tests/faults/drop_reset.py build/qra_tile/synth/qra_tile.v out_
 command = "make reset-xcheck"
 says = "reset_xcheck: FAIL tile netlist"
 needs = ["build/qra_tile/synth/qra_tile.v", "build/qra_top/synth/qra_top.v"]
+
+[[fault]]
+name = "check_floorplan_tile_cluster_removed"
+build = "python3 tests/faults/drop_cluster.py build/qra_tile/10_final.def 0"
+command = "make check-floorplan-tile"
+says = "FAIL design: largest distance from a standard cell to a spare cluster"
+needs = ["build/qra_tile/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_tile_spare_flop_on_chain"
+build = "python3 tests/faults/splice_scan.py build/qra_tile/10_final.def 'diagonal_sum_valid$_DFF_PN0_' spare_0_flop0"
+command = "make check-floorplan-tile"
+says = "spare_0_flop0 on chain"
+needs = ["build/qra_tile/10_final.def"]

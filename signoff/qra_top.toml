@@ -193,3 +193,17 @@ build = "python3 tests/faults/move_pin.py build/qra_top/10_final.def clk -2000"
 command = "make check-floorplan-top"
 says = "FAIL design: clk at the east corner of the north edge"
 needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_spare_input_open"
+build = "python3 tests/faults/open_pin.py build/qra_top/10_final.def spare_0_nand0 B"
+command = "make check-floorplan-top"
+says = "spare_0_nand0/B open"
+needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_compute_reset_sync_split"
+build = "python3 tests/faults/splice_scan.py build/qra_top/10_final.def 'u_ahb.u_compute_reset_sync.first_stage$_DFF_PN0_' 'u_ahb.irq_enable[0]$_DFFE_PN0P_'"
+command = "make check-floorplan-top"
+says = "chain 5 goes on from the first stage u_ahb.u_compute_reset_sync.first_stage"
+needs = ["build/qra_top/10_final.def"]
