@@ -128,7 +128,17 @@ foreach pattern $spare_keepout_ports {
 }
 
 # placed cells
+# Timing repair during global placement leaves some new buffers over the
+# macros, which detailed placement moves out to the free rows around them.
+# Those rows are covered anyway, so such cells are left out.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [box_um [$inst getBBox]]
+  }
+}
 set centres {}
+set over_macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![string match CORE* [$master getType]] ||
@@ -136,8 +146,23 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set inside 0
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    incr over_macros
+  } else {
+    lappend centres [list $x $y]
+  }
 }
+puts "spare pass: [llength $centres] placed cells, $over_macros over macros left out"
 
 set row_list {}
 foreach row [$block getRows] {

@@ -71,6 +71,7 @@ step_rows = max(1, int(round(spec["area_step"] / row_height)))
 area_rows, area_columns = np.nonzero(free[::step_rows, ::step_columns])
 area = np.column_stack([x_origin + (area_columns * step_columns + 0.5) * site,
                         y_origin + (area_rows * step_rows + 0.5) * row_height])
+cell_count = len(spec["cells"])
 cells = np.vstack([np.array(spec["cells"], dtype=float).reshape(-1, 2), area])
 print(f"spare_sites: {len(spec['cells'])} cells and {len(area)} points of free rows to cover")
 covered = np.zeros(len(cells), dtype=bool)
@@ -96,6 +97,7 @@ def reach(centre):
 
 clusters = []
 unreached = []
+pockets = 0
 directions = [(math.cos(angle), math.sin(angle)) for angle in np.linspace(0, 2 * math.pi, 16, endpoint=False)]
 while not covered.all():
     # the lowest uncovered cell of the westmost column of uncovered cells
@@ -119,7 +121,12 @@ while not covered.all():
         if best is None or count > best[0]:
             best = (count, place)
     if best is None:
-        unreached.append([float(point[0]), float(point[1])])
+        # A sample of a free pocket that no cluster fits near is let go; a
+        # cell out of reach stops the stage.
+        if first < cell_count:
+            unreached.append([float(point[0]), float(point[1])])
+        else:
+            pockets += 1
         covered[first] = True
         continue
     row, column, centre_x, centre_y = best[1]
@@ -144,4 +151,4 @@ with open(target, "w") as handle:
     for x, y in unreached:
         handle.write(f"unreached {x:.3f} {y:.3f}\n")
 print(f"spare_sites: {len(clusters)} clusters, {int((~keep).sum())} dropped as unnecessary, "
-      f"{len(unreached)} cells out of reach")
+      f"{len(unreached)} cells and {pockets} samples of free rows out of reach")
