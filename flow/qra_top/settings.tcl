@@ -198,8 +198,9 @@ set clock_trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 set clock_wire_layer Metal4
 
 # Mean latency from a tile's clk pin to its flops at the slow corner, which
-# the top's sinks are balanced against
-set tile_clock_latency 1.23
+# the top's sinks are balanced against. The tile with its spare clusters
+# reads 1.348 ns over 2,516 flops (1.23 ns before them).
+set tile_clock_latency 1.35
 
 # hold
 # The SRAMs' inputs need about 1 ns of hold at the slow corner. They get a
@@ -220,10 +221,11 @@ set layer_rc {
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
 }
-# Metal5 has no pin to reach, so it keeps only 5% for the router. With 15%
-# global routing left five edges in the gap between the SRAM columns one
-# track over, all on Metal5.
-set grt_layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.05}
+# The wires that cross the gap between the SRAM columns from channel to
+# channel crowd Metal2 and Metal5 there. Metal5 has no pin to reach, so it
+# keeps only 5% for the router, and Metal2 keeps half. With 0.55 and 0.15
+# global routing left one to five edges in the gap one track over.
+set grt_layer_adjustments {Metal2 0.50 Metal3 0.15 Metal4 0.15 Metal5 0.05}
 set grt_congestion_iterations 100
 
 # The global routes are the ones that detailed routing follows, so the clock
