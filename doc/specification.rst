@@ -463,10 +463,19 @@ flops (153 on ``clk`` and 38 on ``hclk``). The top's own logic grows from
 6,464 to about 7,550 cells, inside its limit of 13,000, and its
 utilization from 52.1% to 52.4%. Both outlines stay as fixed at RTL freeze.
 
-The interrupt of release 1.2 adds 10 flops and, as an ECO on the routed
-top, 115 cells and removes 15 (`Release 1.2 as a functional ECO`_). The
-top's own logic grows from 6,987 to 7,047 cells after layout, buffers
-aside, and its utilization from 52.4% to 52.5%.
+The interrupt adds 10 flops on ``hclk``. Release 1.2 made it as an ECO on
+the routed top, which added 115 cells and removed 15 (`Release 1.2's
+interrupt ECO`_), so the top's own logic grew from 6,987 to 7,047 cells
+after layout, buffers aside, and its utilization from 52.4% to 52.5%. From
+release 1.3 the interrupt is synthesized with the rest of the RTL, and the
+top's own logic comes to {{run27: top's own cells after layout, buffers
+aside}} cells.
+
+The spare clusters of release 1.3 (`Spare cells`_) take 19 cells and
+288.5 um2 each. With them the tile's utilization goes from 59.1% to
+{{run27: tile utilization}} and the top's from 52.5% to {{run27: top
+utilization}}. Both cell limits are far off, and both outlines stay as
+fixed at RTL freeze.
 
 RTL freeze
 ==========
@@ -480,12 +489,19 @@ margin. Any later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it in ``runs/``. From the freeze on, CI
 also holds both levels to 90% line and branch coverage.
 
+Release 1.1 changed the RTL to add the memory BIST. Release 1.2 changed it
+only through the interrupt ECO's patch, applied to a copy. Release 1.3
+applies that patch to ``qra_ahb`` and ``qra_top`` in ``rtl/``, with the
+interrupt ECO as its reason, and changes nothing else. The sources and
+benches on main equal the copies that release 1.2 built (run 26).
+
 The tile's outline is fixed at a core of 480.96 x 963.90 um (1,002 sites by
 255 rows) and a die of 490.56 x 971.46 um. It was sized from the synthesized
 area of 216,032 um2, plus 14.5 um2 for each of the 2,482 flops that become
 scan flops (36,000 um2), plus 10% for the clock tree and hold cells, at 60%:
 (216,032 + 36,000) x 1.1 / 0.60 = 462,000 um2, at a height of twice the
-width. The routed tile fills 59.1% of it (273,900 um2 of cells).
+width. Up to release 1.2 the routed tile filled 59.1% of it (273,900 um2 of
+cells).
 
 The top's outline is fixed at a core of 4,055.04 x 1,625.40 um and a die of
 4,074.24 x 1,640.52 um, 2.5 times as wide as tall. It holds the eight SRAMs
@@ -514,7 +530,8 @@ Top
   West of tile 0 the eight SRAMs stand in two columns of four, mirrored in
   pairs so that their pins face shared channels toward the feeder. The factor
   and prior ports are on the west edge, AHB-Lite and test ports on the south
-  edge, and ``clk`` with ``rst_n`` on the north edge at the east corner. The
+  edge, and ``clk`` with ``rst_n`` on the north edge at the east corner.
+  ``irq`` follows the last AHB-Lite pin at the pin pitch. The
   FIFOs sit at the west edge, and the AHB slave and synchronizers at the
   south edge near the west. The return path runs along the north strip in
   three register stages, each held in an exclusive placement region. The
@@ -535,7 +552,11 @@ Top
   way. Each compare unit is held in a band one row tall along its SRAM's
   pin edge, beside the capture register that it reads.
 
-Both outlines are fixed at RTL freeze from the measured cell areas.
+Both outlines are fixed at RTL freeze from the measured cell areas. Every
+pin of both levels stands on the layer and at the place that release 1.2's
+abstracts give it, which ``scripts/compare_pins.py`` checks rectangle by
+rectangle against release 1.2's LEF. From release 1.3 both levels also hold
+fixed clusters of spare cells (`Spare cells`_).
 
 Clocking
 ========
@@ -562,7 +583,10 @@ memory BIST of release 1.1 (run 22) the tile pins arrive at 1.60 to 1.62 ns,
 the mean tile flop at 2.84 ns, and every top flop and SRAM clock pin,
 ``A_BIST_CLK`` included, within -0.05 to +0.01 ns of it, with an insertion
 of 3.16 ns and a skew of 0.20 ns. The controller's gated clock is one group
-of the trunk, like the groups of the top's own flops.
+of the trunk, like the groups of the top's own flops. In release 1.3 the
+spare flops are sinks like any other flop (run 27): the tile pins arrive at
+{{run27: tile clock pin arrival, slow}}, with an insertion of {{run27: clk
+insertion}} and a skew of {{run27: clk skew}}.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer
@@ -599,7 +623,9 @@ Tile clock tree
   pins of the 21 ``out_*`` flops clocks them after every ``in_*`` flop. On the
   routed tile the latency from the ``clk`` pin is 1.18 to 1.35 ns at the slow
   corner, ``in_*`` flops at 1.20 to 1.22 ns and ``out_*`` flops at 1.31 to
-  1.35 ns (0.50 to 0.52 ns and 0.56 to 0.57 ns at the fast corner).
+  1.35 ns (0.50 to 0.52 ns and 0.56 to 0.57 ns at the fast corner). With
+  the spare flops of release 1.3 among the sinks it is {{run27: tile latency
+  range, slow}}.
 
 Scan ports of the tile
   The lockup latch takes 0.42 ns from its enable with derate. ``scan_in`` may
@@ -627,7 +653,8 @@ Scan and test
 =============
 
 Scan is full, with mux-D flops (``sg13g2_sdfrbpq_1``) swapped in after the
-floorplan and stitched by location after the first global placement. Each tile
+floorplan and stitched by location after global placement and the spare
+clusters. Each tile
 has four chains from its west edge to its east edge, each with a lockup latch
 (``qra_lockup``) at both ends, so the row of tiles forms four chains, on
 ``scan_in[3:0]`` and ``scan_out[3:0]`` of the top. The top's own flops form two
@@ -655,8 +682,7 @@ in between. What it sees depends on the stage of the build:
 view                            ``scan_in[3:0]`` chains       ``scan_in[5:4]`` chains
 ==============================  ============================  ======================
 RTL, synthesized netlist        lockup latches only, 0        open, output tied low
-final netlist                   lockup latches only, 0        1,761 and 107 flops
-ECO level's final netlist       lockup latches only, 0        1,761 and 117 flops
+final netlist                   lockup latches only, 0        1,761 and 117 flops
 ==============================  ============================  ======================
 
 The tile chains read 0 at the top in every view because the tiles are
@@ -666,6 +692,22 @@ is high, and a chain with flops must not follow ``scan_in`` at all. A tile
 chain that reads constant, a pattern that comes back inverted or on another
 chain, or one of the top's chains open while the other is stitched fails the
 run. The flush looks for the pattern up to 2,048 cycles deep.
+
+The stitch keeps the two flops of every synchronizer together, the second
+stage right behind the first, and never starts a chain at one. It finds them
+in two ways. Every ``qra_sync`` instance is found by its ``first_stage`` and
+``q`` flops, whatever drives it, and any other flop that feeds only the D pin
+of a second stage and samples another clock or a constant is taken as a first
+stage. The first way covers the interrupt's compute-reset synchronizer, whose
+input is an ``hclk`` register that ``rst_n`` sets asynchronously, so that it
+looks like any other pair of ``hclk`` flops. It also moves the start of chain
+4, which in releases 1.1 and 1.2 began at the first stage of the
+``mbist_start`` synchronizer (``u_mbist.u_pin_sync.first_stage``). The
+floorplan check finds the synchronizers by the wrapper in the same way.
+
+Spare flops are on no chain. The scan swap, the stitch and the ``scan_en``
+tree skip every ``spare_`` instance, so every chain has its length of
+release 1.2.
 
 Memory BIST
 ===========
@@ -1003,84 +1045,221 @@ Crossings
   copy of the compute reset, asserted asynchronously by ``rst_n``, read as
   a level through a two-flop synchronizer on ``hclk``. The sign-off's
   crossing search sees both ends on ``hclk`` and reports no crossing there,
-  so the synchronizer is checked by the bench's reset cases.
+  so the synchronizer is checked by the bench's reset cases, and the stitch
+  and the floorplan check keep its two stages together by the wrapper (see
+  `Scan and test`_).
 
-Release 1.2 as a functional ECO
-===============================
+Spare cells
+===========
 
-Release 1.1 was signed off and handed over when the interrupt was asked
-for, so release 1.2 makes it as a functional ECO on release 1.1's routed top
-instead of a rebuild. The RTL, benches, constraints and layout scripts of
-release 1.1 stay as they are, so that ``make`` still rebuilds its database
-byte for byte, and the tile does not change at all. The change is a third
-level, ``qra_top_interrupt``, with its own sign-off configuration under the
-same limits as the top.
+From release 1.3 both levels carry spare cells, so that a later fix can be
+made in metal alone while every cell of the signed-off layout stays where it
+is. The spares stand in clusters. A cluster is one block of 55 sites by 3
+rows (26.4 x 11.3 um), placed as a whole and fixed, and holds these 19
+cells of the kit, 288.5 um2 in all:
 
-What changes
-  ``eco/interrupt/`` holds the RTL patch (the slave and the top's new port),
-  the bench patch, the constraint lines for ``irq`` and the database
-  scripts. ``make eco-interrupt`` applies both patches to a copy of the
-  sources under ``build/qra_top_interrupt/src``, synthesizes the copy, and
-  runs the scripts on the base top's final database:
+=========================  =====  =====  ======================================
+cell                       role   count  connections
+=========================  =====  =====  ======================================
+``sg13g2_inv_2``           inv    2      input tied low, output open
+``sg13g2_nand2_1``         nand   2      inputs tied low, output open
+``sg13g2_nor2_1``          nor    2      inputs tied low, output open
+``sg13g2_a21oi_1``         aoi    1      inputs tied low, output open
+``sg13g2_o21ai_1``         oai    1      inputs tied low, output open
+``sg13g2_mux2_1``          mux    1      inputs tied low, output open
+``sg13g2_xor2_1``          xor    1      inputs tied low, output open
+``sg13g2_buf_4``           buf    1      input tied low, output open
+``sg13g2_dlygate4sd3_1``   delay  1      input tied low, output open
+``sg13g2_sdfrbpq_1``       flop   2      ``CLK`` on a clock port's net, ``D``,
+                                         ``SCD`` and ``SCE`` tied low,
+                                         ``RESET_B`` tied high, ``Q`` open
+``sg13g2_tielo``           tielo  4      8, 8, 8 and 5 of the 29 low inputs
+``sg13g2_tiehi``           tiehi  1      both ``RESET_B`` pins
+=========================  =====  =====  ======================================
 
-  1. The cones are found from the patched netlist. A register that the
-     released netlist lacks is new (exactly 10, or the script stops), and a
-     register or output whose cone reads a new register is changed: here
-     ``ahb_hrdata[2:0]`` and ``irq``. Synthesis restructures unchanged logic
-     from run to run, so cones are not compared gate by gate; the sign-off's
-     equivalence check proves the rest unchanged.
-  2. The cones are copied into the database down to registers and ports.
-     Registers keep their names; gates and nets are new and carry an
-     ``eco_irq_`` prefix. A port is tapped behind its input buffer, and the
-     reset synchronizer's bypass mux, which the database already holds, is
-     used as it is. Each changed AHB output keeps its output buffer, which
-     now takes the new cone, and ``irq`` gets a buffer like the other AHB
-     outputs.
-  3. Where the new loads would push a net over Liberty's fanout limit of 8,
-     they move to a buffer of their own (five such buffers, on three
-     ``data_index`` bits and the ``hresetn`` net of the slave).
-  4. The ``hclk`` tree has a 16x root buffer, two 16x branch buffers and 14
-     leaf buffers (8x) of 7 or 8 flops each, so no leaf has room. The new
-     flops get two leaf buffers of their own, 5 flops each, one on each
-     branch net, which had 7 loads each. The new leaves thus sit as deep in
-     the tree as the old ones.
-  5. The new flops are mux-D scan flops, stitched into the ``hclk`` chain
-     just ahead of its output buffer in nearest-neighbour order, each taking
-     the scan enable from a nearby net of the enable tree with a free load.
-  6. Gates left without loads are swept until none is left: the 13 gates of
-     the replaced read-data cones and the two tie cells that have driven
-     nothing since release 1.0.
-  7. The ``irq`` pin is placed by query one pin pitch (1.92 um) east of the
-     last AHB pin, on Metal4 with the same shape, between the AHB group and
-     the ``mbist_`` pins.
-  8. Fill is taken out only in a window 20 um around the new cells, every
-     other cell is locked, and the legalizer places the new cells beside the
-     slave. Fill goes back into the window and into the swept cells' sites.
-  9. Every net whose pins changed loses its wires and is routed again, the
-     rest keep theirs. Timing is then read on the extracted layout, and the
-     repair may change only the new cells and their nets. Antennas are
-     checked last.
+The gates cover small logic changes, the ``buf_4`` a longer wire or a
+larger load, and the delay cell, 0.54 to 0.71 ns, a hold fix (see `Using a
+spare`_). The flops are the scan flop with reset that the flow uses
+everywhere else.
 
-What [frozen] keeps
-  The ECO's configuration compares the final layout with release 1.1's
-  routed top (its DEF) and keeps placement, outline, pins and the clock
-  tree. It lists as exceptions, with the reason, exactly the 15 removed
-  cells, the ``irq`` pin, and the 10 new flops and 2 leaf buffers of the
-  clock tree. Its targets are goals on the frozen figures: no cell moved,
-  exactly 15 cells removed, and at most 200 added.
+Names
+  The cells are named ``spare_<k>_<role><i>``, with k the cluster and i
+  counting from 0 within the role, for example ``spare_7_nand1`` or
+  ``spare_7_flop0``. The tie nets are ``spare_<k>_low0`` to
+  ``spare_<k>_low3`` and ``spare_<k>_high0``. The flow steps and the checks
+  find the spares by the prefix ``spare_``.
+
+Connections
+  Every input of a cluster sits on a tie cell of its own cluster, at most 8
+  to a tie cell, so a change in metal takes a gate into use by cutting one
+  tie connection for each input. The gates, the tie cells and the tie nets
+  are marked not to be touched, so repair and the sweep of unloaded cells
+  leave them alone. The flops are not marked, because the clock tree
+  builder has to connect their clock pins.
+
+Clocking
+  A spare flop's clock pin is joined to the net of a clock port when the
+  cluster is made. Every later stage, the early sign-off in CI included,
+  therefore sees a clocked flop, the tree builder takes it as a sink within
+  the fanout limit, and a change in metal finds it already at the tree's
+  arrival. In the tile both flops are on ``clk``. At the top the first flop
+  takes the clock of most of the flops within 250 um of the cluster, and
+  the second takes the other clock when flops of it are within reach too,
+  and otherwise the same clock. The ``hclk`` flops are those of the AHB
+  slave, so only clusters near it have some within reach. In release 1.3 {{run27: top clusters with an
+  hclk flop}} clusters have one ``hclk`` flop each. The spare flops' outputs
+  are open, so they start no timed path, but they count in the insertion,
+  the skew and the tile latency like every other sink.
+
+Scan
+  Spare flops are on no chain (`Scan and test`_). A change that uses one
+  and wants it scanned stitches it into a chain in metal, and that chain
+  then grows by one flop.
+
+Placement
+---------
+
+The rule is a distance: every placed standard cell has its centre within
+150 um in the tile, or 250 um at the top, of the centre of a cluster,
+measured in a straight line. The stage ``4_1_spare`` (``flow/spare_cells.tcl``
+with ``flow/spare_sites.py``) places the clusters after global placement and
+before the scan stitch, over the placed cells. It aims 10 um inside the
+rule, at 140 and 240 um, because the clock tree and the repairs later add
+cells where the pass cannot see them.
+
+1. Sites are blocked for clusters under macros with 10 um of clearance,
+   under fixed cells, blockages and placement regions, and in the tile in a
+   box 10 um around the ``in_*`` pins and the cells on their nets, and
+   another around the ``out_*`` pins. A cluster there would lengthen the
+   abutted paths between tiles.
+2. The pass takes the lowest uncovered cell in the westmost column of
+   uncovered cells, the columns being as wide as the reach. It tries as a
+   cluster centre the cell itself, the mean of the uncovered cells within
+   reach, and 16 points on each of two circles around the cell, at 0.35
+   and 0.7 of the reach. Each candidate moves to the nearest free block of
+   55 sites by 3 rows, and the one that covers the most uncovered cells,
+   while still reaching the first, is taken. No other cluster comes within
+   4 sites or one row of it.
+3. Step 2 repeats until every cell is covered. Clusters whose cells all
+   lie within reach of other clusters are then dropped, those that reach
+   the fewest cells first.
+4. A cell that no free block reaches stops the stage with an error, and so
+   does a pass that places no cluster.
+
+The clusters are then fixed, and detailed placement legalizes the other
+cells around them. The count comes out of the pass. The plan expected 15 to
+20 clusters in the tile and 20 to 25 at the top, where the north strip
+alone needs one about every 450 um along its 3 mm. Release 1.3 has these
+(run 27):
+
+========  ==========================  ===========================  =============================  ===================================
+level     clusters                    cells                        area (um2)                     largest distance (um)
+========  ==========================  ===========================  =============================  ===================================
+tile      {{run27: tile clusters}}    {{run27: tile spare cells}}  {{run27: tile spare area}}     {{run27: tile largest distance}}
+top       {{run27: top clusters}}     {{run27: top spare cells}}   {{run27: top spare area}}      {{run27: top largest distance}}
+========  ==========================  ===========================  =============================  ===================================
+
+Checks
+------
+
+The floorplan check holds the layout to this section: the contents of every
+cluster, every spare cell fixed, the largest distance from a standard cell
+to the nearest cluster against 150 and 250 um, every spare input on a tie
+cell with at most 8 on each, every spare flop clocked and on no chain, and
+every synchronizer kept whole by its wrapper. It runs on the tile placed
+through the stitch in CI (``make check-floorplan``), and on the routed tile
+and top in ``make signoff`` (``make check-floorplan-tile`` and ``make
+check-floorplan-top``). Its planted faults are a deleted cluster, a spare
+input left open, a spare flop put on a chain and the compute-reset
+synchronizer split by another flop. The scan shift simulation holds the
+chains to the lengths of release 1.2.
+
+Using a spare
+-------------
+
+A change in metal uses a spare gate by cutting the tie connection of each
+input that it needs and wiring the inputs and the open output to the logic
+that it changes, in the routing layers and vias only. A spare flop is used
+in the same way. Its clock is already there, its ``RESET_B`` can be moved
+from the ``tiehi`` to a reset net, and it is stitched into a chain if it
+must be scanned.
+
+The design review's case for the delay cell is a bank's write enable
+gated with a new term through a spare flop (clock to output 0.27 to 0.44
+ns) and a ``nand2_1``. That path holds for about 0.5 ns against the SRAM's
+0.85 to 1.0 ns at the slow corner, and the cluster's ``dlygate4sd3_1``
+brings it to about 1.0 to 1.2 ns. The ``buf_4`` alone would add only about
+0.15 ns, and hold repair would add cells.
+
+A spare cannot fix:
+
+- logic that needs a cell kind or a drive that the cluster does not hold,
+  such as a flop with set or a driver stronger than ``buf_4``,
+- a change farther than the reach from every cluster, or one that needs
+  more cells than the clusters within reach hold,
+- setup on a long path that needs resizing or new buffers, because every
+  existing cell stays as it is placed and sized,
+- a new clock domain or a new clock gate, since the cluster holds no clock
+  gate and its flops are on ``clk`` or ``hclk``,
+- a hold shortfall of more than one delay cell for each cluster within
+  reach,
+- a new port or pin, because the pins and the abstract are fixed,
+- a change in one tile alone, because the six tiles are one layout.
+
+Such a change needs a new spin of the base layers, as release 1.3 is.
+Release 1.4 is planned as a change in metal on release 1.3's layout, and
+its sign-off configuration will hold the base layers frozen.
+
+Release 1.2's interrupt ECO
+===========================
+
+Release 1.1 had been signed off and handed over when the interrupt was
+asked for, so release 1.2 made it as a functional ECO on release 1.1's
+routed top rather than a rebuild. Release 1.3 folds the change into the RTL
+and rebuilds both levels, and the ECO's files, its level and its make
+targets have left main. Release 1.2 is still built from its commit
+(``git checkout e03bfe6 && make signoff``). This section records how the
+ECO was made.
+
+What changed
+  The RTL and bench changes were patches in ``eco/interrupt/``, applied to
+  a copy of the sources under the build folder. The ECO was a third level,
+  ``qra_top_interrupt``, with its own sign-off configuration under the
+  top's limits. Its script found the changed cones in the patched netlist
+  (exactly 10 new registers, and ``ahb_hrdata[2:0]`` and ``irq`` changed)
+  and copied them whole, down to registers and ports, into release 1.1's
+  final database, with new gates and nets named ``eco_irq_``. Five buffers
+  kept the new loads within Liberty's fanout limit of 8. The ``hclk`` tree's
+  14 leaves already drove 7 or 8 flops each, so the new flops got two leaf
+  buffers of their own, 5 flops each, one on each branch net. The flops
+  were stitched at the end of the ``hclk`` chain, the gates left without
+  loads were swept (the 13 gates of the replaced read-data cones and two
+  tie cells that had driven nothing since release 1.0), and the ``irq`` pin
+  was placed one pin pitch (1.92 um) east of the last AHB pin. Fill was
+  taken out only in a window 20 um around the new cells, which the
+  legalizer placed beside the slave, and only nets whose pins changed were
+  routed again. The repair could change only the new cells and their nets.
+
+What [frozen] kept
+  The ECO's configuration compared the final layout with release 1.1's
+  routed top and kept placement, outline, pins and the clock tree. It
+  listed as exceptions, with the reason, exactly the 15 removed cells, the
+  ``irq`` pin, and the 10 new flops and 2 leaf buffers of the clock tree.
+  Its targets were goals on the frozen figures: no cell moved, exactly 15
+  cells removed, and at most 200 added.
 
 The trial
   The targets were set from a trial of the script on the rebuilt database
   (run 23 in ``runs/``). Two faults of the trial changed the script before
   its targets were fixed. It stitched the new flops after the repeaters
   that carry the ``hclk`` chain to ``scan_out[5]``, 3.2 mm east, so the
-  last new flop drove that wire alone and broke its capacitance limit; the
+  last new flop drove that wire alone and broke its capacitance limit. The
   repair buffered it, and with its usual 10% margin also buffered a memory
-  BIST bus net that met its limit. And it put an unrelated flop between
-  the two stages of the new synchronizer, which the floorplan check fails.
-  The script now stitches the new flops after the chain's last flop, ahead
-  of the repeaters, keeps the synchronizer's stages and the previous sample
-  in a row, and repairs without margin:
+  BIST bus net that met its limit. It also put an unrelated flop between
+  the two stages of the new synchronizer, which the floorplan check failed.
+  The script then stitched the new flops after the chain's last flop, ahead
+  of the repeaters, kept the synchronizer's stages and the previous sample
+  in a row, and repaired without margin:
 
   =============================  ======  ======  ============================
   figure                         trial   script  what
@@ -1104,12 +1283,11 @@ The trial
 
   The plan estimated 100 to 150 new cells. The copied cones include the
   refusal condition of a START (the size checks) and the address decode,
-  which the released logic also holds, because the cones are copied whole
+  which the released logic also held, because the cones were copied whole
   down to registers.
 
-  The router also moves short pieces of unchanged nets near the new cells
+  The router also moved short pieces of unchanged nets near the new cells
   to make way (60 nets with the same pins were rewired, the four ``hclk``
-  leaf nets beside the slave among them) and drops stray patches elsewhere.
-  Their cells and pins are unchanged, and marking them as not to be touched
-  made no difference. The ``hclk`` skew at the flops went from 0.005 to
-  0.017 ns.
+  leaf nets beside the slave among them). Their cells and pins were
+  unchanged, and marking them as not to be touched made no difference. The
+  ``hclk`` skew at the flops went from 0.005 to 0.017 ns.
