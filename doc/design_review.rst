@@ -301,3 +301,72 @@ and equivalence checks.
        ``hclk`` chain of 117 flops in the plan and the specification.
      - the scan shift simulation of the ECO level (117 flops on chain 5)
        and the floorplan check of its routed top
+
+Release 1.3: spare cells
+========================
+
+The plan for the next spin, with the interrupt in the RTL and spare clusters
+in both levels, was reviewed in the same way before the flow was changed,
+against the requirements, the whole plan and the sign-off's description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Clusters only in the three return-path regions of the north strip
+       leave tile 1's clock tap 714 um and tile 4's 730 um from the nearest
+       one, and the ``scan_out`` buffers on the south edge about 1,320 um,
+       against a limit of 250 um. In the tile, clusters found from placement
+       regions before global placement find nothing, since the tile has no
+       regions or macros.
+     - serious
+     - A pass after global placement covers the placed cells, adding a
+       cluster wherever a cell is farther than the limit from every cluster
+       so far (straight line, between centres), and fixes them. The count
+       comes out of the pass.
+     - the floorplan check's largest cell-to-cluster distance on the routed
+       tile and top (run 27); the pass itself, which stops on a cell that no
+       cluster reaches
+   * - Spare flops left unclocked until the clock tree fail ``constrained``
+       in the early sign-off of the tile, which CI runs after the stitch.
+       The stitch takes them into its pools, so the tile's chains grow to
+       628 and 629 flops and the top's chain 4 takes every spare flop, and
+       the ``scan_en`` tree undoes their tied scan enables. The scan shift
+       simulation's fixed lengths then fail.
+     - serious
+     - Each spare flop's clock pin is joined to its clock net when the
+       cluster is made, so the tree builder takes it as a sink within the
+       fanout limit. The scan swap, the stitch's pools and the ``scan_en``
+       tree skip every ``spare_`` instance.
+     - the early sign-off in CI (``make early``, tile at the stitch); the
+       scan shift simulation with release 1.2's chain lengths (run 27); the
+       floorplan check's items for spare flops clocked and on no chain; the
+       trial on release 1.2's placed tile (run 26), where ``constrained``
+       found every spare flop clocked once the open clock pins were fixed
+   * - Once the interrupt is in the RTL, nothing keeps its compute-reset
+       synchronizer whole. It samples an ``hclk`` register that ``rst_n``
+       sets asynchronously, so the stitch and the floorplan check, which
+       look only for inputs from another clock or a pin, do not see it as a
+       synchronizer, and a stitch that puts another flop between its two
+       stages passes every check.
+     - minor
+     - Synchronizers are found by their wrapper (``first_stage`` followed by
+       ``q``) in the stitch and in the floorplan check, whatever drives them.
+       A chain never starts at one, which also moves chain 4's start off the
+       ``mbist_start`` synchronizer's first stage.
+     - the floorplan check's synchronizer item, with a planted split of the
+       compute-reset synchronizer as its fault; the stitch, which keeps
+       every ``qra_sync`` whole
+   * - No cluster cell can fix hold in metal at an SRAM input. A later change
+       that gates a bank's write enable through a spare flop and a
+       ``nand2_1`` has about 0.5 ns of hold path against the SRAM's 0.85 to
+       1.0 ns at the slow corner. The ``buf_4`` adds about 0.15 ns, and hold
+       repair would add cells, which a change in metal cannot.
+     - minor
+     - One ``dlygate4sd3_1`` (0.54 to 0.71 ns) in every cluster.
+     - the floorplan check's cluster contents item (a delay cell in each
+       cluster); its use comes with release 1.4's change in metal
