@@ -27,6 +27,10 @@ south    Metal4     x 3,906 to 3,916  ``scan_out[5:0]``
 north    Metal4     x 3,951 to 3,953  ``rst_n``, ``clk``
 =======  =========  ================  =================================================
 
+The outline and every pin, layer and rectangle, are those of release 1.2's
+abstract, so a chip floorplan made for release 1.2 takes release 1.3
+unchanged.
+
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block,
 so the chip routes over it on TopMetal2 only. The block's own TopMetal1
 carries nothing but its supply pins.
@@ -43,40 +47,39 @@ joins the tiles in the same way.
 
 The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
 tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
-ideal supplies at its own pins (the tile in run 11, the top of release 1.2
-in run 25):
+ideal supplies at its own pins (run 27):
 
-=========  ===========  ==========  ======
-level      worst rail   drop        share
-=========  ===========  ==========  ======
-qra_tile   ``VDD``      1.50 mV     2.0%
-qra_top    ``VDD``      1.46 mV     1.0%
-=========  ===========  ==========  ======
+=========  =================================  ===============================  ======
+level      worst rail                         drop                             share
+=========  =================================  ===============================  ======
+qra_tile   {{run27: tile worst rail}}         {{run27: tile static drop}}      2.0%
+qra_top    {{run27: top worst rail}}          {{run27: top static drop}}       1.0%
+=========  =================================  ===============================  ======
 
-At a tile cell the two drops add, to at most 3.0 mV (0.25%). Measured
-against the whole 3%, that leaves 33.0 mV (2.75%) for the chip grid from
-the pads to the block's TopMetal1 pins. On the planned shares the block
-takes all of the 3%, so a chip that books its own grid against the same 3%
+At a tile cell the two drops add, to at most {{run27: tile and top drop
+added}}. Measured against the whole 3%, that leaves {{run27: 36 mV less the
+added drop}} for the chip grid from the pads to the block's TopMetal1 pins.
+On the planned shares the block takes all of the 3%, so a chip that books its own grid against the same 3%
 should book the measured figures and not the shares.
 
 During a memory test all eight SRAMs are accessed in every cycle, some
 eight times their load in an update. The sign-off's power and drop checks
 take one activity, the bench's workload run, so the test's figures come
-from the same two checks run once more, by us and outside the sign-off, with the
-test as the workload (``make power-bist``, the first test of run ``sizes``,
-154 to 195 us). The update's row is the sign-off's figure and the test's row
-is our own. Both count each tile at the 17.05 mW of its own workload run, although the tiles
-are idle during a test, so the test's figures are on the high side. Both
-are at the typical corner. The update's row is run 25's, on the top of
-release 1.2; the test's row was measured on release 1.1's top (run 22) and
-not again on the ECO level, whose 115 new cells stand idle during a test:
+from the same two checks run once more, by us and outside the sign-off, with
+the test as the workload (``make power-bist``, the first test of run
+``sizes``, 154 to 195 us, which ``make signoff`` runs on the top it
+builds). The update's row is the sign-off's figure and the test's row is
+our own. Both count each tile at the {{run27: tile workload power}} of its
+own workload run, although the tiles are idle during a test, so the test's
+figures are on the high side. Both are at the typical corner, on the top of
+release 1.3 (run 27):
 
-==================  ==========  ===========  ======================
-activity            power       SRAMs        worst static drop
-==================  ==========  ===========  ======================
-update (workload)   123.2 mW    3.0 mW       1.46 mV (0.122%), VDD
-memory test         149.4 mW    28.2 mW      1.39 mV (0.116%), VSS
-==================  ==========  ===========  ======================
+=================  ================================  =================================  ===============================
+activity           power                             SRAMs                              worst static drop
+=================  ================================  =================================  ===============================
+update (workload)  {{run27: top workload power}}     {{run27: SRAM workload power}}     {{run27: top workload drop}}
+memory test        {{run27: top memory test power}}  {{run27: SRAM memory test power}}  {{run27: top memory test drop}}
+=================  ================================  =================================  ===============================
 
 
 Clocks
@@ -90,30 +93,31 @@ The port budgets count from the mean clock arrival at the block's port
 registers, not from its clock pins. That arrival is what the chip should
 give its own registers that talk to the block:
 
-=======  ======  ==========  ==========  =========
-clock    corner  mean        insertion   skew
-=======  ======  ==========  ==========  =========
-clk      slow    2.82 ns     3.16 ns     0.20 ns
-clk      typ     1.81 ns
-clk      fast    1.24 ns
-hclk     slow    0.46 ns     0.50 ns     0.02 ns
-hclk     typ     0.29 ns
-hclk     fast    0.20 ns
-=======  ======  ==========  ==========  =========
+=====  ======  ==========================  =========================  ====================
+clock  corner  mean                        insertion                  skew
+=====  ======  ==========================  =========================  ====================
+clk    slow    {{run27: clk mean, slow}}   {{run27: clk insertion}}   {{run27: clk skew}}
+clk    typ     {{run27: clk mean, typ}}
+clk    fast    {{run27: clk mean, fast}}
+hclk   slow    {{run27: hclk mean, slow}}  {{run27: hclk insertion}}  {{run27: hclk skew}}
+hclk   typ     {{run27: hclk mean, typ}}
+hclk   fast    {{run27: hclk mean, fast}}
+=====  ======  ==========================  =========================  ====================
 
-The mean arrivals are those of run 25. Insertion and skew are measured from
-the ``clk`` pin to every flop and SRAM clock pin of the block, tiles and the
-SRAMs' ``A_BIST_CLK`` included (run 25, the 4.6 ns and 0.7 ns targets). The
-chip therefore delivers ``clk`` to the block's pin about 2.8 ns ahead of its
+The figures are those of run 27. Insertion and skew are measured from the
+``clk`` pin to every flop and SRAM clock pin of the block, tiles, spare
+flops and the SRAMs' ``A_BIST_CLK`` included (the 4.6 ns and 0.7 ns
+targets). The chip therefore delivers ``clk`` to the block's pin about
+{{run27: clk mean, slow}} ahead of its
 own registers on the factor and prior ports at the slow corner, for example
 by treating the pin as a clock sink with the insertion that the Liberty
 views give (``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk``). ``hclk`` needs the same at 0.46 ns.
+``clk``). ``hclk`` needs the same at {{run27: hclk mean, slow}}.
 
 If the chip instead clocks the block's pin at the same time as its own
 registers, the block's insertion is taken from the chip. The figures that
 follow are those of release 1.0 (run 19), whose mean ``clk`` arrival was
-0.11 ns earlier. ``prior_data``
+0.11 ns earlier than release 1.2's. ``prior_data``
 then leaves the chip 1.7 ns at the slow corner rather than 3.4 ns, and every
 ``clk`` input must be held for up to 2.0 ns after the pin's edge at the slow
 corner and 0.9 ns at the fast one, against the 0.1 ns that the budgets ask.
@@ -141,7 +145,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are tied low in functional use. In scan shift
 both are high, both clocks run at 25 MHz, and every clock gate is open. The
-block has six mux-D chains (run 25):
+block has six mux-D chains, of the same lengths as in release 1.2:
 
 =====  ===============================  =====  ======  ==========================
 chain  ports                            clock  length  contents
@@ -159,6 +163,10 @@ Chains 0 to 3 leave each tile through a lockup latch that is open while
 ``clk`` is low, so ``scan_out[3:0]`` change after the falling edge and must
 be strobed late in the cycle. ``scan_out[5:4]`` change after the rising
 edge.
+
+The spare flops (see `Spare cells`_) are on no chain. Their data is tied
+low and their outputs drive nothing, so the chip's test patterns can
+ignore them.
 
 SRAM test
 ---------
@@ -232,13 +240,27 @@ running update or test without DONE. ``hresetn`` clears both registers, so
 firmware enables the interrupt again after it. The registers and every case
 in which requests meet are in the interface description.
 
+Spare cells
+===========
+
+From release 1.3 every tile and the top hold clusters of spare cells, so
+that a later fix can change only the metal and via layers (specification,
+"Spare cells"). A cluster holds 19 cells, two scan flops among them, with
+every input on a tie cell of the cluster and every output open. Their
+instances are named ``spare_<k>_<role><i>`` and appear in the netlist like
+any other cell. The chip needs to do nothing for them. The spare flops are
+sinks of the block's clock trees and are counted in the clock figures
+above, and apart from their clock load the clusters draw only leakage. A
+later release that uses spares keeps the outline, the pins and the
+abstract, and hands over a new GDS, netlist, timing views and parasitics.
+
 Fill
 ====
 
 The GDS holds filler cells but no metal or active fill, so the chip must add
-fill over the block at assembly. Without it the top reads Activ 31%, Metal1
-21%, Metal2 to Metal5 6 to 12% and TopMetal1 20%, and the block draws no
-TopMetal2.
+fill over the block at assembly. Without it the top of release 1.0 read
+Activ 31%, Metal1 21%, Metal2 to Metal5 6 to 12% and TopMetal1 20% (run
+10), and the block draws no TopMetal2.
 
 Over the block the chip's fill must meet these density rules of the kit
 (SG13G2 Layout Rules, Rev. 0.4, sections 5.6 to 5.26):
@@ -268,8 +290,8 @@ window of the top above 25%.
 That fill costs the block the setup slack below, at the slow corner, and
 moves hold by at most 17 ps. The tile's figures are those of run 16 and the
 top's come from the same probe on the layout of run 19 (``make fill-cost``),
-release 1.0's top. The probe was not run again on release 1.1. All slack
-stays positive.
+release 1.0's top. All slack stayed positive. The probe has not been run
+again since, so it has not seen the layout of release 1.3.
 
 ==========  =================  ==============  ===========
 level       check              without fill    with fill
@@ -298,9 +320,8 @@ the functional clocking with ``scan_en`` left free, so the scan ports have
 arcs too. Every arc is referred to the block's clock pin and so includes the
 insertion above.
 
-The table compares the port arcs of release 1.2's top, the ECO level with
-the interrupt (run 25), with the port budgets, for the worst port of each
-group. It is generated by ``scripts/port_arcs.py`` (``make port-arcs``) from
+The table compares the port arcs of release 1.3's top (run 27) with the
+port budgets, for the worst port of each group. It is generated by ``scripts/port_arcs.py`` (``make port-arcs``) from
 that level's slow and fast views, its functional constraints and its routed
 layout. A setup time at an input, with the mean arrival added, must be no
 larger than the period less the input budget, and a clock-to-output delay,
@@ -313,26 +334,17 @@ off, at least 0.
 
 The mean arrival is taken at the register that the constraints name as the
 reference of each clock's port delays, timed on the routed level with its
-own extracted parasitics. It is 2.84 ns at the slow corner and 1.24 ns at
-the fast one for ``clk``, and 0.46 ns and 0.20 ns for ``hclk``. Sign-off
+own extracted parasitics. It is {{run27: clk reference arrival, slow}} at
+the slow corner and {{run27: clk reference arrival, fast}} at the fast one
+for ``clk``, and {{run27: hclk reference arrival, slow}} and {{run27: hclk
+reference arrival, fast}} for ``hclk``. Sign-off
 extracts the layout afresh, so its means differ a little. On release 1.0's
 layout they were 0.012 ns (``clk``) and 0.002 ns (``hclk``) earlier, which
 moves no margin by more than 0.02 ns. ``irq`` has the budget of the other
 AHB outputs. ``ahb_hreadyout`` and ``ahb_hresp`` are constant and have no
 arcs.
 
-=================================  =====  ======  =====  ======  ======  ===========
-ports                              clock  budget  limit  arc     margin  hold
-                                          (ns)    (ns)   (ns)    (ns)    margin (ns)
-=================================  =====  ======  =====  ======  ======  ===========
-``factor_valid``, ``factor_data``  clk    3.0     4.5    0.94 s  +0.73   +0.38
-``factor_ready``                   clk    3.0     4.5    4.86 o  +2.47   +0.51
-``prior_ready``                    clk    3.4     4.1    0.17 s  +1.10   +0.41
-``prior_valid``, ``prior_data``    clk    3.4     4.1    5.92 o  +1.02   +0.43
-AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    2.31 s  +5.43   +0.30
-``ahb_hrdata``                     hclk   6.8     8.2    3.44 o  +5.23   +0.29
-``irq``                            hclk   6.8     8.2    1.44 o  +7.23   +0.34
-=================================  =====  ======  =====  ======  ======  ===========
+{{run27: port-arc table, as make port-arcs prints it}}
 
 (s: setup time, o: clock-to-output delay)
 
@@ -345,39 +357,37 @@ asynchronous. ``rst_n`` has arcs only to its reset synchronizers.
 Hand-off
 ========
 
-``make handoff`` builds the tile and the ECO level from the repository and
-gathers the hand-off into ``build/handoff``, with an ``MD5SUMS`` file: the
-tile of release 1.1 and the top of release 1.2, under its module's name
-``qra_top``. The column run names the run that built each file (see
-``runs/``). The tile's files of run 25 are byte for byte those of release
-1.0 (run 20).
+``make handoff`` builds the tile and the top from the repository and
+gathers the hand-off into ``build/handoff``, with an ``MD5SUMS`` file. Both
+levels are those of release 1.3, built by its release run (run 27 in
+``runs/``).
 
-=========================  =====  ===============================================  ===
-file                       level  use                                              run
-=========================  =====  ===============================================  ===
-``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it  25
-``qra_top.lef``            top    abstract for the chip floorplan and routing      25
-``qra_top.v``              top    netlist for chip timing, simulation and LVS      25
-``qra_top_slow.lib``       top    timing view, slow corner                         25
-``qra_top_typ.lib``        top    timing view, typical corner                      25
-``qra_top_fast.lib``       top    timing view, fast corner                         25
-``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)   25
-``qra_top_nominal.spef``   top    parasitics, nominal extraction                   25
-``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)   25
-``qra_top_func.sdc``       top    constraints of the functional mode               25
-``qra_top_shift.sdc``      top    constraints of scan shift                        25
-``qra_tile.gds``           tile   layout, placed six times in the top              25
-``qra_tile.lef``           tile   abstract, as the top reads it                    25
-``qra_tile.v``             tile   netlist, for flat timing of the top              25
-``qra_tile_slow.lib``      tile   timing view, slow corner                         25
-``qra_tile_typ.lib``       tile   timing view, typical corner                      25
-``qra_tile_fast.lib``      tile   timing view, fast corner                         25
-``qra_tile_slow.spef``     tile   parasitics, slow extraction                      25
-``qra_tile_nominal.spef``  tile   parasitics, nominal extraction                   25
-``qra_tile_fast.spef``     tile   parasitics, fast extraction                      25
-``qra_tile_func.sdc``      tile   constraints of the functional mode               25
-``qra_tile_shift.sdc``     tile   constraints of scan shift                        25
-=========================  =====  ===============================================  ===
+=========================  =====  ===============================================
+file                       level  use
+=========================  =====  ===============================================
+``qra_top.gds``            top    layout for chip assembly, tiles and SRAMs in it
+``qra_top.lef``            top    abstract for the chip floorplan and routing
+``qra_top.v``              top    netlist for chip timing, simulation and LVS
+``qra_top_slow.lib``       top    timing view, slow corner
+``qra_top_typ.lib``        top    timing view, typical corner
+``qra_top_fast.lib``       top    timing view, fast corner
+``qra_top_slow.spef``      top    parasitics, slow extraction (+12% capacitance)
+``qra_top_nominal.spef``   top    parasitics, nominal extraction
+``qra_top_fast.spef``      top    parasitics, fast extraction (-12% capacitance)
+``qra_top_func.sdc``       top    constraints of the functional mode
+``qra_top_shift.sdc``      top    constraints of scan shift
+``qra_tile.gds``           tile   layout, placed six times in the top
+``qra_tile.lef``           tile   abstract, as the top reads it
+``qra_tile.v``             tile   netlist, for flat timing of the top
+``qra_tile_slow.lib``      tile   timing view, slow corner
+``qra_tile_typ.lib``       tile   timing view, typical corner
+``qra_tile_fast.lib``      tile   timing view, fast corner
+``qra_tile_slow.spef``     tile   parasitics, slow extraction
+``qra_tile_nominal.spef``  tile   parasitics, nominal extraction
+``qra_tile_fast.spef``     tile   parasitics, fast extraction
+``qra_tile_func.sdc``      tile   constraints of the functional mode
+``qra_tile_shift.sdc``     tile   constraints of scan shift
+=========================  =====  ===============================================
 
 The SPEF corners pair with the Liberty corners of the same name, the nominal
 extraction with the typical view. The SDC files are written from the
@@ -386,6 +396,8 @@ variable resolved. Their port delays refer to a register clock pin near the
 mean arrival (``-reference_pin``), so they are read with the netlist and the
 SPEF, not with the Liberty views alone.
 
-The tile's GDS alone has two Metal2 shapes at its outer pins with an area of
-0.1449 um2, against the minimum of 0.144 um2 (M2.d). They pass, and in the
-top the wire that joins each of these pins adds metal to the shape.
+Up to release 1.2 the tile's GDS alone had two Metal2 shapes at its outer
+pins with an area of 0.1449 um2, against the minimum of 0.144 um2 (M2.d).
+They passed, and in the top the wire that joins each of these pins adds
+metal to the shape. In release 1.3 {{run27: smallest Metal2 shapes at the
+tile's outer pins, against M2.d}}.
