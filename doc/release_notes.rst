@@ -4,7 +4,64 @@ QR array release notes
 
 Each release is a commit on main, named in the README and below, and is
 rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
-Release 1.2 hands over release 1.1's tile and the ECO level's top.
+Release 1.3 hands over the tile and the top of its own build.
+
+Release 1.3
+===========
+
+Release 1.3 is commit {{run27: release commit}} on main. It is the next
+spin of the block: both levels are rebuilt from main with the completion
+interrupt in the RTL and with clusters of spare cells in the tile and the
+top, so that later fixes can be made in metal alone (specification, "Spare
+cells"). It changes no function, no port, no pin position, no outline and
+no limit, so a chip built around release 1.2 takes it unchanged.
+
+Release 1.2 could be changed again only by adding cells, because neither
+level held a spare gate, and every such change moves the base layers.
+Release 1.4 is planned as a change in metal on this release's layout.
+
+Changes against 1.2
+  - The interrupt is part of the RTL. Release 1.2's patch is applied to
+    ``qra_ahb`` and ``qra_top``, its bench and reset-check patches to the
+    testbenches, and its ``irq`` lines to the top's constraints and sign-off
+    configuration. The sources equal the copies that release 1.2 built
+    (run 26). The ECO level ``qra_top_interrupt``, ``eco/interrupt/`` and
+    the ECO's make targets have left main.
+  - A flow stage after global placement, ``4_1_spare``, places fixed
+    clusters of 19 cells (gates, a delay cell, two scan flops and their tie
+    cells) so that every cell is within 150 um of one in the tile and
+    within 250 um at the top: {{run27: tile clusters}} clusters in each tile
+    and {{run27: top clusters}} at the top. Utilization goes from 59.1% to
+    {{run27: tile utilization}} in the tile and from 52.5% to {{run27: top
+    utilization}} at the top.
+  - Spare flops are clocked when their cluster is made and sit on no scan
+    chain, so every chain keeps its length of release 1.2.
+  - The stitch finds every synchronizer by its wrapper, keeps it whole and
+    starts no chain at one. Chain 4 no longer begins at the first stage of
+    the ``mbist_start`` synchronizer.
+  - The ``irq`` pin follows the AHB pins at their pitch, where release 1.2
+    put it. ``scripts/compare_pins.py`` compares every pin of both levels
+    with release 1.2's abstracts.
+  - Global routing of the top keeps 5% of Metal5 for the router instead of
+    15%, because five gcell edges in the gap between the SRAM columns were
+    one track over on Metal5.
+  - The floorplan check gains the spare clusters and the synchronizer
+    wrappers, and runs on the routed tile as well (``make
+    check-floorplan-tile``). ``make signoff`` also measures the power and
+    drop of a memory test on the new top (``make power-bist``).
+
+Sign-off
+  The release run (run 27 in ``runs/``) is one ``make signoff`` from a
+  clean clone with an empty build folder, with ``--record``, which rebuilds
+  the tile and the top and judges both, followed by ``signoff run
+  --release`` on each: {{run27: verdict lines of both levels and the own
+  checks' result}}. The README sets its figures beside those of release
+  1.2.
+
+Open items
+  The README lists them. The fill cost has not been measured since
+  release 1.0. The items of release 1.2's ECO are gone with it, and chain
+  4's start is fixed.
 
 Release 1.2
 ===========
@@ -25,7 +82,9 @@ top byte for byte. The RTL and bench changes are patches in
 database script copies the new logic into the rebuilt top as a third level,
 ``qra_top_interrupt``, with its own sign-off configuration, the top's
 locked limits, a frozen table and its own targets. The tile does not
-change.
+change. Release 1.3 folds the change into the RTL and removes the ECO level
+from main, so release 1.2 is built from its own commit (``git checkout
+e03bfe6 && make signoff``).
 
 Changes against 1.1
   - Port ``irq`` on the south edge, one pin pitch east of ``ahb_hresp``, and
