@@ -235,7 +235,10 @@ Release 1.2: completion interrupt
 The plan to add the interrupt as a functional ECO on release 1.1's routed
 top was reviewed in the same way before the patch was written, against the
 requirements, the whole plan and the sign-off's description of its frozen
-and equivalence checks.
+and equivalence checks. The ECO level and its runs are those of release 1.2
+(commit e03bfe6). From release 1.3 the interrupt is part of the RTL, the
+bench runs named below still cover it, and the scan shift simulation of
+the top checks the ``hclk`` chain of 117 flops.
 
 .. list-table::
    :header-rows: 1
