@@ -330,9 +330,11 @@ against the requirements, the whole plan and the sign-off's description.
      - A pass after global placement covers the placed cells, adding a
        cluster wherever a cell is farther than the limit from every cluster
        so far (straight line, between centres), and fixes them. The count
-       comes out of the pass.
+       comes out of the pass. Since the first top built so left repeaters
+       in empty strips out of reach (run 27), the pass also covers the
+       free rows on a 20 um grid.
      - the floorplan check's largest cell-to-cluster distance on the routed
-       tile and top (run 27); the pass itself, which stops on a cell that no
+       tile and top (run 28); the pass itself, which stops on a cell that no
        cluster reaches
    * - Spare flops left unclocked until the clock tree fail ``constrained``
        in the early sign-off of the tile, which CI runs after the stitch.
@@ -346,7 +348,7 @@ against the requirements, the whole plan and the sign-off's description.
        fanout limit. The scan swap, the stitch's pools and the ``scan_en``
        tree skip every ``spare_`` instance.
      - the early sign-off in CI (``make early``, tile at the stitch); the
-       scan shift simulation with release 1.2's chain lengths (run 27); the
+       scan shift simulation with release 1.2's chain lengths (run 28); the
        floorplan check's items for spare flops clocked and on no chain; the
        trial on release 1.2's placed tile (run 26), where ``constrained``
        found every spare flop clocked once the open clock pins were fixed

@@ -47,18 +47,16 @@ joins the tiles in the same way.
 
 The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
 tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
-ideal supplies at its own pins (run 27):
+ideal supplies at its own pins (run 28):
 
 =========  =================================  ===============================  ======
 level      worst rail                         drop                             share
 =========  =================================  ===============================  ======
-qra_tile   {{run27: tile worst rail}}         {{run27: tile static drop}}      2.0%
-qra_top    {{run27: top worst rail}}          {{run27: top static drop}}       1.0%
+qra_tile   ``VDD``         1.41 mV (0.117%)      2.0%
+qra_top    ``VSS``          1.60 mV (0.134%)       1.0%
 =========  =================================  ===============================  ======
 
-At a tile cell the two drops add, to at most {{run27: tile and top drop
-added}}. Measured against the whole 3%, that leaves {{run27: 36 mV less the
-added drop}} for the chip grid from the pads to the block's TopMetal1 pins.
+At a tile cell the two drops add, to at most 3.0 mV (0.25%). Measured against the whole 3%, that leaves 33.0 mV (2.75%) for the chip grid from the pads to the block's TopMetal1 pins.
 On the planned shares the block takes all of the 3%, so a chip that books its own grid against the same 3%
 should book the measured figures and not the shares.
 
@@ -69,17 +67,24 @@ from the same two checks run once more, by us and outside the sign-off, with
 the test as the workload (``make power-bist``, the first test of run
 ``sizes``, 154 to 195 us, which ``make signoff`` runs on the top it
 builds). The update's row is the sign-off's figure and the test's row is
-our own. Both count each tile at the {{run27: tile workload power}} of its
+our own. Both count each tile at the 17.24 mW of its
 own workload run, although the tiles are idle during a test, so the test's
 figures are on the high side. Both are at the typical corner, on the top of
-release 1.3 (run 27):
+release 1.3 (run 28):
 
-=================  ================================  =================================  ===============================
-activity           power                             SRAMs                              worst static drop
-=================  ================================  =================================  ===============================
-update (workload)  {{run27: top workload power}}     {{run27: SRAM workload power}}     {{run27: top workload drop}}
-memory test        {{run27: top memory test power}}  {{run27: SRAM memory test power}}  {{run27: top memory test drop}}
-=================  ================================  =================================  ===============================
+=================  ==========  ==========  ======================
+activity           power       SRAMs       worst static drop
+=================  ==========  ==========  ======================
+update (workload)  126.4 mW    3.0 mW      1.60 mV (0.134%), VSS
+memory test        143.7 mW    19.7 mW     1.65 mV (0.138%), VSS
+=================  ==========  ==========  ======================
+
+The memory test's row understates the test. Since the bench changes of
+release 1.2 the first test of run ``sizes`` runs from 161.9 to 204.2 us,
+so the window of ``make power-bist`` (154 to 195 us) begins 8 us before
+the test and misses its last 9 us. On release 1.1's
+top, with the window inside the test, the SRAMs took 28.2 mW and the top
+149.4 mW.
 
 
 Clocks
@@ -96,23 +101,23 @@ give its own registers that talk to the block:
 =====  ======  ==========================  =========================  ====================
 clock  corner  mean                        insertion                  skew
 =====  ======  ==========================  =========================  ====================
-clk    slow    {{run27: clk mean, slow}}   {{run27: clk insertion}}   {{run27: clk skew}}
-clk    typ     {{run27: clk mean, typ}}
-clk    fast    {{run27: clk mean, fast}}
-hclk   slow    {{run27: hclk mean, slow}}  {{run27: hclk insertion}}  {{run27: hclk skew}}
-hclk   typ     {{run27: hclk mean, typ}}
-hclk   fast    {{run27: hclk mean, fast}}
+clk    slow    2.84 ns   3.15 ns   0.23 ns
+clk    typ     1.82 ns
+clk    fast    1.25 ns
+hclk   slow    0.45 ns  0.49 ns  0.01 ns
+hclk   typ     0.28 ns
+hclk   fast    0.19 ns
 =====  ======  ==========================  =========================  ====================
 
-The figures are those of run 27. Insertion and skew are measured from the
+The figures are those of run 28. Insertion and skew are measured from the
 ``clk`` pin to every flop and SRAM clock pin of the block, tiles, spare
 flops and the SRAMs' ``A_BIST_CLK`` included (the 4.6 ns and 0.7 ns
 targets). The chip therefore delivers ``clk`` to the block's pin about
-{{run27: clk mean, slow}} ahead of its
+2.84 ns ahead of its
 own registers on the factor and prior ports at the slow corner, for example
 by treating the pin as a clock sink with the insertion that the Liberty
 views give (``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk``). ``hclk`` needs the same at {{run27: hclk mean, slow}}.
+``clk``). ``hclk`` needs the same at 0.45 ns.
 
 If the chip instead clocks the block's pin at the same time as its own
 registers, the block's insertion is taken from the chip. The figures that
@@ -320,7 +325,7 @@ the functional clocking with ``scan_en`` left free, so the scan ports have
 arcs too. Every arc is referred to the block's clock pin and so includes the
 insertion above.
 
-The table compares the port arcs of release 1.3's top (run 27) with the
+The table compares the port arcs of release 1.3's top (run 28) with the
 port budgets, for the worst port of each group. It is generated by ``scripts/port_arcs.py`` (``make port-arcs``) from
 that level's slow and fast views, its functional constraints and its routed
 layout. A setup time at an input, with the mean arrival added, must be no
@@ -334,17 +339,27 @@ off, at least 0.
 
 The mean arrival is taken at the register that the constraints name as the
 reference of each clock's port delays, timed on the routed level with its
-own extracted parasitics. It is {{run27: clk reference arrival, slow}} at
-the slow corner and {{run27: clk reference arrival, fast}} at the fast one
-for ``clk``, and {{run27: hclk reference arrival, slow}} and {{run27: hclk
-reference arrival, fast}} for ``hclk``. Sign-off
+own extracted parasitics. It is 2.855 ns at
+the slow corner and 1.251 ns at the fast one
+for ``clk``, and 0.451 ns and 0.193 ns for ``hclk``. Sign-off
 extracts the layout afresh, so its means differ a little. On release 1.0's
 layout they were 0.012 ns (``clk``) and 0.002 ns (``hclk``) earlier, which
 moves no margin by more than 0.02 ns. ``irq`` has the budget of the other
 AHB outputs. ``ahb_hreadyout`` and ``ahb_hresp`` are constant and have no
 arcs.
 
-{{run27: port-arc table, as make port-arcs prints it}}
+=================================  =====  ======  =====  ======  ======  ===========
+ports                              clock  budget  limit  arc     margin  hold
+                                          (ns)    (ns)   (ns)    (ns)    margin (ns)
+=================================  =====  ======  =====  ======  ======  ===========
+``factor_valid``, ``factor_data``  clk    3.0     4.5    0.45 s  +1.20   +0.38
+``factor_ready``                   clk    3.0     4.5    5.08 o  +2.27   +0.59
+``prior_ready``                    clk    3.4     4.1    0.34 s  +0.91   +0.42
+``prior_valid``, ``prior_data``    clk    3.4     4.1    5.89 o  +1.07   +0.40
+AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    2.15 s  +5.60   +0.30
+``ahb_hrdata``                     hclk   6.8     8.2    3.68 o  +4.97   +0.29
+``irq``                            hclk   6.8     8.2    1.00 o  +7.65   +0.23
+=================================  =====  ======  =====  ======  ======  ===========
 
 (s: setup time, o: clock-to-output delay)
 
@@ -359,7 +374,7 @@ Hand-off
 
 ``make handoff`` builds the tile and the top from the repository and
 gathers the hand-off into ``build/handoff``, with an ``MD5SUMS`` file. Both
-levels are those of release 1.3, built by its release run (run 27 in
+levels are those of release 1.3, built by its release run (run 28 in
 ``runs/``).
 
 =========================  =====  ===============================================
@@ -399,5 +414,4 @@ SPEF, not with the Liberty views alone.
 Up to release 1.2 the tile's GDS alone had two Metal2 shapes at its outer
 pins with an area of 0.1449 um2, against the minimum of 0.144 um2 (M2.d).
 They passed, and in the top the wire that joins each of these pins adds
-metal to the shape. In release 1.3 {{run27: smallest Metal2 shapes at the
-tile's outer pins, against M2.d}}.
+metal to the shape. In release 1.3 seven Metal2 shapes at the tile's outer pins have 0.1449 um2, and the smallest Metal2 shape of the tile 0.1444 um2, against the same minimum; they pass.

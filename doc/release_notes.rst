@@ -9,7 +9,7 @@ Release 1.3 hands over the tile and the top of its own build.
 Release 1.3
 ===========
 
-Release 1.3 is commit {{run27: release commit}} on main. It is the next
+Release 1.3 is the commit on main that records run 28. It is the next
 spin of the block: both levels are rebuilt from main with the completion
 interrupt in the RTL and with clusters of spare cells in the tile and the
 top, so that later fixes can be made in metal alone (specification, "Spare
@@ -30,10 +30,10 @@ Changes against 1.2
   - A flow stage after global placement, ``4_1_spare``, places fixed
     clusters of 19 cells (gates, a delay cell, two scan flops and their tie
     cells) so that every cell is within 150 um of one in the tile and
-    within 250 um at the top: {{run27: tile clusters}} clusters in each tile
-    and {{run27: top clusters}} at the top. Utilization goes from 59.1% to
-    {{run27: tile utilization}} in the tile and from 52.5% to {{run27: top
-    utilization}} at the top.
+    within 250 um at the top: 17 clusters in each tile and 50 at the top.
+    The pass covers the placed cells and the free rows, where the tree and
+    the repairs add cells later. Utilization goes from 59.1% to 60.1% in
+    the tile and from 52.5% to 52.7% at the top.
   - Spare flops are clocked when their cluster is made and sit on no scan
     chain, so every chain keeps its length of release 1.2.
   - The stitch finds every synchronizer by its wrapper, keeps it whole and
@@ -42,20 +42,22 @@ Changes against 1.2
   - The ``irq`` pin follows the AHB pins at their pitch, where release 1.2
     put it. ``scripts/compare_pins.py`` compares every pin of both levels
     with release 1.2's abstracts.
-  - Global routing of the top keeps 5% of Metal5 for the router instead of
-    15%, because five gcell edges in the gap between the SRAM columns were
-    one track over on Metal5.
+  - Global routing of the top keeps 50% of Metal2 and 5% of Metal5 for the
+    router instead of 55% and 15%, because gcell edges in the gap between
+    the SRAM columns were one track over; both levels now route globally
+    with no edge over.
+  - The top's sinks are balanced against the tile's new mean clock latency
+    of 1.35 ns (1.23 ns before the spare flops).
   - The floorplan check gains the spare clusters and the synchronizer
     wrappers, and runs on the routed tile as well (``make
     check-floorplan-tile``). ``make signoff`` also measures the power and
     drop of a memory test on the new top (``make power-bist``).
 
 Sign-off
-  The release run (run 27 in ``runs/``) is one ``make signoff`` from a
+  The release run (run 28 in ``runs/``) is one ``make signoff`` from a
   clean clone with an empty build folder, with ``--record``, which rebuilds
   the tile and the top and judges both, followed by ``signoff run
-  --release`` on each: {{run27: verdict lines of both levels and the own
-  checks' result}}. The README sets its figures beside those of release
+  --release`` on each: SIGNOFF PASS at both levels (tile 29 checks with ``--record`` and 30 with ``--release``, top 31 and 32), every own check passed, and ``make power-bist`` and ``make bist-faults`` ran on the new top. The README sets its figures beside those of release
   1.2.
 
 Open items

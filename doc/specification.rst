@@ -468,13 +468,12 @@ the routed top, which added 115 cells and removed 15 (`Release 1.2's
 interrupt ECO`_), so the top's own logic grew from 6,987 to 7,047 cells
 after layout, buffers aside, and its utilization from 52.4% to 52.5%. From
 release 1.3 the interrupt is synthesized with the rest of the RTL, and the
-top's own logic comes to {{run27: top's own cells after layout, buffers
-aside}} cells.
+top's own logic comes to 7,038 cells, buffers and ties aside (the
+sign-off's count of the synthesized netlist, run 28).
 
 The spare clusters of release 1.3 (`Spare cells`_) take 19 cells and
 288.5 um2 each. With them the tile's utilization goes from 59.1% to
-{{run27: tile utilization}} and the top's from 52.5% to {{run27: top
-utilization}}. Both cell limits are far off, and both outlines stay as
+60.1% and the top's from 52.5% to 52.7%. Both cell limits are far off, and both outlines stay as
 fixed at RTL freeze.
 
 RTL freeze
@@ -584,9 +583,10 @@ the mean tile flop at 2.84 ns, and every top flop and SRAM clock pin,
 ``A_BIST_CLK`` included, within -0.05 to +0.01 ns of it, with an insertion
 of 3.16 ns and a skew of 0.20 ns. The controller's gated clock is one group
 of the trunk, like the groups of the top's own flops. In release 1.3 the
-spare flops are sinks like any other flop (run 27): the tile pins arrive at
-{{run27: tile clock pin arrival, slow}}, with an insertion of {{run27: clk
-insertion}} and a skew of {{run27: clk skew}}.
+spare flops are sinks like any other flop (run 28): the tile pins arrive at
+1.48 to 1.50 ns, the mean tile flop at 2.82 ns, and every top flop and SRAM
+within -0.05 to +0.05 ns of it, with an insertion of 3.15 ns and a skew of
+0.23 ns.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer
@@ -624,8 +624,7 @@ Tile clock tree
   routed tile the latency from the ``clk`` pin is 1.18 to 1.35 ns at the slow
   corner, ``in_*`` flops at 1.20 to 1.22 ns and ``out_*`` flops at 1.31 to
   1.35 ns (0.50 to 0.52 ns and 0.56 to 0.57 ns at the fast corner). With
-  the spare flops of release 1.3 among the sinks it is {{run27: tile latency
-  range, slow}}.
+  the spare flops of release 1.3 among the sinks it is 1.26 to 1.47 ns, with ``in_*`` flops at 1.27 to 1.29 ns and ``out_*`` flops at 1.38 to 1.47 ns (0.53 to 0.54 ns and 0.58 to 0.61 ns at the fast corner).
 
 Scan ports of the tile
   The lockup latch takes 0.42 ns from its enable with derate. ``scan_in`` may
@@ -1106,8 +1105,7 @@ Clocking
   takes the clock of most of the flops within 250 um of the cluster, and
   the second takes the other clock when flops of it are within reach too,
   and otherwise the same clock. The ``hclk`` flops are those of the AHB
-  slave, so only clusters near it have some within reach. In release 1.3 {{run27: top clusters with an
-  hclk flop}} clusters have one ``hclk`` flop each. The spare flops' outputs
+  slave, so only clusters near it have some within reach. In release 1.3 three clusters have one ``hclk`` flop each. The spare flops' outputs
   are open, so they start no timed path, but they count in the insertion,
   the skew and the tile latency like every other sink.
 
@@ -1123,40 +1121,53 @@ The rule is a distance: every placed standard cell has its centre within
 150 um in the tile, or 250 um at the top, of the centre of a cluster,
 measured in a straight line. The stage ``4_1_spare`` (``flow/spare_cells.tcl``
 with ``flow/spare_sites.py``) places the clusters after global placement and
-before the scan stitch, over the placed cells. It aims 10 um inside the
-rule, at 140 and 240 um, because the clock tree and the repairs later add
-cells where the pass cannot see them.
+before the scan stitch. It aims 10 um inside the rule, at 140 and 240 um.
+
+The clock tree, the repairs and the stitch later add cells where none stood
+at global placement. The first top built with clusters over the placed
+cells alone (22 of them) had repeaters of the chains' long wires to
+``scan_out`` in the empty strip south of the tiles, up to 1,053 um from a
+cluster, and clock trunk buffers above the tile row (run 27). The pass
+therefore covers two kinds of points: the centres of the placed cells, and
+a 20 um grid over the rows that the macros, their 10 um clearance and the
+placement regions leave free.
 
 1. Sites are blocked for clusters under macros with 10 um of clearance,
    under fixed cells, blockages and placement regions, and in the tile in a
    box 10 um around the ``in_*`` pins and the cells on their nets, and
    another around the ``out_*`` pins. A cluster there would lengthen the
    abutted paths between tiles.
-2. The pass takes the lowest uncovered cell in the westmost column of
-   uncovered cells, the columns being as wide as the reach. It tries as a
-   cluster centre the cell itself, the mean of the uncovered cells within
-   reach, and 16 points on each of two circles around the cell, at 0.35
-   and 0.7 of the reach. Each candidate moves to the nearest free block of
-   55 sites by 3 rows, and the one that covers the most uncovered cells,
-   while still reaching the first, is taken. No other cluster comes within
-   4 sites or one row of it.
-3. Step 2 repeats until every cell is covered. Clusters whose cells all
+2. Cells that timing repair during global placement left over a macro are
+   not counted, because detailed placement moves them into the free rows,
+   which the grid covers (142 at the top).
+3. The pass takes the lowest uncovered point in the westmost column of
+   uncovered points, the columns being as wide as the reach. It tries as a
+   cluster centre the point itself, the mean of the uncovered points within
+   reach, and 16 points on each of two circles around it, at 0.35 and 0.7
+   of the reach. Each candidate moves to the nearest free block of 55 sites
+   by 3 rows, and the one that covers the most uncovered points, while
+   still reaching the first, is taken. No other cluster comes within 4
+   sites or one row of it.
+4. Step 3 repeats until every point is covered. Clusters whose points all
    lie within reach of other clusters are then dropped, those that reach
-   the fewest cells first.
-4. A cell that no free block reaches stops the stage with an error, and so
-   does a pass that places no cluster.
+   the fewest first.
+5. A cell that no free block reaches stops the stage with an error, and so
+   does a pass that places no cluster. A grid point in a pocket too small
+   for any cluster nearby is let go.
 
 The clusters are then fixed, and detailed placement legalizes the other
 cells around them. The count comes out of the pass. The plan expected 15 to
 20 clusters in the tile and 20 to 25 at the top, where the north strip
-alone needs one about every 450 um along its 3 mm. Release 1.3 has these
-(run 27):
+alone needs one about every 450 um along its 3 mm. The tile meets that
+estimate. The top needs about twice as many, because the free strips north
+and south of the tile row and along the east edge are covered too, each in
+two rows of clusters. Release 1.3 has these (run 28):
 
 ========  ==========================  ===========================  =============================  ===================================
 level     clusters                    cells                        area (um2)                     largest distance (um)
 ========  ==========================  ===========================  =============================  ===================================
-tile      {{run27: tile clusters}}    {{run27: tile spare cells}}  {{run27: tile spare area}}     {{run27: tile largest distance}}
-top       {{run27: top clusters}}     {{run27: top spare cells}}   {{run27: top spare area}}      {{run27: top largest distance}}
+tile      17    323  4,904     144.3
+top       50     950   14,424      230.8
 ========  ==========================  ===========================  =============================  ===================================
 
 Checks

@@ -44,6 +44,12 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 25   qra_tile  sign-off   0 (1)       0           +0.100   0           0      273,900
 25   qra_top   sign-off   +0.549      0           +0.154   0           0      3,456,823 (2)
 25   ECO (7)   sign-off   +0.549      0           +0.154   0           0      3,458,303 (2)
+26   qra_tile  spare      0 (1)       0           +0.081   0           not    279,135
+               trial                                                   run
+27   both      closure    as 28       0           as 28    0           not    as 28
+                                                                       run
+28   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
+28   qra_top   sign-off   +0.201      0           +0.152   0           0      3,474,596 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -96,3 +102,6 @@ Records:
 - `23_interrupt_trial.rst`: trial of the interrupt ECO on release 1.1's rebuilt top, the counts that set its targets, and the three faults it showed
 - `24_interrupt_eco.rst`: the interrupt ECO with its final script, and the table before and after
 - `25_release.rst`: release 1.2, `make signoff` from a clean clone and `--release` on the tile, release 1.1's top and the ECO level
+- `26_fold_and_spare_trial.rst`: the interrupt folded into `rtl/` and `tb/`, equal to release 1.2's patched copies, and the spare trial on release 1.2's placed tile under the sign-off's logic and timing checks
+- `27_spare_closure.rst`: both levels with spare clusters, the five faults that changed the flow, and the checks on the last scratch build
+- `28_release.rst`: release 1.3, `make signoff` from a clean clone and `--release` on the tile and the top, the pins against release 1.2's abstracts, figures against run 25

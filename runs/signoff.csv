@@ -1,45 +1,29 @@
 name,figure,value
-qra_tile,cell_area_um2,273900
+qra_tile,cell_area_um2,278848
 qra_tile,core_area_um2,463597
 qra_tile,die_area_um2,476559
 qra_tile,excepted_endpoints,0
 qra_tile,exceptions,2
-qra_tile,hold_slack_ns,0.100253
+qra_tile,hold_slack_ns,0.109181
 qra_tile,period_ns,7.5
-qra_tile,power_mw,17.0455
+qra_tile,power_mw,17.2409
 qra_tile,setup_slack_ns,0
 qra_tile,synth_cells,11695
 qra_tile,timed_endpoints,10278
-qra_tile,wire_length_um,493180
+qra_tile,wire_length_um,500290
 qra_top,bench_tiles,6
 qra_top,bench_update_cycles,17762
-qra_top,cell_area_um2,201558
+qra_top,cell_area_um2,219332
 qra_top,core_area_um2,6.59106e+06
 qra_top,die_area_um2,6.68387e+06
 qra_top,excepted_endpoints,318
 qra_top,exceptions,10
-qra_top,hold_slack_ns,0.153794
+qra_top,hold_slack_ns,0.152408
 qra_top,max_delays_ns,22.5
 qra_top,period_ns,7.5
-qra_top,power_mw,123.131
-qra_top,setup_slack_ns,0.549096
-qra_top,synth_cells,7508
-qra_top,timed_endpoints,10704
+qra_top,power_mw,126.423
+qra_top,setup_slack_ns,0.200902
+qra_top,synth_cells,7592
+qra_top,timed_endpoints,10755
 qra_top,update_cycles_at_six_tiles,17762
-qra_top,wire_length_um,935484
-qra_top_interrupt,bench_tiles,6
-qra_top_interrupt,bench_update_cycles,17762
-qra_top_interrupt,cell_area_um2,203039
-qra_top_interrupt,core_area_um2,6.59106e+06
-qra_top_interrupt,die_area_um2,6.68387e+06
-qra_top_interrupt,excepted_endpoints,318
-qra_top_interrupt,exceptions,10
-qra_top_interrupt,hold_slack_ns,0.153794
-qra_top_interrupt,max_delays_ns,22.5
-qra_top_interrupt,period_ns,7.5
-qra_top_interrupt,power_mw,123.163
-qra_top_interrupt,setup_slack_ns,0.549084
-qra_top_interrupt,synth_cells,7594
-qra_top_interrupt,timed_endpoints,10755
-qra_top_interrupt,update_cycles_at_six_tiles,17762
-qra_top_interrupt,wire_length_um,942210
+qra_top,wire_length_um,966906

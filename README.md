@@ -12,10 +12,11 @@ interrupt.
 
 ![top level after routing](runs/qra_top_final.png)
 
-The routed top level of release 1.3 (run 27 in `runs/`): the SRAM field at
+The routed top level of release 1.3 (run 28 in `runs/`): the SRAM field at
 the west, the six tiles in one row, the three return-path regions along the
 north strip, the memory BIST controller's region at the south edge under the
-SRAM field, and the spare clusters, highlighted and numbered.
+SRAM field, and the spare clusters, highlighted and numbered (drawn larger
+in `runs/qra_top_spares.png`).
 
 Release 1.3 is the next spin of the block. Both levels are rebuilt from
 main with the completion interrupt of release 1.2 in the RTL, and with
@@ -29,55 +30,55 @@ and is built from release 1.2's commit (see "Release" below).
 
 Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
 for setup and at the fast corner (1.32 V, -40 C) for hold. The figures of
-release 1.3 come from run 27, its release run: `make signoff` and `signoff
+release 1.3 come from run 28, its release run: `make signoff` and `signoff
 run --release` on a clean clone. Release 1.2's figures (run 25, its top
 being the ECO level) stand beside them. Runs are listed in `runs/README.rst`.
 
 | target | limit | tile | top | release 1.2 (tile; top) |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | {{run27: tile setup and hold}} | {{run27: top clk setup and hold}} | setup met (worst flop path +0.122 ns), hold +0.100 ns; setup +0.549 ns, hold +0.154 ns |
-| fabric clock | 15 ns | n/a | {{run27: hclk setup and hold}} | met |
-| port budgets | factor 3.0, prior 3.4, AHB and `irq` 6.8 ns | n/a | {{run27: port budgets in sign-off, smallest margin of make port-arcs}} | met, smallest margin +0.73 ns |
-| `update_cycles * tiles / 6` | 18,900 | n/a | {{run27: update_cycles of bench workload}} | 17,762 at six tiles |
-| memory test | none | n/a | {{run27: memory test cycles, bench sizes and make bist-faults}} | 5,636 cycles (42.3 us), every fault where predicted |
-| L_PIVOT, L_ELEM | 21 cycles each | {{run27: L_PIVOT and L_ELEM, tile bench}} | n/a | 20 and 20 |
-| utilization | tile about 60%, top about 52% | {{run27: tile utilization}} | {{run27: top utilization}} | 59.1%; 52.5% |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.424 ns), hold +0.109 ns | setup +0.201 ns, hold +0.152 ns | setup met (worst flop path +0.122 ns), hold +0.100 ns; setup +0.549 ns, hold +0.154 ns |
+| fabric clock | 15 ns | n/a | setup +4.649 ns, hold +0.166 ns | met |
+| port budgets | factor 3.0, prior 3.4, AHB and `irq` 6.8 ns | n/a | met, smallest margin +0.91 ns | met, smallest margin +0.73 ns |
+| `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 17,762 at six tiles |
+| memory test | none | n/a | 5,636 cycles (42.3 us), every fault where predicted | 5,636 cycles (42.3 us), every fault where predicted |
+| L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 (tile RTL unchanged) | n/a | 20 and 20 |
+| utilization | tile about 60%, top about 52% | 60.1% | 52.7% | 59.1%; 52.5% |
 | aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 2.0; 2.5 |
 | outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | the same |
-| pins | as in release 1.2's abstract | {{run27: compare_pins result, tile}} | {{run27: compare_pins result, top}} | n/a |
-| cells | tile 24,000, top 13,000 | {{run27: tile cells}} | {{run27: top's own cells}} | 11,490; 7,047 |
-| spare clusters | every cell within 150 um (tile) or 250 um (top) of one | {{run27: tile clusters and largest distance}} | {{run27: top clusters and largest distance}} | none |
-| channels between tiles | 15 um at most | n/a | {{run27: channel width}} | 10.08 um |
-| clock insertion | 4.6 ns | n/a | {{run27: clk and hclk insertion}} | 3.159 ns (`clk`), 0.497 ns (`hclk`) |
-| clock skew | 0.7 ns | {{run27: tile skew}} | {{run27: clk and hclk skew}} | 0.180 ns; 0.199 ns (`clk`), 0.017 ns (`hclk`) |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | {{run27: tile latency}} | {{run27: tile latency in place}} | 1.172 to 1.339 ns; 1.167 to 1.349 ns in place |
-| static IR drop | 3% per rail (tile 2%, top 1%) | {{run27: tile static drop}} | {{run27: top static drop, workload and memory test}} | 0.123%; 0.122%, 0.116% during a memory test (release 1.1's top) |
-| power (typical) | none | {{run27: tile power}} | {{run27: top power, workload and memory test}} | 17.0 mW; 123.2 mW, 149.4 mW during a memory test (release 1.1's top) |
-| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | {{run27: tile routing layers}} | {{run27: top routing layers and TopMetal2 shapes}} | met; met, 0 TopMetal2 shapes |
-| tile models against flat timing | 100 ps | n/a | {{run27: model check difference}} | 20 ps |
-| mutants (own bench) | 26 of 30, control 14 of 20 | {{run27: tile mutants}} | {{run27: top mutants}} | 30 of 30, 20 of 20; 28 of 30, 19 of 20 |
-| coverage (lines, branches) | 90% each | {{run27: tile coverage}} | {{run27: top coverage}} | 100%, 100%; 99.3%, 98.0% |
+| pins | as in release 1.2's abstract | the same, 56 pins and 93 shapes | the same, 178 pins and 379 shapes | n/a |
+| cells | tile 24,000, top 13,000 | 11,490 | 7,038 | 11,490; 7,047 |
+| spare clusters | every cell within 150 um (tile) or 250 um (top) of one | 17 clusters, 144.3 um | 50 clusters, 230.8 um | none |
+| channels between tiles | 15 um at most | n/a | 10.08 um | 10.08 um |
+| clock insertion | 4.6 ns | n/a | 3.149 ns (`clk`), 0.486 ns (`hclk`) | 3.159 ns (`clk`), 0.497 ns (`hclk`) |
+| clock skew | 0.7 ns | 0.245 ns | 0.232 ns (`clk`), 0.010 ns (`hclk`) | 0.180 ns; 0.199 ns (`clk`), 0.017 ns (`hclk`) |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.251 to 1.449 ns | 1.245 to 1.460 ns in place | 1.172 to 1.339 ns; 1.167 to 1.349 ns in place |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 1.41 mV (0.117%) | 0.134%; 0.138% in the `make power-bist` window | 0.123%; 0.122%, 0.116% during a memory test (release 1.1's top) |
+| power (typical) | none | 17.2 mW | 126.4 mW; 143.7 mW in the `make power-bist` window, see open items | 17.0 mW; 123.2 mW, 149.4 mW during a memory test (release 1.1's top) |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | met; met, 0 TopMetal2 shapes |
+| tile models against flat timing | 100 ps | n/a | 28 ps | 20 ps |
+| mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20; 28 of 30, 19 of 20 |
+| coverage (lines, branches) | 90% each | 100%, 100% | 99.3%, 98.0% | 100%, 100%; 99.3%, 98.0% |
 
 The raw cycle count is given because it grows a little less than in proportion
 to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
 
 ## Status
 
-Release 1.3 is judged by its release run, run 27: one `make signoff` with
-`--record` from a clean clone of {{run27: commit built}} with an empty
+Release 1.3 is judged by its release run, run 28: one `make signoff` with
+`--record` from a clean clone of bfecaac with an empty
 build folder, which rebuilds the tile and the top, and `signoff run
 --release` on both levels on what it built. The release commit adds only
 documents and run records to the commit built.
 
-- `qra_tile`: {{run27: tile verdict and check counts with --record and --release}}
-- `qra_top`: {{run27: top verdict and check counts with --record and --release}}
+- `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`)
+- `qra_top`: SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules; 32 with `--release`)
 - The project's own checks (flat timing, model check, clock check,
   utilization, scan shift, four-state reset check, TopMetal2 spacing, the
   SRAM fault run of the memory BIST, and the floorplan check of the routed
-  tile and top) and the memory test's power and drop: {{run27: own checks'
-  result}}
+  tile and top) and the memory test's power and drop: every one passed
+  (the memory test's window is stale, see the open items).
 
-{{run27: contents of signoff/pending, or that nothing is pending}} The
+Nothing is pending: there is no `signoff/pending`. The
 figures are recorded in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL was frozen at release 1.0. Release 1.1 changed it to
@@ -124,25 +125,47 @@ review or a failing test.
   only) `compute_reset_seen` never reset survives, since `hclk` runs
   through the minimum `hresetn` and reloads the flop with its reset value,
   so no legal stimulus shows it.
-- Layout: global routing of the top ends {{run27: top global routing
-  overflow}} tracks over at its global-route stage (release 1.1: 7, release
-  1.2's ECO level: 6). It keeps 5% of Metal5 for the router instead of 15%,
-  because with 15% five gcell edges in the gap between the SRAM columns
-  stayed one track over on Metal5. The write packer stands in the strip
-  east of the SRAM field; a placement region for it was not tried.
+- Layout: global routing of both levels ends with no edge over (run 28).
+  At the top that needed 50% of Metal2 and 5% of Metal5 kept for the
+  router (0.55 and 0.15 before), because the wires that cross the gap
+  between the SRAM columns left one to five edges there one track over
+  (run 27); the tightest area of that gap stays at 115% of what detailed
+  routing can fill, which it routes clean. The write packer stands in the
+  strip east of the SRAM field; a placement region for it was not tried.
+- Layout: the top's worst setup path is now the compute reset's way from
+  its synchronizer in the west to `g_tile[5].rst_n`, about 3.5 mm through
+  some 30 repeaters that repair strung along it, at +0.201 ns (release
+  1.2's worst was +0.549 ns). It meets the limit and was not restructured.
+- The top's sinks are balanced against the tile flops' mean latency as a
+  setting (1.35 ns for this tile). A tile whose tree changes needs the
+  setting changed with it; the own clock check fails otherwise, as it did
+  in run 27.
 - Spare cells: no change in metal has been made with them yet, so how an
   ECO uses them (specification, "Spare cells") is planned, not tried.
-  Release 1.4 will be the first.
+  Release 1.4 will be the first. The top holds 50 clusters, about twice the
+  plan's estimate, because the pass covers the free rows as well as the
+  placed cells (run 27); covering only where later cells can appear was
+  not tried. A cell put later into a 10 um tile channel far from the strips
+  could fall out of reach, since the pass cannot cover the channels; none
+  is there now. The floorplan check does not check that spare gate
+  outputs stay open or that every tie cell of a cluster drives something.
+
+- The window of `make power-bist` (154 to 195 us of run `sizes`) was set
+  on release 1.1's bench. Since the interrupt's bench changes the test runs
+  from 161.9 to 204.2 us, so the window begins 8 us early and misses the
+  test's last 9 us, and the memory test's figures of run 28 (143.7 mW,
+  SRAMs 19.7 mW, 0.138%) understate it (release 1.1's top: 149.4 mW,
+  SRAMs 28.2 mW, 0.116%).
 
 Resolved in 1.3: chain 4's start at the first stage of the `mbist_start`
 synchronizer (the stitch now keeps every synchronizer wrapper whole and
-starts no chain at one), and the power and drop of a memory test, which
-`make signoff` now measures on the top that it builds. The items of
-release 1.2's ECO went with it.
+starts no chain at one). The power and drop of a memory test are measured
+again, on the top that `make signoff` builds, but with the stale window
+above. The items of release 1.2's ECO went with it.
 
 ## Release
 
-Release 1.3 is commit {{run27: release commit}} on main, and run 27 in
+Release 1.3 is the commit on main that records run 28, and run 28 in
 `runs/` is its release run. It hands over the tile and the top of its own
 build. Release 1.2 stays commit e03bfe6 (run 25). Its ECO level, the
 patches in `eco/interrupt/` and their make targets exist only there, so it
