@@ -9,7 +9,7 @@ Release 1.3 hands over the tile and the top of its own build.
 Release 1.3
 ===========
 
-Release 1.3 is the commit on main that records run 28. It is the next
+Release 1.3 is commit c840440 on main. It is the next
 spin of the block: both levels are rebuilt from main with the completion
 interrupt in the RTL and with clusters of spare cells in the tile and the
 top, so that later fixes can be made in metal alone (specification, "Spare

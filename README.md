@@ -165,7 +165,7 @@ above. The items of release 1.2's ECO went with it.
 
 ## Release
 
-Release 1.3 is the commit on main that records run 28, and run 28 in
+Release 1.3 is commit c840440 on main, and run 28 in
 `runs/` is its release run. It hands over the tile and the top of its own
 build. Release 1.2 stays commit e03bfe6 (run 25). Its ECO level, the
 patches in `eco/interrupt/` and their make targets exist only there, so it
