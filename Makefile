@@ -398,15 +398,16 @@ tm2-spacing:
 # workload. This target runs the same two checks on a generated copy of the
 # top's configuration whose workload is the first memory test of run sizes,
 # from the pin, in which all eight banks are accessed in every cycle. The
-# window lies inside that test (accepted at 153,446 ns, done at
-# 195,716 ns in that run).
+# window lies inside that test, which the bench accepts at clk edge 21,587
+# and ends at edge 27,223 (161,903 to 204,173 ns). Before the interrupt's
+# bench changes of release 1.2 it ran from 153,446 to 195,716 ns.
 POWER_BIST = $(abspath $(BUILD_ROOT))/power_bist
 
 .PHONY: power-bist
 
 power-bist:
 	@mkdir -p $(POWER_BIST)
-	@{ cat $(SIGNOFF_qra_top); printf '\n[power]\nworkload = "test=sizes"\nfrom_ns = 154000\nto_ns = 195000\n'; } \
+	@{ cat $(SIGNOFF_qra_top); printf '\n[power]\nworkload = "test=sizes"\nfrom_ns = 163000\nto_ns = 203000\n'; } \
 		> $(POWER_BIST)/qra_top.toml
 	signoff run $(POWER_BIST)/qra_top.toml --only power,ir -j $(THREADS) --out $(POWER_BIST)/report
 

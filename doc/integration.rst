@@ -65,7 +65,7 @@ eight times their load in an update. The sign-off's power and drop checks
 take one activity, the bench's workload run, so the test's figures come
 from the same two checks run once more, by us and outside the sign-off, with
 the test as the workload (``make power-bist``, the first test of run
-``sizes``, 154 to 195 us, which ``make signoff`` runs on the top it
+``sizes``, 163 to 203 us, which ``make signoff`` runs on the top it
 builds). The update's row is the sign-off's figure and the test's row is
 our own. Both count each tile at the 17.24 mW of its
 own workload run, although the tiles are idle during a test, so the test's
@@ -76,15 +76,14 @@ release 1.3 (run 28):
 activity           power       SRAMs       worst static drop
 =================  ==========  ==========  ======================
 update (workload)  126.4 mW    3.0 mW      1.60 mV (0.134%), VSS
-memory test        143.7 mW    19.7 mW     1.65 mV (0.138%), VSS
+memory test        152.8 mW    28.2 mW     1.67 mV (0.139%), VSS
 =================  ==========  ==========  ======================
 
-The memory test's row understates the test. Since the bench changes of
-release 1.2 the first test of run ``sizes`` runs from 161.9 to 204.2 us,
-so the window of ``make power-bist`` (154 to 195 us) begins 8 us before
-the test and misses its last 9 us. On release 1.1's
-top, with the window inside the test, the SRAMs took 28.2 mW and the top
-149.4 mW.
+The memory test's row comes from run 29, on the layout of run 28. The
+release run itself measured the test in a window left from release 1.1's
+bench (154 to 195 us), which since release 1.2's bench changes begins 8 us
+before the test (161.9 to 204.2 us) and misses its last 9 us, and so read
+143.7 mW with the SRAMs at 19.7 mW. The window is now 163 to 203 us.
 
 
 Clocks

@@ -105,3 +105,4 @@ Records:
 - `26_fold_and_spare_trial.rst`: the interrupt folded into `rtl/` and `tb/`, equal to release 1.2's patched copies, and the spare trial on release 1.2's placed tile under the sign-off's logic and timing checks
 - `27_spare_closure.rst`: both levels with spare clusters, the five faults that changed the flow, and the checks on the last scratch build
 - `28_release.rst`: release 1.3, `make signoff` from a clean clone and `--release` on the tile and the top, the pins against release 1.2's abstracts, figures against run 25
+- `29_power_bist_window.rst`: the memory test's power and drop on release 1.3's layout in a window corrected for release 1.2's bench
