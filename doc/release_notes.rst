@@ -63,7 +63,9 @@ Sign-off
 Open items
   The README lists them. The fill cost has not been measured since
   release 1.0. The items of release 1.2's ECO are gone with it, and chain
-  4's start is fixed.
+  4's start is fixed. The release run measured the memory test's power in
+  a window left from release 1.1's bench; main corrected it after the
+  release, and the same layout reads 152.8 mW (run 29).
 
 Release 1.2
 ===========
