@@ -41,7 +41,20 @@ RTL_qra_tile = rtl/qra_pkg.sv rtl/qra_clock_gate.sv rtl/qra_lockup.sv \
 	rtl/qra_boundary.sv rtl/qra_rotator.sv rtl/qra_gain.sv rtl/qra_tile.sv
 RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
 
-TOP = $(LEVEL)
+# Release 1.4's ECO level builds the top module from a patched copy of the
+# sources under its build folder (see "Error interrupt" below).
+ECO_LEVEL = qra_top_error_irq
+ECO_DIR = eco/error_irq
+ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch $(ECO_DIR)/reset_bench.patch)
+TOP_$(ECO_LEVEL) = qra_top
+DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
+SDC_$(ECO_LEVEL) = constraints/qra_top.sdc
+MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
+MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
+MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
+
+TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 DESIGN ?= $(DESIGN_$(LEVEL))
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) files),$(RTL_$(LEVEL)))
 RTL_INCLUDES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) inc))
@@ -212,6 +225,36 @@ $(TILE_VIEW_FILES) $(BUILD_ROOT)/qra_tile/views/qra_tile_typ.lib:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile views
 endif
 
+# Error interrupt
+# Release 1.4 adds the error interrupt as a change in metal only on release
+# 1.3's routed top, which the stages above still build. The ECO level's
+# sources are a patched copy under its build folder, synthesized as the
+# equivalence reference; its layout is the base top's final database, edited
+# by the ECO's script with spare cells and new wires only.
+.PHONY: eco-source eco-error-irq
+
+eco-source:
+	@scripts/eco_source.py $(ECO_SOURCE) - $(ECO_PATCHES)
+
+eco-error-irq: eco-source
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth final gds
+
+ifeq ($(LEVEL),$(ECO_LEVEL))
+SCRIPT_9_2_spare_eco = $(ECO_DIR)/eco.tcl
+SCRIPT_10_final = $(ECO_DIR)/finish.tcl
+INPUT_9_2_spare_eco = $(BUILD_ROOT)/qra_top/10_final.odb
+INPUT_10_final = $(RESULTS)/9_2_spare_eco.odb
+HELPERS_9_2_spare_eco = $(BUILD_ROOT)/qra_top/10_final.def
+HELPERS_10_final = flow/clock_arrival.tcl
+STAGE_ENV += BASE=$(BUILD_ROOT)/qra_top
+
+$(RESULTS)/9_2_spare_eco.odb: $(RESULTS)/%.odb: $(RESULTS)/%.stamp
+	$(run_stage)
+
+$(BUILD_ROOT)/qra_top/10_final.odb:
+	@$(MAKE) --no-print-directory LEVEL=qra_top final
+endif
+
 # Port arcs of the top's timing views against the port budgets, the table of
 # the integration notes. It reads the views and functional constraints that
 # make handoff writes, and times the mean clock arrival on the routed level.
@@ -262,17 +305,23 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # which sees the tiles through their views.
 SIGNOFF_qra_tile ?= signoff/qra_tile.toml
 SIGNOFF_qra_top ?= signoff/qra_top.toml
+SIGNOFF_$(ECO_LEVEL) ?= signoff/$(ECO_LEVEL).toml
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 early:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile $(BUILD_ROOT)/qra_tile/$(CI_STAGE).odb views
 	@$(MAKE) --no-print-directory LEVEL=qra_top synth
+	@$(MAKE) --no-print-directory eco-source
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth
 	signoff run $(SIGNOFF_qra_tile) --early $(BUILD_ROOT)/qra_tile/$(CI_STAGE).def
 	signoff run $(SIGNOFF_qra_top) --early $(BUILD_ROOT)/qra_top/synth/qra_top.v
+	signoff run $(SIGNOFF_$(ECO_LEVEL)) --early $(BUILD_ROOT)/$(ECO_LEVEL)/synth/qra_top.v
 
 signoff-quick:
 	signoff run $(SIGNOFF_qra_tile) --only $(SIGNOFF_ONLY)
 	signoff run $(SIGNOFF_qra_top) --only $(SIGNOFF_ONLY)
+	@$(MAKE) --no-print-directory eco-source
+	signoff run $(SIGNOFF_$(ECO_LEVEL)) --only $(SIGNOFF_ONLY)
 
 # Floorplan and scan targets of the placed tile
 check-floorplan:
@@ -335,17 +384,23 @@ signoff-%:
 	exit $$status
 
 # Own checks
-# They read the tile and the top, and write their logs under the build folder.
-CHECK_ENV = TOP_LEVEL=qra_top TOP_DESIGN=design.json TOP_SDC=constraints/qra_top.sdc CHECKS_DIR=$(BUILD_ROOT)/own_checks
+# They read the tile and the top level named by TOP_LEVEL, qra_top or the
+# ECO level, whose design description and benches are the patched copy. The
+# ECO level's logs go to its own build folder.
+TOP_LEVEL ?= qra_top
+TOP_DESIGN = $(or $(DESIGN_$(TOP_LEVEL)),design.json)
+TOP_SDC = $(or $(SDC_$(TOP_LEVEL)),constraints/$(TOP_LEVEL).sdc)
+CHECKS_DIR = $(BUILD_ROOT)/$(if $(filter qra_top,$(TOP_LEVEL)),,$(TOP_LEVEL)/)own_checks
+CHECK_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_DESIGN=$(TOP_DESIGN) TOP_SDC=$(TOP_SDC) CHECKS_DIR=$(CHECKS_DIR)
 
-# Every own check, each run even after a failure
+# Every own check of one top level, each run even after a failure
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory TOP_LEVEL=$(TOP_LEVEL) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: all passed"
+	if [ -n "$$failed" ]; then echo "own checks of $(TOP_LEVEL) failed:$$failed"; exit 1; fi; \
+	echo "own checks of $(TOP_LEVEL): all passed"
 
 flat-timing:
 	$(CHECK_ENV) $(PLACE_ROUTE) scripts/flat_timing.tcl
@@ -366,7 +421,7 @@ check-floorplan-tile:
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 check-floorplan-top:
-	LEVEL=qra_top BUILD=$(BUILD_ROOT)/qra_top DEF=$(BUILD_ROOT)/qra_top/10_final.def \
+	LEVEL=$(TOP_LEVEL) BUILD=$(BUILD_ROOT)/$(TOP_LEVEL) DEF=$(BUILD_ROOT)/$(TOP_LEVEL)/10_final.def \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # SRAM faults for the memory BIST
@@ -374,14 +429,14 @@ check-floorplan-top:
 # model of a bank and checks the result against the specification. It
 # reaches into the design, which the sign-off's own benches may not, so it
 # runs here on the RTL.
-BIST_FAULTS = $(abspath $(BUILD_ROOT))/own_checks/bist_faults
+BIST_FAULTS = $(abspath $(CHECKS_DIR))/bist_faults
 
 bist-faults:
 	@mkdir -p $(BIST_FAULTS)
 	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
-		scripts/design_files design.json files && scripts/design_files design.json bench; } > $(BIST_FAULTS)/files.f
+		scripts/design_files $(TOP_DESIGN) files && scripts/design_files $(TOP_DESIGN) bench; } > $(BIST_FAULTS)/files.f
 	@status=0; THREADS=$(THREADS) tools/simulate $(BIST_FAULTS)/files.f qra_top_tb +define+FUNCTIONAL \
 		+define+QRA_MBIST_FAULTS +test=bist_faults > $(BIST_FAULTS)/simulation.log 2>&1 || status=$$?; \
 	grep "as predicted" $(BIST_FAULTS)/simulation.log; \
@@ -401,13 +456,13 @@ tm2-spacing:
 # window lies inside that test, which the bench accepts at clk edge 21,587
 # and ends at edge 27,223 (161,903 to 204,173 ns). Before the interrupt's
 # bench changes of release 1.2 it ran from 153,446 to 195,716 ns.
-POWER_BIST = $(abspath $(BUILD_ROOT))/power_bist
+POWER_BIST = $(abspath $(BUILD_ROOT))/$(if $(filter qra_top,$(TOP_LEVEL)),,$(TOP_LEVEL)/)power_bist
 
 .PHONY: power-bist
 
 power-bist:
 	@mkdir -p $(POWER_BIST)
-	@{ cat $(SIGNOFF_qra_top); printf '\n[power]\nworkload = "test=sizes"\nfrom_ns = 163000\nto_ns = 203000\n'; } \
+	@{ cat $(SIGNOFF_$(TOP_LEVEL)); printf '\n[power]\nworkload = "test=sizes"\nfrom_ns = 163000\nto_ns = 203000\n'; } \
 		> $(POWER_BIST)/qra_top.toml
 	signoff run $(POWER_BIST)/qra_top.toml --only power,ir -j $(THREADS) --out $(POWER_BIST)/report
 
