@@ -154,8 +154,9 @@ offset       name          access  fields
 0x018        BIST_STATUS   R       0: BUSY, 1: DONE, 2: FAIL, 3: REFUSED,
                                    15:8 BANK_FAIL
 0x01C        BIST_FAIL     R       7:0 WORD, 10:8 BANK, 19:16 ELEMENT, 31: VALID
-0x020        IRQ_STATUS    R/W1C   0: UPDATE, 1: BIST, 2: RESET; write 1 to clear
-0x024        IRQ_ENABLE    R/W     0: UPDATE, 1: BIST, 2: RESET
+0x020        IRQ_STATUS    R/W1C   0: UPDATE, 1: BIST, 2: RESET, 3: ERROR; write 1
+                                   to clear
+0x024        IRQ_ENABLE    R/W     0: UPDATE, 1: BIST, 2: RESET, 3: ERROR
 ===========  ============  ======  =================================================
 
 STATUS fields:
@@ -214,6 +215,9 @@ BIST     BIST_STATUS.DONE changes from 0 to 1: a test from either source
          ended, or a START of BIST_CONTROL was refused
 RESET    the compute domain enters reset, as seen by the slave through a
          synchronizer: 3 to 4 ``hclk`` edges after ``rst_n`` falls
+ERROR    STATUS.ERROR is set: by a refused START, whatever the reason, and
+         by a size write refused during an update; in every such cycle,
+         whether STATUS.ERROR was set before or not (from release 1.4)
 =======  ==================================================================
 
 A bit of IRQ_STATUS stays set until a write of 1 to it; writing 0 leaves it
@@ -221,8 +225,11 @@ as it is. An event in the same cycle as the write that clears its bit wins,
 so the bit stays set. IRQ_ENABLE only decides whether a set bit drives
 ``irq``; the bits of IRQ_STATUS are set whether or not they are enabled.
 ``hresetn`` clears both registers and ``irq`` at once, and ``rst_n`` clears
-neither. A size write refused during an update sets STATUS.ERROR but not
-UPDATE, because the update goes on. A START of BIST_CONTROL that is ignored
+neither. A size write refused during an update sets STATUS.ERROR and
+ERROR but not UPDATE, because the update goes on. A refused START sets both
+UPDATE and ERROR, and an accepted START sets neither. ERROR's set and its
+clear never meet: a refusal needs a write to CONTROL or SIZES and a clear a
+write to IRQ_STATUS, and the slave takes one data phase a cycle. A START of BIST_CONTROL that is ignored
 (while BIST_STATUS.BUSY or STATUS.RESET is set) sets nothing. RESET is set
 only by a compute reset that asserts after ``hresetn`` has ended: a reset of
 both domains, or of ``hresetn`` alone, sets no RESET when it ends.
@@ -300,8 +307,12 @@ two sources in one cycle                               both bits set
 IRQ_ENABLE written while a bit of IRQ_STATUS is set    ``irq`` follows one cycle after the write:
                                                        high if the bit is now enabled, low if
                                                        no set bit is
-START while BUSY, with sizes out of range, with        ERROR and UPDATE set at the end of the
-N = 0, or while RESET                                  START's data phase
+START while BUSY, with sizes out of range, with        STATUS.ERROR, and IRQ_STATUS bits UPDATE
+N = 0, or while RESET                                  and ERROR, set at the end of the START's
+                                                       data phase
+SIZES written during an update                         the write is refused: STATUS.ERROR and
+                                                       IRQ_STATUS.ERROR set, UPDATE not set
+accepted START                                         no ERROR, whatever IRQ_ENABLE holds
 START of BIST_CONTROL refused because an update runs   BIST set with BIST_STATUS.DONE, FAIL and
 or is starting                                         REFUSED
 START of BIST_CONTROL while BIST_STATUS.BUSY or        ignored; no bit set
