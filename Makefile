@@ -156,6 +156,7 @@ MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(RESULTS)/views/$(TOP)_$(mode).sd
 # The top's timing views and constraints also read the SRAMs and tiles at each corner.
 VIEW_MACRO_LIBS_qra_top = $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \
 	$(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib)
+VIEW_MACRO_LIBS_$(ECO_LEVEL) = $(VIEW_MACRO_LIBS_qra_top)
 VIEW_MACRO_LIBS = $(VIEW_MACRO_LIBS_$(LEVEL))
 
 views: $(VIEW_FILES)
@@ -255,13 +256,14 @@ $(BUILD_ROOT)/qra_top/10_final.odb:
 	@$(MAKE) --no-print-directory LEVEL=qra_top final
 endif
 
-# Port arcs of the top's timing views against the port budgets, the table of
-# the integration notes. It reads the views and functional constraints that
-# make handoff writes, and times the mean clock arrival on the routed level.
+# Port arcs of the delivered top's timing views against the port budgets,
+# the table of the integration notes. It reads the views and functional
+# constraints that make handoff writes, and times the mean clock arrival on
+# the routed level, the ECO level's since release 1.4.
 .PHONY: port-arcs
 
 port-arcs:
-	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/qra_top
+	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/$(ECO_LEVEL)
 
 # CI flow
 # The tile is laid out through stitching, and the stage checks read the logs.
@@ -348,32 +350,34 @@ test:
 	test $$failed -eq 0
 
 # Sign-off
-# Rebuilds the tile and the top to GDS, tile first since the top reads its
-# views and GDS, and only then runs the sign-off command: on the tile first,
-# since the top's level and LVS checks look for its run, then on the top,
-# each with its log in the build folder. The project's own checks and the
-# power and drop of the memory test follow. The tile's
-# planted faults run the own checks, which read both levels, so the top must
-# be built before the tile is judged. Every step runs even after a failure,
-# and the target fails if any did. SIGNOFF_ARGS passes more options to the
-# sign-off command (--record, -j N).
+# Rebuilds the tile, release 1.3's top and the ECO level to GDS, tile first
+# since the tops read its views and GDS, and only then runs the sign-off
+# command: on the tile first, since the tops' level and LVS checks look for
+# its run, then on the two tops side by side, each with its log in the build
+# folder. The project's own checks follow on the top and on the ECO level,
+# then the memory test's power and drop on both and the GDS layers that the
+# ECO changed. The tile's planted faults run the own checks, which read both
+# levels, so the tops must be built before the tile is judged. Every step
+# runs even after a failure, and the target fails if any did. SIGNOFF_ARGS
+# passes more options to the sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
 	check-floorplan-tile check-floorplan-top
-SIGNOFF_LEVELS = qra_tile qra_top
+SIGNOFF_LEVELS = qra_tile qra_top $(ECO_LEVEL)
 SIGNOFF_ARGS ?=
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
 	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
-	for level in $(SIGNOFF_LEVELS); do \
-		$(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
-	done; \
+	$(MAKE) --no-print-directory eco-error-irq || failed="$$failed eco-build"; \
+	$(MAKE) --no-print-directory signoff-qra_tile || failed="$$failed qra_tile"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-qra_top signoff-$(ECO_LEVEL) || failed="$$failed tops"; \
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for level in qra_top $(ECO_LEVEL); do \
+		$(MAKE) --no-print-directory TOP_LEVEL=$$level own-checks || failed="$$failed own-checks-$$level"; \
+		$(MAKE) --no-print-directory TOP_LEVEL=$$level power-bist || failed="$$failed power-bist-$$level"; \
 	done; \
-	$(MAKE) --no-print-directory power-bist || failed="$$failed power-bist"; \
+	$(MAKE) --no-print-directory gds-layers || failed="$$failed gds-layers"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
@@ -528,18 +532,20 @@ pictures:
 
 # Hand-off views
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the tile and the top, gathered
-# afresh in one folder for chip integration, with their checksums.
+# afresh in one folder for chip integration, with their checksums. Release
+# 1.4 hands over release 1.3's tile and the ECO level's top, each under its
+# module's name.
 HANDOFF = $(BUILD_ROOT)/handoff
-HANDOFF_LEVELS = qra_tile qra_top
+HANDOFF_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
 
-handoff:
-	@for level in $(HANDOFF_LEVELS); do \
-		$(MAKE) --no-print-directory LEVEL=$$level final gds views sdc || exit 1; \
+handoff: eco-source
+	@for pair in $(HANDOFF_LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$${pair%%:*} final gds views sdc || exit 1; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@set -e; for name in $(HANDOFF_LEVELS); do \
-		from=$(BUILD_ROOT)/$$name; \
+	@set -e; for pair in $(HANDOFF_LEVELS); do \
+		from=$(BUILD_ROOT)/$${pair%%:*}; name=$${pair##*:}; \
 		cp $$from/$(VIEW_STAGE).gds $(HANDOFF)/$$name.gds; \
 		cp $$from/$(VIEW_STAGE).v $(HANDOFF)/$$name.v; \
 		cp $$from/views/$$name.lef $(HANDOFF)/; \

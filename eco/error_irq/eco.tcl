@@ -573,29 +573,38 @@ foreach net [$block getNets] {
 # routing
 # Every net whose pins changed loses its wires and is routed again; the rest
 # keep theirs.
-proc changed_nets {} {
+proc changed_nets {before} {
   set result {}
   dict for {name pins} [net_table] {
-    if {![dict exists $::nets_before $name] || $pins ne [dict get $::nets_before $name]} {
+    if {![dict exists $before $name] || $pins ne [dict get $before $name]} {
       lappend result $name
     }
   }
   return $result
 }
-set routed [changed_nets]
-foreach name $routed {
-  set net [$block findNet $name]
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc reroute {label before} {
+  set routed [changed_nets $before]
+  foreach name $routed {
+    set net [$::block findNet $name]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/9_2_spare_eco_drc.rpt \
+    -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+    -droute_end_iter $::droute_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+  note "routing, $label: [llength $routed] nets whose pins changed since the base routed again\
+    ([join $routed {, }]), router violations: $violations"
+  set antennas [check_antennas -report_file $::build/9_2_spare_eco_antenna.rpt]
+  note "antenna violations: $antennas"
+  if {$violations > 0 || $antennas ne "0"} {
+    error "ECO: the routing of the change is not clean"
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $build/9_2_spare_eco_drc.rpt \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -droute_end_iter $droute_iterations -verbose 1
-set violations [detailed_route_num_drvs]
-note "routing: [llength $routed] nets with changed pins routed again ([join $routed {, }]), router violations: $violations"
-check_antennas -report_file $build/9_2_spare_eco_antenna.rpt
+reroute "first pass" $nets_before
+set nets_routed [net_table]
 
 # timing on the extracted layout
 proc read_extraction {} {
@@ -628,6 +637,56 @@ foreach {corner side} {slow max fast min} {
     }
   }
 }
+
+# hold
+# An end of the change short of the flow's hold margin at the fast corner
+# takes a cluster's delay cell ahead of its pin, and the changed nets are
+# routed again. A setup shortfall would need other spares or a buf_4; it
+# stops the script.
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $hold_margin}]
+set short {}
+foreach end [lrange $ends 0 end-1] {
+  set path [lindex [find_timing_paths -path_delay min -scenes fast -to $end] 0]
+  if {$path ne "" && [get_property $path slack] < $margin} {
+    lappend short $end $path
+  }
+}
+set padded 0
+if {[llength $short] > 0} {
+  global_route -start_incremental
+}
+foreach {end path} $short {
+  set iterm [$block findITerm [get_full_name $end]]
+  set inst [$iterm getInst]
+  set delay [take_spare sg13g2_dlygate4sd3_1 [inst_xy $inst]]
+  set net [$iterm getNet]
+  set padded_net [odb::dbNet_create $block eco_hold_[incr padded]]
+  $iterm disconnect
+  $iterm connect $padded_net
+  connect_input $delay A $net "hold: [format %.3f [get_property $path slack]] ns at [get_full_name $end]"
+  [output_iterm $delay] connect $padded_net
+  $delay setDoNotTouch 1
+  note "  [pin_name [output_iterm $delay]] drives [get_full_name $end] on [$padded_net getName]"
+}
+if {$padded > 0} {
+  reroute "after $padded delay cells" $nets_routed
+  read_extraction
+  foreach end $ends {
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to $end] 0]
+    if {$path ne ""} {
+      note [format "  min at fast to %s: %.3f ns" [get_full_name $end] [get_property $path slack]]
+    }
+  }
+}
+foreach end $ends {
+  foreach {corner side} {slow max} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -to $end] 0]
+    if {$path ne "" && [get_property $path slack] < 0} {
+      error "ECO: setup missed at [get_full_name $end]"
+    }
+  }
+}
+
 foreach {corner side} {slow max fast min} {
   report_checks -path_delay $side -scenes $corner -to $ends -group_path_count 8 -format end -digits 3 >> $report
 }
