@@ -1163,12 +1163,12 @@ estimate. The top needs about twice as many, because the free strips north
 and south of the tile row and along the east edge are covered too, each in
 two rows of clusters. Release 1.3 has these (run 28):
 
-========  ==========================  ===========================  =============================  ===================================
-level     clusters                    cells                        area (um2)                     largest distance (um)
-========  ==========================  ===========================  =============================  ===================================
-tile      17    323  4,904     144.3
-top       50     950   14,424      230.8
-========  ==========================  ===========================  =============================  ===================================
+=====  ========  =====  ==========  =====================
+level  clusters  cells  area (um2)  largest distance (um)
+=====  ========  =====  ==========  =====================
+tile   17        323    4,904       144.3
+top    50        950    14,424      230.8
+=====  ========  =====  ==========  =====================
 
 Checks
 ------
