@@ -50,6 +50,8 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
                                                                        run
 28   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
 28   qra_top   sign-off   +0.201      0           +0.152   0           0      3,474,596 (2)
+30   ECO (10)  ECO trial  +0.201      0           +0.152   0 (11)      not    as 28
+                                                                       run
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -73,6 +75,12 @@ tracks; the first RTL's wide BIST bus gave 2,057 (see the record).
 (``make eco-figures``); release 1.1's top reads 9 in the same way.
 
 (9) the trial's database was replaced by run 24's; it had two cells more.
+
+(10) ``qra_top_error_irq``, the ECO level of release 1.4: release 1.3's top
+with the error interrupt in metal only.
+
+(11) router violations of the incremental routing; the ECO routes only the
+nets it changes.
 
 Records:
 
@@ -106,3 +114,4 @@ Records:
 - `27_spare_closure.rst`: both levels with spare clusters, the five faults that changed the flow, and the checks on the last scratch build
 - `28_release.rst`: release 1.3, `make signoff` from a clean clone and `--release` on the tile and the top, the pins against release 1.2's abstracts, figures against run 25
 - `29_power_bist_window.rst`: the memory test's power and drop on release 1.3's layout in a window corrected for release 1.2's bench
+- `30_error_irq_trial.rst`: trial of the error interrupt in metal only on release 1.3's rebuilt top: decode nets found by function, the spare map, fanouts before and after, and the sign-off's logic and timing checks on it

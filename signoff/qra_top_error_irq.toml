@@ -153,3 +153,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# nets whose wires differ from the base's: 47 in the trial (run 30), the 42
+# nets whose pins the ECO changes and 5 neighbours that the router moved
+[[goal]]
+figure = "nets_rerouted"
+max = 47

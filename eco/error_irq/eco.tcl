@@ -266,6 +266,7 @@ global_route -start_incremental
 
 # flops
 # The two hclk spare flops nearest the slave's interrupt flops
+note "spares chosen (row of the map, kind, spare, why):"
 set flops [dict create]
 foreach {name kind pins output} $map {
   if {$kind eq "flop"} {
@@ -275,6 +276,8 @@ foreach {name kind pins output} $map {
 set spare_of [dict create]
 dict for {name inst} $flops {
   dict set spare_of $name $inst
+  note [format "%-15s %-26s %-16s %5.1f um from the irq_status flops" $name "hclk flop" [$inst getName] \
+    [distance [inst_xy $inst] $slave_xy]]
 }
 
 # new nets of the map
@@ -311,9 +314,6 @@ proc joinable {candidates extra xy label} {
     if {[dict exists $::buffered [$net getName]]} {
       return [dict get $::buffered [$net getName]]
     }
-    if {![dict exists $::fanout_before [$net getName]]} {
-      dict set ::fanout_before [$net getName] [fanout $net]
-    }
     if {[fanout $net] + $extra > $::fanout_limit} {
       continue
     }
@@ -324,9 +324,11 @@ proc joinable {candidates extra xy label} {
     }
   }
   if {$best != "NULL"} {
+    dict set ::fanout_before [$best getName] [fanout $best]
     return $best
   }
   set net [lindex $candidates 0]
+  dict set ::fanout_before [$net getName] [fanout $net]
   set buffer [take_spare sg13g2_buf_4 $xy]
   set moved "NULL"
   set moved_distance 1e9
@@ -433,7 +435,10 @@ foreach {name kind pins output} $map {
     set x [expr {$x + [lindex $point 0] / [llength $points]}]
     set y [expr {$y + [lindex $point 1] / [llength $points]}]
   }
-  dict set spare_of $name [take_spare $kind [list $x $y]]
+  set spare [take_spare $kind [list $x $y]]
+  dict set spare_of $name $spare
+  note [format "%-15s %-26s %-16s %5.1f um from the centre of the %d places it joins" $name $kind [$spare getName] \
+    [distance [inst_xy $spare] [list $x $y]] [llength $points]]
 }
 
 note "spare map (spare pin, net, tie left, row of the map):"
