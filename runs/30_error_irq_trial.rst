@@ -5,15 +5,16 @@ Run 30: trial of the error interrupt in metal only
 Release 1.4 adds the ERROR interrupt (IRQ_STATUS and IRQ_ENABLE bit 3) as a
 change in metal only on release 1.3's routed top (specification, "Release
 1.4: error interrupt in metal"). This run mapped the change with the first
-version of the ECO stage (``eco/error_irq/eco.tcl`` at ae70fd9) and ran the
-sign-off command's logic and timing checks on it, before the script was
-final and before the bench had its patch.
+version of the ECO stage (``eco/error_irq/eco.tcl`` as 12001d9 commits it,
+less its hold step) and ran the sign-off command's logic and timing checks
+on it, before the script was final and before the bench had its patch.
 
 The base
 --------
 
-The tile and the top were built with make from main (ae70fd9) into a build
-folder that held release 1.3's release build (run 28). Make redid every
+The tile and the top were built with make from main at f10a4ec, whose
+sources and flow for both levels are those of run 28's commit, into a
+build folder that held release 1.3's release build (run 28). Make redid every
 stage of both levels, since the stage stamps hold the path of the
 constraints and run 28 was built in another checkout, and the rebuilt
 files came out the same as run 28's, byte for byte (MD5, first 12
