@@ -518,17 +518,24 @@ fill-density:
 
 # Pictures
 # The routed layout of each level, drawn small for the README and runs/, with
-# the spare clusters marked.
-PICTURE_LEVELS = qra_tile qra_top
+# the spare clusters marked. The top is drawn from the ECO level, the top of
+# the release. The region that the ECO changed is drawn large with the used
+# spares selected and the new nets' wires alone.
+PICTURE_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
 
 pictures:
-	@for level in $(PICTURE_LEVELS); do \
-		width=400; [ $$level = qra_tile ] && width=200; \
-		QT_QPA_PLATFORM=offscreen LEVEL=$$level PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
-			PICTURE=runs/$${level}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
+	@for pair in $(PICTURE_LEVELS); do \
+		level=$${pair%%:*}; name=$${pair##*:}; \
+		width=400; [ $$name = qra_tile ] && width=200; \
+		QT_QPA_PLATFORM=offscreen LEVEL=$$name PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
+			PICTURE=runs/$${name}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
 			> $(BUILD_ROOT)/$$level/logs/picture.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/$$level/logs/picture.log; exit 1; }; \
-		test -f runs/$${level}_final.png || exit 1; \
+		test -f runs/$${name}_final.png || exit 1; \
 	done
+	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD_ROOT)/$(ECO_LEVEL)/10_final.def \
+		PICTURE=runs/$(ECO_LEVEL)_region.png openroad -no_init -gui $(ECO_DIR)/picture.tcl \
+		> $(BUILD_ROOT)/$(ECO_LEVEL)/logs/region_picture.log 2>&1 || \
+		{ tail -n 20 $(BUILD_ROOT)/$(ECO_LEVEL)/logs/region_picture.log; exit 1; }
 
 # Hand-off views
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the tile and the top, gathered
