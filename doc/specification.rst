@@ -995,6 +995,9 @@ Sources
           START
   BIST    ``BIST_STATUS.DONE`` changes from 0 to 1
   RESET   the slave sees the compute domain enter reset
+  ERROR   ``STATUS.ERROR`` is set: a refused START, or a size write
+          refused during an update (from release 1.4, see `Release 1.4:
+          the error interrupt in metal`_)
   ======  ==============================================================
 
   The slave decides every refusal of an update START at the START write
@@ -1218,8 +1221,140 @@ A spare cannot fix:
 - a change in one tile alone, because the six tiles are one layout.
 
 Such a change needs a new spin of the base layers, as release 1.3 is.
-Release 1.4 is planned as a change in metal on release 1.3's layout, and
-its sign-off configuration will hold the base layers frozen.
+Release 1.4 is the first change made with the spares (`Release 1.4: the
+error interrupt in metal`_).
+
+Release 1.4: the error interrupt in metal
+=========================================
+
+A refused size write sets ``STATUS.ERROR`` but no interrupt bit, so a
+driver that sleeps on ``irq`` hears of it only when it next polls. Release
+1.4 adds the interrupt bit ERROR, bit 3 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` (interface, "IRQ_STATUS and IRQ_ENABLE fields"), as a
+change in metal only on release 1.3's routed top. Every cell keeps its
+master, place and orientation. The new logic is made of spare cells, cut tie
+connections and new wires. The tile, the ports, the pins, the constraints
+and the limits do not change.
+
+Function
+  ERROR is set in every ``hclk`` cycle in which the slave sets
+  ``STATUS.ERROR``, by the term ``(start_write && !start_accept) ||
+  (sizes_write && status_busy)``: each refused START, which still sets
+  UPDATE too, and each size write refused during an update. An accepted
+  START sets no ERROR. A write of 1 clears the bit, ``hresetn`` clears both
+  new bits, and ``rst_n`` alone clears neither. A refusal needs a data phase
+  at CONTROL or SIZES and a clear one at ``IRQ_STATUS``, and the slave takes
+  one data phase a cycle, so ERROR's set and its clear never meet. ``irq``
+  is the registered OR of the four enabled bits. Reads of 0x020 and 0x024
+  return bit 3, and addresses from 0x028 up stay unmapped. In the RTL the
+  change is a patch of ``qra_ahb`` alone (``eco/error_irq/rtl.patch``).
+
+Base
+  The ECO level, ``qra_top_error_irq``, starts from release 1.3's routed top
+  as make rebuilds it from main, the same files as release 1.3's release
+  run (run 30 compares their checksums). Release 1.3's RTL and scripts stay
+  on main as they are, so make still builds its top; the ECO is a patch and
+  a stage on that database (``eco/error_irq/eco.tcl``, stage
+  ``9_2_spare_eco``).
+
+Finding nets and spares
+  Synthesis gave the slave's decode nets no names, so the stage finds each
+  net that the change joins by its function. ``eco/error_irq/nets.py``
+  simulates the base netlist on random patterns, with the address-phase
+  registers biased to the addresses in question, and a net matches when it
+  carries the function on every pattern: the read qualifier, the
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` address decodes and write strobes,
+  ``start_write``, ``sizes_write``, ``status_busy``, the inverse of
+  ``start_accept`` (from the start toggle's next state) and write data bit
+  3 behind its port buffer. Every one survived as a net. Three pins are
+  found by the cells they reach: the ``D`` pin of the ``irq`` flop, the
+  ``A`` input of the ``ahb_hrdata[3]`` port buffer and the ``RESET_B`` pin
+  of ``irq_status[0]``. The two ``hclk`` spare flops nearest the slave's
+  ``irq_status`` flops are taken, and each gate is the nearest free spare
+  of its kind to the places of the nets that it joins.
+
+Spare map
+  The stage's table reads beside the RTL patch:
+
+  ==============  ==============  ==========================================  ==============
+  row             spare           inputs                                      RTL
+  ==============  ==============  ==========================================  ==============
+  refusal_n       spare_7_aoi0    status_busy, sizes_write; start_write       error_event
+  accept          spare_7_inv1    start_accept_n                              error_event
+  error_event     spare_7_nor0    refusal_n, accept                           error_event
+  clear3_n        spare_7_nand0   irq_status_write, hwdata[3]                 write 1 to
+                                                                              clear
+  status3_next_n  spare_8_aoi0    irq_status[3], clear3_n; error_event        irq_status[3]
+  status3_next    spare_8_inv0    status3_next_n                              irq_status[3]
+  status3         spare_7_flop0   D status3_next                              irq_status[3]
+  enable3_next    spare_16_mux0   irq_enable[3], hwdata[3], irq_enable_write  irq_enable[3]
+  enable3         spare_16_flop1  D enable3_next                              irq_enable[3]
+  irq_next_n      spare_16_aoi0   irq_status[3], irq_enable[3]; old irq next  irq
+  irq_next        spare_16_inv0   irq_next_n, to the ``irq`` flop's D         irq
+  read_status3_n  spare_7_nand1   IRQ_STATUS address, irq_status[3]           ahb_hrdata[3]
+  read_enable3_n  spare_16_nand0  IRQ_ENABLE address, irq_enable[3]           ahb_hrdata[3]
+  read_select3    spare_16_nand1  read_status3_n, read_enable3_n              ahb_hrdata[3]
+  hrdata3         spare_7_mux0    A0 old bit 3, A1 read, S read_select3       ahb_hrdata[3]
+  ==============  ==============  ==========================================  ==============
+
+  Bit 3 of the read data goes through the new mux ahead of the port
+  buffer, which stays the port's driver, so the buffer at the port and the
+  driver that the 6.8 ns budget assumes are kept. The mux passes the read
+  qualifier where ``IRQ_STATUS`` or ``IRQ_ENABLE`` is addressed and its bit
+  3 is set, and the old bit 3 elsewhere, which is 0 at those two addresses.
+  The new flops take ``RESET_B`` from the reset net of the slave's other
+  interrupt flops. Their output nets carry the RTL's register names.
+
+Fanout
+  Every joined net is chosen by its free fanout as well as its distance,
+  since the flow repairs the decode, reset and ``scan_en`` nets to
+  Liberty's fanout of 8. Only the reset net of the slave's interrupt flops
+  was full (8 loads). A spare ``buf_4`` (``spare_7_buf0``) took one of its
+  pins, the error flop's ``RESET_B``, and drives it and the two new ones,
+  so the net keeps its 8. The stage's report lists every joined net's
+  fanout before and after.
+
+Scan
+  The two flops are stitched into the ``hclk`` chain in metal, after the
+  chain's flop nearest them (``u_ahb.sizes[0]``), with ``SCE`` from a
+  ``scan_en`` net that had room (3 loads). Chain 5 grows from 117 to 119
+  flops.
+
+Routing and hold
+  The nets whose pins changed (42) lose their wires and are routed again
+  incrementally on the top's signal layers, with the power grid untouched.
+  An antenna violation on a new net would be fixed in routing, since a
+  diode is a cell; there was none. An end of the change short of the hold
+  margin would take a cluster's delay cell ahead of its pin; none was
+  short (0.265 ns the least, at the first new flop's scan input). A setup
+  shortfall would have to be met by the choice of spares and a ``buf_4``.
+  The stage stops if routing, antennas, fanout or setup are not met.
+
+Spares used and left
+  16 of the top's 700 spare gates and flops (50 clusters) are used, from
+  clusters 7, 8 and 16: 3 ``inv_2``, 4 ``nand2_1``, 1 ``nor2_1``, 3
+  ``a21oi_1``, 2 ``mux2_1``, 1 ``buf_4`` and 2 ``sdfrbpq_1``. Left are 97
+  ``inv_2``, 96 ``nand2_1``, 99 ``nor2_1``, 47 ``a21oi_1``, 50
+  ``o21ai_1``, 48 ``mux2_1``, 50 ``xor2_1``, 49 ``buf_4``, 50
+  ``dlygate4sd3_1`` and 98 flops, of which one is on ``hclk``. The tie
+  cell ``spare_7_tielo0`` lost all its loads and drives nothing.
+
+Masks
+  Only routing and via layers change; the integration notes give the
+  layer-by-layer comparison of the two GDS files that the mask order needs.
+
+Sign-off
+  ``qra_top_error_irq`` has the top's limits in both modes. [frozen] starts
+  from release 1.3's routed top and keeps placement, base layers, pins,
+  pin order, outline and clock tree; its goals are no cell added, removed,
+  resized or moved, and at most 47 nets routed again (the trial's figure).
+  equiv compares with the resynthesized patched RTL and rtl with the
+  patched RTL. Flat timing, the model check, the clock check, utilization,
+  scan shift (chain 5 at 119), the reset check with ``irq`` a control
+  output, TopMetal2 spacing and the floorplan check, which counts the used
+  spares apart, run on the ECO level as on the top. ``make signoff``
+  builds the tile, release 1.3's top and the ECO level and judges all
+  three. Release 1.4 hands over release 1.3's tile and the ECO level's top.
 
 Release 1.2's interrupt ECO
 ===========================
