@@ -375,3 +375,82 @@ against the requirements, the whole plan and the sign-off's description.
      - One ``dlygate4sd3_1`` (0.54 to 0.71 ns) in every cluster.
      - the floorplan check's cluster contents item (a delay cell in each
        cluster); its use comes with release 1.4's change in metal
+
+Release 1.4: error interrupt in metal
+=====================================
+
+The plan to add the ERROR interrupt as a change in metal only on release
+1.3's routed top was reviewed in the same way before design work, against
+the requirements, the whole plan, the released slave's RTL, the
+specification's spare-cell sections, the flow's spare, port-buffer and scan
+scripts, release 1.3's release run and the sign-off's description of its
+frozen, equiv and rtl checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The new OR would drive the port ``ahb_hrdata[3]`` directly. The flow
+       buffers every output port with a ``buf_4`` beside its pin, so the
+       port's driver that the plan moved onto the OR is that buffer, and a
+       spare gate up to 250 um away would become the port's driver. The
+       electrical check wants a buffer at each port, and no cell may be
+       added to mend it.
+     - serious
+     - The OR (a spare ``mux2_1``) goes ahead of the port buffer: the
+       buffer's A input leaves the read multiplexer's net, which becomes
+       the mux's A0, and takes the mux's output.
+     - the electrical check's port-buffer item on the ECO level (run 30:
+       "0 ports meet logic with no buffer or pad between", and the release
+       run); gate-level reads of 0x020 and 0x024 with bit 3 set (run 30
+       saw them through the port buffer on the final netlist; the patched
+       bench's reads pass in gatesim in the release run)
+   * - The nets that the change joins are at the fanout limit. The stitch
+       builds the ``scan_en`` tree in groups of 8, and the reset net of
+       ``irq_status[0]`` was repaired to the same limit, so new pins on the
+       nearest nets make 9 or 10, the electrical check fails on fanout, and
+       repair would add cells.
+     - serious
+     - Each net is chosen by its free fanout as well as its distance. Where
+       a net is full, a spare ``buf_4`` takes one of its existing pins, so
+       the net keeps its count, and drives that pin and the new ones.
+     - the ECO stage's list of every joined net's fanout before and after
+       (run 30: the reset net stays at 8 through ``spare_7_buf0``, the
+       ``scan_en`` net goes from 3 to 5); the electrical check's fanout
+       items (worst 8 of 8, on a net the ECO did not touch); the scan shift
+       simulation with chain 5 at 119
+   * - The plan's refusal term raised ERROR on an accepted START: read as
+       ``start_write || (sizes_write && status_busy)`` it is true for every
+       START write, so ``irq`` would rise on every accepted START with
+       ``IRQ_ENABLE[3]`` set.
+     - minor
+     - The term is written out as ``(start_write && !start_accept) ||
+       (sizes_write && status_busy)`` in the interface, the RTL patch and
+       the spare map (``accept`` and ``error_event`` rows).
+     - the bench's accepted START with ERROR enabled, bit 3 clear and
+       ``irq`` low, on the RTL and on both netlists in gatesim (release
+       run); equiv and rtl on the ECO level
+   * - The plan asked for an ERROR set-and-clear collision that cannot
+       occur: a refusal needs a data phase at CONTROL or SIZES and a clear
+       one at ``IRQ_STATUS``, and the slave has one data phase a cycle, so
+       no bench can make them meet, and a mutant that drops the priority on
+       bit 3 is equivalent.
+     - minor
+     - The interface says that for ERROR the two never meet.
+     - the interface's statement; no test. Such a mutant, if drawn, is
+       listed as equivalent with this reason
+   * - The own timing and clock checks were left off the top that is handed
+       over. Incremental routing also rewires pieces of unchanged nets
+       (release 1.2's ECO rewired four ``hclk`` leaf nets and its skew went
+       from 0.005 to 0.017 ns), so insertion, skew, tile latency and flat
+       timing of the delivered top would go unmeasured.
+     - minor
+     - Flat timing, the model check, the clock check and the utilization
+       check, with the rest of the own checks, run on
+       ``qra_top_error_irq`` in ``make signoff``.
+     - those checks on the ECO level in the release run; run 30 found 5
+       unchanged nets rewired by the router, none a clock net
