@@ -226,7 +226,8 @@ Firmware uses it in place of polling ``STATUS`` and ``BIST_STATUS``:
 
 1. After ``hresetn``, write 1 to the bits of ``IRQ_ENABLE`` that it wants:
    bit 0 for the end of an update (UPDATE), bit 1 for the end of a memory
-   test (BIST), bit 2 for a compute reset (RESET).
+   test (BIST), bit 2 for a compute reset (RESET), and from release 1.4 bit
+   3 for every refused write (ERROR).
 2. Start an update or a test as before.
 3. On the interrupt, read ``IRQ_STATUS``, write the bits that it read back
    to ``IRQ_STATUS`` to clear them, and then read ``STATUS``,
@@ -237,7 +238,11 @@ Firmware uses it in place of polling ``STATUS`` and ``BIST_STATUS``:
 UPDATE is set by the normal end of an update and also by every refused
 START, which sets ``STATUS.ERROR`` at the same time, so firmware waiting on
 the interrupt learns of a start that never ran. A size write refused
-during an update sets ``STATUS.ERROR`` but not UPDATE. BIST is set once per
+during an update sets ``STATUS.ERROR`` but not UPDATE. From release 1.4,
+ERROR is set in every cycle in which ``STATUS.ERROR`` is set: by each
+refused START, with UPDATE, and by each size write refused during an
+update, alone. An accepted START sets no ERROR. Firmware that enables only
+ERROR hears of every refusal and of nothing else. BIST is set once per
 test, and by a START of ``BIST_CONTROL`` that is refused because an update
 runs. RESET is set when ``rst_n`` stops the compute domain, which ends a
 running update or test without DONE. ``hresetn`` clears both registers, so
@@ -257,6 +262,13 @@ sinks of the block's clock trees and are counted in the clock figures
 above, and apart from their clock load the clusters draw only leakage. A
 later release that uses spares keeps the outline, the pins and the
 abstract, and hands over a new GDS, netlist, timing views and parasitics.
+
+Release 1.4 is such a release. Its error interrupt uses 16 spares of the
+top (13 gates, two flops and a ``buf_4``, from clusters 7, 8 and 16 beside
+the AHB slave) and new wires; no cell is added, removed, resized or moved,
+and the tile is release 1.3's. The two used flops join the ``hclk`` scan
+chain, which grows from 117 to 119 flops (``scan_in[5]`` to
+``scan_out[5]``). The hand-off below names the masks that change.
 
 Fill
 ====
