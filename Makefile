@@ -53,6 +53,7 @@ SDC_$(ECO_LEVEL) = constraints/qra_top.sdc
 MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
 MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
 MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
+BLACKBOXES_$(ECO_LEVEL) = $(BLACKBOXES_qra_top)
 
 TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 DESIGN ?= $(DESIGN_$(LEVEL))
