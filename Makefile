@@ -422,6 +422,7 @@ check-floorplan-tile:
 
 check-floorplan-top:
 	LEVEL=$(TOP_LEVEL) BUILD=$(BUILD_ROOT)/$(TOP_LEVEL) DEF=$(BUILD_ROOT)/$(TOP_LEVEL)/10_final.def \
+		SETTINGS=flow/qra_top/settings.tcl SDC_FILE=$(TOP_SDC) \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # SRAM faults for the memory BIST

@@ -36,8 +36,9 @@ proc expect {condition message {detail ""}} {
 }
 
 # Targets by level: outline, pin edges and layers, stream pairs that must
-# leave at the same offset, macro rules, and the largest distance in um from
-# a standard cell to a spare cluster.
+# leave at the same offset, macro rules, the largest distance in um from
+# a standard cell to a spare cluster, and the chain and count of spare flops
+# in use (none where empty, and then no spare cell may be in use).
 set targets {
   qra_tile {
     utilization 0.60
@@ -54,6 +55,7 @@ set targets {
     srams 0
     tiles 0
     spare_reach 150.0
+    used_spare_flops {}
   }
   qra_top {
     utilization 0.52
@@ -68,8 +70,14 @@ set targets {
     srams 8
     tiles 1
     spare_reach 250.0
+    used_spare_flops {}
   }
 }
+
+# The error interrupt's ECO level is the top with spare cells in use, two of
+# them flops stitched into the hclk chain.
+dict set targets qra_top_error_irq [dict get $targets qra_top]
+dict set targets qra_top_error_irq used_spare_flops {5 2}
 
 # spare cluster contents: role, master and count, where a count of 0 means
 # one or more
@@ -664,13 +672,88 @@ if {$cluster_count > 0} {
   fail [format "design: largest distance from a standard cell to a spare cluster, limit %.0f um: no cluster" $spare_reach]
 }
 
-# Every input of a spare gate or flop is tied within its cluster, the
+# spare cells in use
+# A spare cell is in use when its output drives a load. Its inputs must then
+# all be on logic, none left on a tie net of a cluster.
+proc output_loaded {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net != "NULL" &&
+        ([llength [input_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc by_kind {counts} {
+  set parts {}
+  foreach {role master count} $::spare_plan {
+    if {[dict exists $counts $role]} {
+      lappend parts "$role [dict get $counts $role]"
+    }
+  }
+  return [join $parts {, }]
+}
+
+set used_spares {}
+set used_kinds {}
+set free_kinds {}
+dict for {name entry} $spare_instances {
+  lassign $entry inst cluster role
+  if {$role in {tielo tiehi}} {
+    continue
+  }
+  if {[output_loaded $inst]} {
+    dict set used_spares $name $entry
+    dict incr used_kinds $role
+  } else {
+    dict incr free_kinds $role
+  }
+}
+set used_count [dict size $used_spares]
+set free_count [tcl::mathop::+ 0 {*}[dict values $free_kinds]]
+set used_flop_count [expr {[dict exists $used_kinds flop] ? [dict get $used_kinds flop] : 0}]
+lassign [dict get $target used_spare_flops] used_chain planned_used_flops
+set in_use "$used_count spare cells in use[expr {$used_count > 0 ? " ([by_kind $used_kinds])" : ""}]"
+set left "$free_count left ([by_kind $free_kinds])"
+if {$used_chain eq ""} {
+  expect {$used_count == 0} "design: $in_use, none planned, and $left" \
+    "such as [join [lrange [dict keys $used_spares] 0 2] {, }]"
+} else {
+  expect {$used_count > 0 && $used_flop_count == $planned_used_flops} \
+    "design: $in_use, $planned_used_flops flops planned, and $left"
+}
+
+set off_logic {}
+dict for {name entry} $used_spares {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set driver [expr {$net == "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver == "NULL" && ($net == "NULL" || [llength [$net getBTerms]] == 0)} {
+      lappend off_logic "$name/$pin open"
+    } elseif {[regexp {^spare_\d+_(low|high)\d+$} [$net getName]] ||
+              ($driver != "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} {
+      lappend off_logic "$name/$pin on the tie net [$net getName]"
+    }
+  }
+}
+if {$used_count > 0} {
+  expect {[llength $off_logic] == 0} "design: every input of the $used_count spare cells in use on logic" \
+    "[llength $off_logic] not, such as [join [lrange $off_logic 0 2] {, }]"
+}
+
+# Every input of a free spare gate or flop is tied within its cluster, the
 # flops' D, SCD and SCE low and RESET_B high, and the flops' CLK is left to
 # the clock check below.
 set untied {}
 dict for {name entry} $spare_instances {
   lassign $entry inst cluster role
-  if {$role in {tielo tiehi}} {
+  if {$role in {tielo tiehi} || [dict exists $used_spares $name]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -714,17 +797,18 @@ dict for {name entry} $spare_instances {
   }
 }
 expect {$cluster_count > 0 && [llength $untied] == 0} \
-  "design: every spare input on a tie cell of its cluster, at most $spare_tie_limit to a tie cell" \
+  "design: every input of a free spare on a tie cell of its cluster, at most $spare_tie_limit to a tie cell" \
   [expr {$cluster_count == 0 ? "no cluster" : "[llength $untied] found, such as [join [lrange $untied 0 2] {, }]"}]
 
 # scan chains
-# Spare flops are kept apart from the functional ones, which the chains take.
+# Free spare flops are kept apart from the functional ones and the spare
+# flops in use, which the chains take.
 set flops {}
 set spare_flops {}
 set sta_cell {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[dict exists $spare_instances [$inst getName]]} {
+  if {[dict exists $spare_instances [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
     dict set spare_flops [$inst getName] $cell
   } elseif {![[$inst getMaster] isBlock]} {
     dict set flops [$inst getName] $inst
@@ -878,6 +962,8 @@ expect {[llength $wrapper_faults] == 0} \
 # The top's own chains and the tile's run between lockup latches or between
 # the ports, over flops of their clock.
 set on_chain {}
+set chain_position {}
+set chain_lengths {}
 set chain_faults {}
 set sync_faults {}
 foreach {index clock} $scan_chains {
@@ -945,10 +1031,17 @@ foreach {index clock} $scan_chains {
 
   # West to east, and synchronizers whole. The stitch orders flops by
   # columns of the global placement, and legalizing moves them a little, so
-  # a step back west of up to three columns is allowed.
+  # a step back west of up to three columns is allowed. Spare flops in use
+  # stay in their clusters, so the direction is judged without them.
+  set stitched {}
+  foreach inst $order {
+    if {![dict exists $used_spares [$inst getName]]} {
+      lappend stitched $inst
+    }
+  }
   set westward {}
   set previous {}
-  foreach inst $order {
+  foreach inst $stitched {
     set x [lindex [center $inst] 0]
     if {$previous ne "" && $x < $previous - 3 * $scan_column_width} {
       lappend westward [format "%s by %.0f um" [$inst getName] [expr {$previous - $x}]]
@@ -958,9 +1051,9 @@ foreach {index clock} $scan_chains {
   if {[llength $westward] > 0} {
     lappend chain_faults "chain $index steps west at [join [lrange $westward 0 2] {, }]"
   }
-  if {[llength $order] > 1} {
-    lassign [center [lindex $order 0]] first_x
-    lassign [center [lindex $order end]] last_x
+  if {[llength $stitched] > 1} {
+    lassign [center [lindex $stitched 0]] first_x
+    lassign [center [lindex $stitched end]] last_x
     if {$first_x >= $last_x} {
       lappend chain_faults "chain $index does not run from west to east"
     }
@@ -982,8 +1075,51 @@ foreach {index clock} $scan_chains {
   }
   set ends [expr {$west eq "" ? "between the ports" : "between lockup latches"}]
   pass "chain $index: [llength $order] flops on $clock, $ends"
+  dict set chain_lengths $index [llength $order]
+  set position 0
+  foreach inst $order {
+    dict set chain_position [$inst getName] [incr position]
+  }
 }
 expect {[llength $chain_faults] == 0} "design: chains whole, west to east" [join $chain_faults {, }]
+
+# Spare flops in use sit on the planned chain. Its trace from scan_in passes
+# through a flop only where the flop's SCD is fed from the chain and its Q
+# feeds the next SCD or scan_out.
+set stray_flops {}
+set places {}
+dict for {name entry} $used_spares {
+  if {[lindex $entry 2] ne "flop"} {
+    continue
+  }
+  if {![dict exists $on_chain $name]} {
+    lappend stray_flops "$name on no chain"
+    continue
+  }
+  set index [dict get $on_chain $name]
+  set position [dict get $chain_position $name]
+  if {$used_chain eq ""} {
+    lappend stray_flops "$name on chain $index, where no spare flop is planned"
+  } elseif {$index != $used_chain} {
+    lappend stray_flops "$name on chain $index, not $used_chain"
+  } else {
+    lappend places [list $position $name]
+  }
+}
+if {$used_chain ne ""} {
+  set chain_length [expr {[dict exists $chain_lengths $used_chain] ? [dict get $chain_lengths $used_chain] : 0}]
+  set where {}
+  foreach place [lsort -integer -index 0 $places] {
+    lassign $place position name
+    lappend where "$name at $position"
+  }
+  set where [expr {$where eq "" ? "" : " ([join $where {, }] of $chain_length)"}]
+  expect {$used_flop_count > 0 && [llength $stray_flops] == 0} \
+    "design: $used_flop_count spare flops in use on chain $used_chain$where" \
+    [expr {$used_flop_count == 0 ? "none in use" : [join $stray_flops {, }]}]
+} elseif {$used_flop_count > 0} {
+  fail "design: no spare flop in use: [join $stray_flops {, }]"
+}
 set missing 0
 dict for {name inst} $flops {
   if {![dict exists $on_chain $name]} {
@@ -995,8 +1131,8 @@ expect {[llength $sync_faults] == 0} \
   "design: [dict size $first_stages] synchronizers, none split, started or ended by a chain" \
   [join $sync_faults {, }]
 
-# Spare flops are clocked by a functional clock and sit on no chain: D, SCD
-# and SCE tied, Q without loads, and no chain reaching them.
+# Free spare flops are clocked by a functional clock and sit on no chain:
+# D, SCD and SCE tied, Q without loads, and no chain reaching them.
 set spare_faults {}
 set spare_clocks {}
 dict for {name cell} $spare_flops {
@@ -1025,7 +1161,7 @@ dict for {name cell} $spare_flops {
 }
 set spare_flop_count [dict size $spare_flops]
 expect {$spare_flop_count > 0 && [llength $spare_faults] == 0} \
-  "design: $spare_flop_count spare flops clocked[expr {[dict size $spare_clocks] > 0 ? " ([join [dict keys $spare_clocks] {, }])" : ""}] and on no chain" \
+  "design: $spare_flop_count free spare flops clocked[expr {[dict size $spare_clocks] > 0 ? " ([join [dict keys $spare_clocks] {, }])" : ""}] and on no chain" \
   [expr {$spare_flop_count == 0 ? "no spare flop" : "[llength $spare_faults] found, such as [join [lrange $spare_faults 0 2] {, }]"}]
 
 # Chains through the tiles enter tile 0 from scan_in and leave the last tile
