@@ -131,6 +131,115 @@ plusargs = ["+seed=1", "+seed=2"]
 
 # Planted faults of the own checks. Each damages a copy of a built file of
 # the top, and its check must fail with the message.
+[[fault]]
+name = "eco_bist_faults_results_never_loaded"
+patch = "tests/faults/bist_results_never_loaded.patch"
+build = "make eco-source"
+command = "make bist-faults TOP_LEVEL=qra_top_error_irq"
+says = "bist_faults: FAIL"
+needs = []
+
+[[fault]]
+name = "eco_flat_timing_top_capacitance"
+build = "python3 tests/faults/scale_spef.py build/qra_top_error_irq/10_final_slow.spef build/signoff/qra_top_error_irq/parasitics/slow_*.spef --nets '.*' --capacitance 2"
+command = "make flat-timing TOP_LEVEL=qra_top_error_irq"
+says = "flat_timing: FAIL func setup at slow"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top_error_irq/10_final.v", "build/qra_top_error_irq/10_final_slow.spef", "build/qra_top_error_irq/10_final_fast.spef"]
+
+[[fault]]
+name = "eco_model_check_missing_extraction"
+build = "rm -f build/qra_top_error_irq/10_final_fast.spef build/signoff/qra_top_error_irq/parasitics/fast_*.spef"
+command = "make model-check TOP_LEVEL=qra_top_error_irq"
+says = "model_check: FAIL no parasitics of qra_top_error_irq"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top_error_irq/10_final.v", "build/qra_top_error_irq/10_final_slow.spef", "build/qra_top_error_irq/10_final_fast.spef"]
+
+[[fault]]
+name = "eco_clock_check_slow_spare_flop_leaf"
+build = "python3 tests/faults/scale_spef.py build/qra_top_error_irq/10_final_slow.spef build/signoff/qra_top_error_irq/parasitics/slow_*.spef --pins 'spare_7_flop0:CLK' --capacitance 3 --resistance 3000"
+command = "make clock-check TOP_LEVEL=qra_top_error_irq"
+says = "FAIL hclk skew"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top_error_irq/10_final.v", "build/qra_top_error_irq/10_final_slow.spef", "build/qra_top_error_irq/10_final_fast.spef"]
+
+[[fault]]
+name = "eco_utilization_check_wide_channel"
+build = "python3 tests/faults/move_instance.py build/qra_top_error_irq/10_final.def 'g_tile[5].u_tile' 20"
+command = "make utilization-check TOP_LEVEL=qra_top_error_irq"
+says = "utilization_check: FAIL channels between tiles"
+needs = ["build/qra_tile/10_final.def", "build/qra_top_error_irq/10_final.def"]
+
+[[fault]]
+name = "eco_scan_shift_base_netlist"
+build = "cp build/qra_top/10_final.v build/qra_top_error_irq/10_final.v"
+command = "make scan-shift TOP_LEVEL=qra_top_error_irq"
+says = "qra_top_error_irq chain 5 has 117 flops, not 119"
+needs = ["build/qra_tile/10_final.v", "build/qra_top/10_final.v", "build/qra_top_error_irq/10_final.v"]
+
+[[fault]]
+name = "eco_scan_shift_inverted_input"
+build = "python3 tests/faults/invert_scan_input.py build/qra_top_error_irq/10_final.v 5"
+command = "make scan-shift TOP_LEVEL=qra_top_error_irq"
+says = "scan_shift: FAIL qra_top_error_irq shift simulation failed"
+needs = ["build/qra_tile/10_final.v", "build/qra_top_error_irq/10_final.v"]
+
+[[fault]]
+name = "eco_reset_xcheck_irq_reset"
+build = "python3 tests/faults/drop_reset.py build/qra_top_error_irq/synth/qra_top.v irq"
+command = "make reset-xcheck TOP_LEVEL=qra_top_error_irq"
+says = "reset_xcheck: FAIL netlist"
+needs = ["build/qra_tile/synth/qra_tile.v", "build/qra_top_error_irq/synth/qra_top.v"]
+
+[[fault]]
+name = "eco_tm2_spacing_top_pair"
+build = "python3 tests/faults/tm2_pair.py build/qra_top_error_irq/10_final.gds"
+command = "make tm2-spacing TOP_LEVEL=qra_top_error_irq"
+says = "TopMetal2 spacings under 5.0 um in qra_top"
+needs = ["build/qra_tile/10_final.gds", "build/qra_top_error_irq/10_final.gds"]
+
+[[fault]]
+name = "eco_check_floorplan_clock_pin_moved"
+build = "python3 tests/faults/move_pin.py build/qra_top_error_irq/10_final.def clk -2000"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_error_irq"
+says = "FAIL design: clk at the east corner of the north edge"
+needs = ["build/qra_top_error_irq/10_final.def"]
+
+[[fault]]
+name = "eco_check_floorplan_free_spare_input_open"
+build = "python3 tests/faults/open_pin.py build/qra_top_error_irq/10_final.def spare_0_nand0 B"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_error_irq"
+says = "spare_0_nand0/B open"
+needs = ["build/qra_top_error_irq/10_final.def"]
+
+[[fault]]
+name = "eco_check_floorplan_compute_reset_sync_split"
+build = "python3 tests/faults/splice_scan.py build/qra_top_error_irq/10_final.def 'u_ahb.u_compute_reset_sync.first_stage$_DFF_PN0_' 'u_ahb.irq_enable[0]$_DFFE_PN0P_'"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_error_irq"
+says = "chain 5 goes on from the first stage u_ahb.u_compute_reset_sync.first_stage"
+needs = ["build/qra_top_error_irq/10_final.def"]
+
+[[fault]]
+name = "eco_check_floorplan_base_layout"
+build = "cp build/qra_top/10_final.def build/qra_top_error_irq/10_final.def"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_error_irq"
+says = "FAIL design: 0 spare cells in use, 2 flops planned"
+needs = ["build/qra_top/10_final.def", "build/qra_top_error_irq/10_final.def"]
+
+[[fault]]
+name = "eco_check_floorplan_used_spare_input_tied"
+build = "python3 tests/faults/tie_pin.py build/qra_top_error_irq/10_final.def spare_7_aoi0 B1"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_error_irq"
+says = "spare_7_aoi0/B1 on the tie net spare_7_low0"
+needs = ["build/qra_top_error_irq/10_final.def"]
+
+[[fault]]
+name = "eco_check_floorplan_used_spare_flop_bypassed"
+build = "python3 tests/faults/bypass_scan.py build/qra_top_error_irq/10_final.def spare_16_flop1"
+command = "make check-floorplan-top TOP_LEVEL=qra_top_error_irq"
+says = "spare_16_flop1 on no chain"
+needs = ["build/qra_top_error_irq/10_final.def"]
+
 # The ECO changes release 1.3's routed top in metal only: every cell keeps
 # its master, place and orientation, and the base layers stay as they were.
 [frozen]
