@@ -255,6 +255,18 @@ $(BUILD_ROOT)/qra_top/10_final.odb:
 	@$(MAKE) --no-print-directory LEVEL=qra_top final
 endif
 
+# Mask layers that the ECO changes
+# Release 1.3's top GDS against the ECO level's, layer by layer, for the
+# mask order. It is a figure for the hand-off and judges nothing.
+GDS_LAYERS = $(BUILD_ROOT)/$(ECO_LEVEL)/gds_layers.txt
+
+.PHONY: gds-layers
+
+gds-layers:
+	@rm -f $(GDS_LAYERS)
+	@$(PYTHON_EXE) scripts/gds_layers.py $(BUILD_ROOT)/qra_top/10_final.gds $(BUILD_ROOT)/$(ECO_LEVEL)/10_final.gds \
+		--output $(GDS_LAYERS)
+
 # Port arcs of the top's timing views against the port budgets, the table of
 # the integration notes. It reads the views and functional constraints that
 # make handoff writes, and times the mean clock arrival on the routed level.
