@@ -706,7 +706,10 @@ floorplan check finds the synchronizers by the wrapper in the same way.
 
 Spare flops are on no chain. The scan swap, the stitch and the ``scan_en``
 tree skip every ``spare_`` instance, so every chain has its length of
-release 1.2.
+release 1.2. Release 1.4's change in metal stitches the two spare flops that
+it uses into the ``hclk`` chain, so on its ECO level that chain, from
+``scan_in[5]``, has 119 flops (`Release 1.4: the error interrupt in
+metal`_).
 
 Memory BIST
 ===========
@@ -1355,6 +1358,18 @@ Sign-off
   spares apart, run on the ECO level as on the top. ``make signoff``
   builds the tile, release 1.3's top and the ECO level and judges all
   three. Release 1.4 hands over release 1.3's tile and the ECO level's top.
+
+Checks of the used spares
+  The floorplan check counts the spares in use apart from the free ones:
+  a spare is in use when its output drives a load. Every input of a spare
+  in use must be on logic, not on a tie net of its cluster, and every spare
+  flop in use must be on chain 5; the free spares keep release 1.3's items.
+  Its planted faults on the ECO level are a used spare's input put back on
+  its tie, a used spare flop taken off the chain, and release 1.3's layout
+  judged as the ECO level. The reset check's bench writes 0xF to
+  ``IRQ_ENABLE`` after both resets, so a missing reset of any
+  ``IRQ_STATUS`` bit shows at ``irq``; its planted fault is
+  ``IRQ_STATUS[3]`` without a reset.
 
 Release 1.2's interrupt ECO
 ===========================
