@@ -405,10 +405,9 @@ frozen, equiv and rtl checks.
        buffer's A input leaves the read multiplexer's net, which becomes
        the mux's A0, and takes the mux's output.
      - the electrical check's port-buffer item on the ECO level (run 30:
-       "0 ports meet logic with no buffer or pad between", and the release
-       run); gate-level reads of 0x020 and 0x024 with bit 3 set (run 30
+       "0 ports meet logic with no buffer or pad between", and run 32); gate-level reads of 0x020 and 0x024 with bit 3 set (run 30
        saw them through the port buffer on the final netlist; the patched
-       bench's reads pass in gatesim in the release run)
+       bench's reads pass in gatesim in runs 31 and 32)
    * - The nets that the change joins are at the fanout limit. The stitch
        builds the ``scan_en`` tree in groups of 8, and the reset net of
        ``irq_status[0]`` was repaired to the same limit, so new pins on the
@@ -422,7 +421,7 @@ frozen, equiv and rtl checks.
        (run 30: the reset net stays at 8 through ``spare_7_buf0``, the
        ``scan_en`` net goes from 3 to 5); the electrical check's fanout
        items (worst 8 of 8, on a net the ECO did not touch); the scan shift
-       simulation with chain 5 at 119
+       simulation with chain 5 at 119 (run 32)
    * - The plan's refusal term raised ERROR on an accepted START: read as
        ``start_write || (sizes_write && status_busy)`` it is true for every
        START write, so ``irq`` would rise on every accepted START with
@@ -432,8 +431,8 @@ frozen, equiv and rtl checks.
        (sizes_write && status_busy)`` in the interface, the RTL patch and
        the spare map (``accept`` and ``error_event`` rows).
      - the bench's accepted START with ERROR enabled, bit 3 clear and
-       ``irq`` low, on the RTL and on both netlists in gatesim (release
-       run); equiv and rtl on the ECO level
+       ``irq`` low, on the RTL and on both netlists in gatesim (runs 31 and
+       32); equiv and rtl on the ECO level
    * - The plan asked for an ERROR set-and-clear collision that cannot
        occur: a refusal needs a data phase at CONTROL or SIZES and a clear
        one at ``IRQ_STATUS``, and the slave has one data phase a cycle, so
@@ -442,7 +441,8 @@ frozen, equiv and rtl checks.
      - minor
      - The interface says that for ERROR the two never meet.
      - the interface's statement; no test. Such a mutant, if drawn, is
-       listed as equivalent with this reason
+       listed as equivalent with this reason; the sign-off's draw in run 32
+       held none
    * - The own timing and clock checks were left off the top that is handed
        over. Incremental routing also rewires pieces of unchanged nets
        (release 1.2's ECO rewired four ``hclk`` leaf nets and its skew went
@@ -452,5 +452,7 @@ frozen, equiv and rtl checks.
      - Flat timing, the model check, the clock check and the utilization
        check, with the rest of the own checks, run on
        ``qra_top_error_irq`` in ``make signoff``.
-     - those checks on the ECO level in the release run; run 30 found 5
-       unchanged nets rewired by the router, none a clock net
+     - those checks on the ECO level in run 32 (``hclk`` insertion 0.487 ns
+       against 0.486 on release 1.3's top, skew 0.010 ns on both, ``clk``
+       unchanged); run 30 found 5 unchanged nets rewired by the router,
+       none a clock net

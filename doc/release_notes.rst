@@ -4,7 +4,62 @@ QR array release notes
 
 Each release is a commit on main, named in the README and below, and is
 rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
-Release 1.3 hands over the tile and the top of its own build.
+Release 1.4 hands over release 1.3's tile and the top of its ECO level.
+
+Release 1.4
+===========
+
+Release 1.4 is the commit "Release 1.4" on main. It adds the ERROR interrupt, bit 3 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, set by every refused START and every size
+write refused during an update, so that a driver that sleeps on ``irq``
+hears of every refusal (interface, "IRQ_STATUS and IRQ_ENABLE fields").
+
+Release 1.3 was signed off and handed over with spare clusters in both
+levels, so the change is made in metal only on release 1.3's routed top,
+with its spares (specification, "Release 1.4: the error interrupt in
+metal"). Every cell keeps its master, place and orientation, and no cell is
+added, removed, resized or moved. The tile, the ports, the pins, the
+constraints and the limits are release 1.3's. A chip built around release
+1.3 takes the new top with new metal and via masks only.
+
+Changes against 1.3
+  - The RTL change is a patch of ``qra_ahb`` (``eco/error_irq/rtl.patch``),
+    applied with the bench and reset-check patches to a copy of the sources
+    for the ECO level ``qra_top_error_irq``; ``rtl/`` and ``tb/`` stay
+    release 1.3's, and make still builds release 1.3's top from them.
+  - The ECO stage (``eco/error_irq/eco.tcl``) finds the nets it joins by
+    their function in the base netlist and maps the change onto 13 spare
+    gates, two spare ``hclk`` flops and a spare ``buf_4`` of clusters 7, 8
+    and 16. The ``ahb_hrdata[3]`` port buffer stays the port's driver; the
+    full reset net keeps its fanout of 8 through the ``buf_4``. The two
+    flops join the ``hclk`` chain, which grows from 117 to 119 flops.
+  - Only the changed nets are routed again, incrementally: 42 nets with new
+    pins and 5 neighbours that the router moved. No delay cell was needed.
+  - The masks that change are Metal1 to Metal5 and Via1 to Via4; every
+    device layer, the contacts, TopVia1 and TopMetal1 are release 1.3's
+    (``make gds-layers``).
+  - The ECO level has its own sign-off configuration under the top's
+    limits, with [frozen] on release 1.3's routed top (placement, base
+    layers, pins, pin order, outline, clock tree) and goals of no cell
+    added, removed, resized or moved and at most 47 nets routed again.
+  - The floorplan check counts the used spares apart; the reset check's
+    bench enables every interrupt bit after the resets; the own checks run
+    on the ECO level as on the top, with 16 planted faults of their own.
+
+Sign-off
+  The release run (run 32 in ``runs/``) is one ``make signoff`` from a
+  clean clone with an empty build folder, with ``--record``, which rebuilds
+  the tile, release 1.3's top and the ECO level and judges all three,
+  followed by ``signoff run --release`` on each: SIGNOFF PASS at every
+  level (tile 29 checks with ``--record`` and 30 with ``--release``,
+  release 1.3's top 31 and 32, the ECO level 32 and 33), every own check
+  passed on both tops, and ``make power-bist`` and ``make bist-faults`` ran
+  on the ECO level. The tile and release 1.3's top came out byte for byte
+  as in release 1.3's release run. The README sets the figures beside
+  those of release 1.3.
+
+Open items
+  The README lists them.
 
 Release 1.3
 ===========
@@ -18,7 +73,7 @@ no limit, so a chip built around release 1.2 takes it unchanged.
 
 Release 1.2 could be changed again only by adding cells, because neither
 level held a spare gate, and every such change moves the base layers.
-Release 1.4 is planned as a change in metal on this release's layout.
+Release 1.4 is a change in metal on this release's layout.
 
 Changes against 1.2
   - The interrupt is part of the RTL. Release 1.2's patch is applied to

@@ -52,6 +52,10 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 28   qra_top   sign-off   +0.201      0           +0.152   0           0      3,474,596 (2)
 30   ECO (10)  ECO trial  +0.201      0           +0.152   0 (11)      not    as 28
                                                                        run
+31   ECO (10)  sign-off   +0.201      0           +0.152   0 (11)      0      3,474,596 (2)
+32   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
+32   qra_top   sign-off   +0.201      0           +0.152   0           0      3,474,596 (2)
+32   ECO (10)  sign-off   +0.201      0           +0.152   0 (11)      0      3,474,596 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -115,3 +119,5 @@ Records:
 - `28_release.rst`: release 1.3, `make signoff` from a clean clone and `--release` on the tile and the top, the pins against release 1.2's abstracts, figures against run 25
 - `29_power_bist_window.rst`: the memory test's power and drop on release 1.3's layout in a window corrected for release 1.2's bench
 - `30_error_irq_trial.rst`: trial of the error interrupt in metal only on release 1.3's rebuilt top: decode nets found by function, the spare map, fanouts before and after, and the sign-off's logic and timing checks on it
+- `31_error_irq_eco.rst`: the error interrupt ECO with its final script, bench and reset-check patches, every sign-off group and the own checks on it, the masks that change, and the table before and after
+- `32_release.rst`: release 1.4, `make signoff` from a clean clone and `--release` on the tile, release 1.3's top and the ECO level, figures against run 28

@@ -27,3 +27,19 @@ qra_top,synth_cells,7592
 qra_top,timed_endpoints,10755
 qra_top,update_cycles_at_six_tiles,17762
 qra_top,wire_length_um,966906
+qra_top_error_irq,bench_tiles,6
+qra_top_error_irq,bench_update_cycles,17762
+qra_top_error_irq,cell_area_um2,219332
+qra_top_error_irq,core_area_um2,6.59106e+06
+qra_top_error_irq,die_area_um2,6.68387e+06
+qra_top_error_irq,excepted_endpoints,318
+qra_top_error_irq,exceptions,10
+qra_top_error_irq,hold_slack_ns,0.152408
+qra_top_error_irq,max_delays_ns,22.5
+qra_top_error_irq,period_ns,7.5
+qra_top_error_irq,power_mw,126.426
+qra_top_error_irq,setup_slack_ns,0.200789
+qra_top_error_irq,synth_cells,7584
+qra_top_error_irq,timed_endpoints,10765
+qra_top_error_irq,update_cycles_at_six_tiles,17762
+qra_top_error_irq,wire_length_um,974165

@@ -7,55 +7,63 @@ the new square-root prior. It is built on IHP SG13G2 at 133 MHz as six
 identical hardened tiles (`qra_tile`, one folded row of the triangular array
 each) and a top level (`qra_top`) with eight 256x32 SRAMs, the pass sequencer,
 two streaming ports, an AHB-Lite slave on a 66 MHz fabric clock, a memory
-BIST that runs March C- on all eight SRAMs in 42 us, and a completion
-interrupt.
+BIST that runs March C- on all eight SRAMs in 42 us, and a level interrupt
+for the end of an update or a memory test, a compute reset and every refused
+write.
 
 ![top level after routing](runs/qra_top_final.png)
 
-The routed top level of release 1.3 (run 28 in `runs/`): the SRAM field at
+The routed top level of release 1.4 (run 32 in `runs/`): the SRAM field at
 the west, the six tiles in one row, the three return-path regions along the
 north strip, the memory BIST controller's region at the south edge under the
-SRAM field, and the spare clusters, highlighted and numbered (drawn larger
-in `runs/qra_top_spares.png`).
+SRAM field, and the spare clusters, highlighted and numbered (release 1.3's
+are drawn larger in `runs/qra_top_spares.png`). The three clusters that the
+error interrupt uses are drawn in `runs/qra_top_error_irq_region.png`.
 
-Release 1.3 is the next spin of the block. Both levels are rebuilt from
-main with the completion interrupt of release 1.2 in the RTL, and with
-clusters of spare cells in the tile and the top, so that later fixes can be
-made in metal alone (specification, "Spare cells"). It changes no function,
-port, pin position, outline or limit. Release 1.2 had made the interrupt as
-a functional ECO on release 1.1's routed top; that ECO level has left main
-and is built from release 1.2's commit (see "Release" below).
+Release 1.4 adds the ERROR interrupt, bit 3 of `IRQ_STATUS` and
+`IRQ_ENABLE`, raised by every refused START and every size write refused
+during an update (interface, "IRQ_STATUS and IRQ_ENABLE fields"). It is a
+change in metal only on release 1.3's routed top: 16 spare cells of three
+clusters beside the AHB slave, cut tie connections and new wires, with
+every cell of release 1.3 at its master, place and orientation, and the
+tile, ports, pins, constraints and limits unchanged (specification,
+"Release 1.4: the error interrupt in metal"). Release 1.3's RTL and scripts
+stay on main as they are, and make still builds its top; the change is the
+ECO level `qra_top_error_irq`, made by the RTL, bench and reset-check
+patches and the stage in `eco/error_irq/`. Release 1.4 hands over release
+1.3's tile and the ECO level's top.
 
 ## Targets
 
 Measured on the routed layouts at the slow corner (1.08 V, 125 C) with 5% OCV
 for setup and at the fast corner (1.32 V, -40 C) for hold. The figures of
-release 1.3 come from run 28, its release run: `make signoff` and `signoff
-run --release` on a clean clone. Release 1.2's figures (run 25, its top
-being the ECO level) stand beside them. Runs are listed in `runs/README.rst`.
+release 1.4 come from run 32, its release run: `make signoff` and `signoff
+run --release` on a clean clone. Its tile is release 1.3's, rebuilt byte for
+byte, and its top is the ECO level. Release 1.3's figures (run 28) stand
+beside them. Runs are listed in `runs/README.rst`.
 
-| target | limit | tile | top | release 1.2 (tile; top) |
+| target | limit | tile | top | release 1.3 (tile; top) |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.424 ns), hold +0.109 ns | setup +0.201 ns, hold +0.152 ns | setup met (worst flop path +0.122 ns), hold +0.100 ns; setup +0.549 ns, hold +0.154 ns |
-| fabric clock | 15 ns | n/a | setup +4.649 ns, hold +0.166 ns | met |
-| port budgets | factor 3.0, prior 3.4, AHB and `irq` 6.8 ns | n/a | met, smallest margin +0.91 ns | met, smallest margin +0.73 ns |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.424 ns), hold +0.109 ns | setup +0.201 ns, hold +0.152 ns | the same; setup +0.201 ns, hold +0.152 ns |
+| fabric clock | 15 ns | n/a | met in sign-off; by the layout tool's timer setup +3.459 ns (the new `ahb_hrdata[3]` read through the spares), hold +0.148 ns | n/a; the same timer: setup +4.475 ns, hold +0.148 ns |
+| port budgets | factor 3.0, prior 3.4, AHB and `irq` 6.8 ns | n/a | met, smallest margin +0.91 ns (`ahb_hrdata[3]` +4.00 ns) | n/a; met, smallest margin +0.91 ns |
 | `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 17,762 at six tiles |
-| memory test | none | n/a | 5,636 cycles (42.3 us), every fault where predicted | 5,636 cycles (42.3 us), every fault where predicted |
+| memory test | none | n/a | 5,636 cycles (42.3 us), every fault where predicted | the same |
 | L_PIVOT, L_ELEM | 21 cycles each | 20 and 20 (tile RTL unchanged) | n/a | 20 and 20 |
-| utilization | tile about 60%, top about 52% | 60.1% | 52.7% | 59.1%; 52.5% |
+| utilization | tile about 60%, top about 52% | 60.1% | 52.7% | 60.1%; 52.7% |
 | aspect | tile about 2:1 tall, top about 2.5:1 wide | 2.0 | 2.5 | 2.0; 2.5 |
 | outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | the same |
-| pins | as in release 1.2's abstract | the same, 56 pins and 93 shapes | the same, 178 pins and 379 shapes | n/a |
-| cells | tile 24,000, top 13,000 | 11,490 | 7,038 | 11,490; 7,047 |
-| spare clusters | every cell within 150 um (tile) or 250 um (top) of one | 17 clusters, 144.3 um | 50 clusters, 230.8 um | none |
+| pins | as in release 1.2's abstract | the same | the same (sign-off's frozen pins and pin order) | the same, 56 and 178 pins |
+| cells (synthesized, buffers and ties aside) | tile 24,000, top 13,000 | 11,490 | 7,032 in the patched RTL's synthesis; the layout keeps release 1.3's 11,575 placed cells, none added, removed, resized or moved | 11,490; 7,038 |
+| spare cells | every cell within 150 um (tile) or 250 um (top) of a cluster | 17 clusters, 144.3 um, none used | 50 clusters, 230.8 um; 16 used, 684 left | 17, 144.3 um; 50, 230.8 um |
 | channels between tiles | 15 um at most | n/a | 10.08 um | 10.08 um |
-| clock insertion | 4.6 ns | n/a | 3.149 ns (`clk`), 0.486 ns (`hclk`) | 3.159 ns (`clk`), 0.497 ns (`hclk`) |
-| clock skew | 0.7 ns | 0.245 ns | 0.232 ns (`clk`), 0.010 ns (`hclk`) | 0.180 ns; 0.199 ns (`clk`), 0.017 ns (`hclk`) |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.251 to 1.449 ns | 1.245 to 1.460 ns in place | 1.172 to 1.339 ns; 1.167 to 1.349 ns in place |
-| static IR drop | 3% per rail (tile 2%, top 1%) | 1.41 mV (0.117%) | 0.134%; 0.139% during a memory test (run 29) | 0.123%; 0.122%, 0.116% during a memory test (release 1.1's top) |
-| power (typical) | none | 17.2 mW | 126.4 mW; 152.8 mW during a memory test (run 29) | 17.0 mW; 123.2 mW, 149.4 mW during a memory test (release 1.1's top) |
-| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | met; met, 0 TopMetal2 shapes |
-| tile models against flat timing | 100 ps | n/a | 28 ps | 20 ps |
+| clock insertion | 4.6 ns | n/a | 3.149 ns (`clk`), 0.487 ns (`hclk`) | 3.149 ns, 0.486 ns |
+| clock skew | 0.7 ns | 0.245 ns | 0.232 ns (`clk`), 0.010 ns (`hclk`) | 0.245 ns; 0.232 ns, 0.010 ns |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.251 to 1.449 ns | 1.245 to 1.460 ns in place | the same |
+| static IR drop | 3% per rail (tile 2%, top 1%) | 1.41 mV (0.117%) | 0.134%; 0.139% during a memory test | 0.117%; 0.134%, 0.139% during a memory test (run 29) |
+| power (typical) | none | 17.2 mW | 126.4 mW; 152.8 mW during a memory test | 17.2 mW; 126.4 mW, 152.8 mW during a memory test (run 29) |
+| routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes; the ECO changes Metal1 to Metal5 and Via1 to Via4 only | met; met |
+| tile models against flat timing | 100 ps | n/a | 28 ps | 28 ps |
 | mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20; 28 of 30, 19 of 20 |
 | coverage (lines, branches) | 90% each | 100%, 100% | 99.3%, 98.0% | 100%, 100%; 99.3%, 98.0% |
 
@@ -64,29 +72,33 @@ to 6 / `NUM_TILES`, so the normalized goal is easier below six tiles.
 
 ## Status
 
-Release 1.3 is judged by its release run, run 28: one `make signoff` with
-`--record` from a clean clone of bfecaac with an empty
-build folder, which rebuilds the tile and the top, and `signoff run
---release` on both levels on what it built. The release commit adds only
-documents and run records to the commit built.
+Release 1.4 is judged by its release run, run 32: one `make signoff` with
+`--record` from a clean clone of f27c45a with an empty build folder, which
+rebuilds the tile, release 1.3's top and the ECO level, and `signoff run
+--release` on the three levels on what it built. The release commit adds
+only documents and run records to the commit built.
 
 - `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`)
-- `qra_top`: SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules; 32 with `--release`)
+- `qra_top` (release 1.3's top, the ECO's base): SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules; 32 with `--release`)
+- `qra_top_error_irq` (the top that is handed over): SIGNOFF PASS (32 checks with `--record`, DRC with the kit's extra rules; 33 with `--release`, `frozen` and the cell goals included)
 - The project's own checks (flat timing, model check, clock check,
   utilization, scan shift, four-state reset check, TopMetal2 spacing, the
   SRAM fault run of the memory BIST, and the floorplan check of the routed
-  tile and top) and the memory test's power and drop: every one passed
-  (the memory test's window was stale, see the open items).
+  tile and both tops) and the memory test's power and drop on both tops:
+  every one passed. `make gds-layers` lists the masks that the ECO
+  changes.
 
-Nothing is pending: there is no `signoff/pending`. The
-figures are recorded in `runs/signoff.csv`.
+Nothing is pending: there is no `signoff/pending`. The figures of all three
+levels are recorded in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL was frozen at release 1.0. Release 1.1 changed it to
 add the memory BIST. Release 1.2 changed it only through the ECO's patch,
 and release 1.3 applies that patch to `rtl/`, with the interrupt ECO as its
 reason, and changes nothing else (run 26 shows the sources equal to release
-1.2's patched copies). A later RTL change needs a reason from a report, a
-review or a failing test.
+1.2's patched copies). Release 1.4 changes the RTL only through the ECO's
+patch of `qra_ahb` (`eco/error_irq/rtl.patch`), whose reason is the ERROR
+interrupt asked for after release 1.3; `rtl/` stays release 1.3's. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -104,7 +116,15 @@ review or a failing test.
   specification, run 12), and in control the BIST's result registers never
   loading (`qra_mbist.sv` line 443), which only the SRAM fault run (`make
   bist-faults`) reaches; the run catches it and is seen to fail on it as a
-  planted fault.
+  planted fault. On the ECO level the locked draw gives the same 28 of 30
+  and 19 of 20, but no mutant of it falls on the new bit-3 logic, so
+  mutation has not exercised the ERROR interrupt. Its bench cases have:
+  the patched bench fails on release 1.3's RTL, and release 1.3's bench on
+  the ECO level's netlists (run 30). A review draw with
+  another seed (not the sign-off's) also had none there and read 25 of 30,
+  below the bar of 26, and 17 of 20 (bar 14): its survivors are in older logic (the
+  BIST compare and element count, the gain unit, the scan enable and test
+  clock gate, the SRAM mask and the sequencer) and have no test yet.
 - Bench weaknesses: every fault of the specification's fault table is first
   found in the solid pass or the mask element, so no fault shows what the
   checkerboard pass adds (its mapping is checked operation by operation in
@@ -124,7 +144,14 @@ review or a failing test.
   allows; in draws other than the sign-off's (seeds 2 and 3, run for review
   only) `compute_reset_seen` never reset survives, since `hclk` runs
   through the minimum `hresetn` and reloads the flop with its reset value,
-  so no legal stimulus shows it.
+  so no legal stimulus shows it. From the ERROR bench (release 1.4): the
+  12 runs took 62 s by the sign-off's count in one run on the ECO level
+  with the machine busy with other jobs, against the design's 40 s (a
+  note, not a failure); the release run's count was 38.3 s. The reset
+  check runs on the synthesized netlist of the patched
+  RTL, not on the routed ECO netlist, so a used spare flop's `RESET_B` left
+  on its tie in the layout is seen by the equivalence check's reset items
+  but not by the reset check.
 - Layout: global routing of both levels ends with no edge over (run 28).
   At the top that needed 50% of Metal2 and 5% of Metal5 kept for the
   router (0.55 and 0.15 before), because the wires that cross the gap
@@ -140,42 +167,46 @@ review or a failing test.
   setting (1.35 ns for this tile). A tile whose tree changes needs the
   setting changed with it; the own clock check fails otherwise, as it did
   in run 27.
-- Spare cells: no change in metal has been made with them yet, so how an
-  ECO uses them (specification, "Spare cells") is planned, not tried.
-  Release 1.4 will be the first. The top holds 50 clusters, about twice the
-  plan's estimate, because the pass covers the free rows as well as the
-  placed cells (run 27); covering only where later cells can appear was
-  not tried. A cell put later into a 10 um tile channel far from the strips
+- Spare cells: release 1.4 used 16 of the top's 700 spare gates and
+  flops. Only one `hclk` spare flop is left on the top (the pass gave
+  three; the two used were 237 and 263 um from the slave's interrupt
+  flops), so a later change
+  in metal that needs more than one new `hclk` register cannot be made
+  with spares. The top holds 50 clusters, about twice the plan's
+  estimate, because the pass covers the free rows as well as the placed
+  cells (run 27); covering only where later cells can appear was not
+  tried. A cell put later into a 10 um tile channel far from the strips
   could fall out of reach, since the pass cannot cover the channels; none
-  is there now. The floorplan check does not check that spare gate
-  outputs stay open or that every tie cell of a cluster drives something.
+  is there now. The floorplan check does not check that free spare gate
+  outputs stay open or that every tie cell of a cluster drives something;
+  since release 1.4 the tie cell `spare_7_tielo0` drives nothing.
+- The ECO stage's map fixes the polarity of every net it joins. A rebuilt
+  base whose synthesis gave only the inverse of one of them stops the
+  stage ("no net of the base netlist is ..."); the map would then need a
+  spare inverter row. The `hclk` read path of `ahb_hrdata[3]` now runs
+  through spares up to about 270 um apart, and is the worst `hclk` path by
+  the flow's timer (+3.46 ns against +4.48 ns on release 1.3's top), well
+  within the budget.
 
-- The release run measured the memory test's power and drop in a window
-  left from release 1.1's bench (154 to 195 us of run `sizes`), which since
-  the interrupt's bench changes begins 8 us before the test and misses its
-  last 9 us (143.7 mW, SRAMs 19.7 mW, 0.138%). The window was corrected on
-  main after the release (163 to 203 us), and the same layout then read
-  152.8 mW, SRAMs 28.2 mW and 0.139% (run 29). Release 1.3's own `make
-  power-bist` still uses the old window.
-
-Resolved in 1.3: chain 4's start at the first stage of the `mbist_start`
-synchronizer (the stitch now keeps every synchronizer wrapper whole and
-starts no chain at one). The power and drop of a memory test are measured
-again, on the top that `make signoff` builds, in the corrected window
-above. The items of release 1.2's ECO went with it.
+Resolved in 1.4: the memory test's power window, stale in release 1.3's
+release run, is the corrected one (163 to 203 us of run `sizes`, which the
+ERROR bench leaves where it was), and `make signoff` measures it on both
+tops. The spare cells have been used once, in metal only.
 
 ## Release
 
-Release 1.3 is commit c840440 on main, and run 28 in
-`runs/` is its release run. It hands over the tile and the top of its own
-build. Release 1.2 stays commit e03bfe6 (run 25). Its ECO level, the
-patches in `eco/interrupt/` and their make targets exist only there, so it
-is rebuilt from that commit:
+Release 1.4 is the commit "Release 1.4" on main, and run 32 in `runs/` is its release
+run. It hands over release 1.3's tile and the top of the ECO level
+`qra_top_error_irq`. Release 1.3 stays commit c840440 (run 28); main still
+builds its tile and top, the same files byte for byte (run 32), and its own
+documents and `make signoff` come from its commit:
 
-    git checkout e03bfe6 && make signoff
+    git checkout c840440 && make signoff
 
+Release 1.2 stays commit e03bfe6 (run 25), whose ECO level and patches in
+`eco/interrupt/` exist only there (`git checkout e03bfe6 && make signoff`).
 Release 1.1 stays commit e5e2664 (run 22) and release 1.0 commit 214f711
-(run 20). All four are described in `doc/release_notes.rst`.
+(run 20). All five are described in `doc/release_notes.rst`.
 
 ## Tools
 
@@ -190,23 +221,28 @@ Verilator) for pictures and the rest. The PDK is IHP SG13G2 in `$PDK_ROOT`.
     make test
 
 CI runs it through `.ci/run`. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks on the tile and the top, the tile's flow
-through stitching (spare clusters included) with its log checks, the
-equivalence check of that netlist against the RTL, the early sign-off of
-both levels and the floorplan check of the placed tile.
+bench, coverage and mutants checks on the tile, the top and the ECO level
+(on its patched copy of the sources), the tile's flow through stitching
+(spare clusters included) with its log checks, the equivalence check of
+that netlist against the RTL, the early sign-off of the three levels and
+the floorplan check of the placed tile.
 
 ## Build commands
 
-    make signoff        # tile and top to GDS, the sign-off command on each, the own checks, the memory test's power
-    make handoff        # GDS, LEF, netlist, Liberty, SPEF and SDC of the tile and the top in build/handoff
-    make port-arcs      # the integration notes' port-arc table, from the top's hand-off views
-    make pictures       # the layout pictures in runs/, spare clusters marked
+    make signoff        # tile, release 1.3's top and the ECO level to GDS, the sign-off command on each, the own checks and the memory test's power on both tops, the masks that changed
+    make handoff        # GDS, LEF, netlist, Liberty, SPEF and SDC of the tile and the ECO level's top in build/handoff
+    make eco-error-irq  # the ECO level: patched sources, their synthesis, the ECO stage on release 1.3's top, GDS
+    make gds-layers     # release 1.3's top GDS against the ECO level's, layer by layer
+    make port-arcs      # the integration notes' port-arc table, from the delivered top's hand-off views
+    make pictures       # the layout pictures in runs/, spare clusters marked, and the region of the ECO
     make power-bist     # the sign-off's power and drop checks with a memory test as the workload
     make bist-faults    # the SRAM fault run of the memory BIST (one of the own checks)
 
 `make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
-`SIGNOFF_ARGS="--record -j 4"`). A single level builds with
-`make final LEVEL=qra_tile` (or `qra_top`), and each layout stage has its
+`SIGNOFF_ARGS="--record -j 4"`). The own checks and `make power-bist` take
+`TOP_LEVEL=qra_top_error_irq` for the ECO level (`qra_top` by default). A
+single level builds with `make final LEVEL=qra_tile` (or `qra_top`, or
+`qra_top_error_irq` after `make eco-source`), and each layout stage has its
 own target (`floorplan`, `scan`, `pdn`, `gpl`, `spare`, `stitch`, `place`,
 `cts`, `grt`, `route`, `eco`, `final`). `scripts/compare_pins.py OLD.lef
 NEW.lef` compares the pins of a rebuilt level with an earlier abstract. The
@@ -222,6 +258,7 @@ integration notes (`doc/integration.rst`) list the hand-off's files.
 | `model/` | bit-exact C model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | layout stages, the spare-cell pass and the settings of each level |
+| `eco/error_irq/` | release 1.4's change in metal: RTL, bench and reset-check patches, the ECO stage with its spare map, its net finder, final stage and picture |
 | `scripts/` | stage checks, own checks, floorplan check, pin comparison, pictures |
 | `signoff/` | sign-off configurations, locked limits, pending items when there are any |
 | `runs/` | table and records of the runs |
