@@ -9,7 +9,7 @@ Release 1.4 hands over release 1.3's tile and the top of its ECO level.
 Release 1.4
 ===========
 
-Release 1.4 is the commit "Release 1.4" on main. It adds the ERROR interrupt, bit 3 of
+Release 1.4 is commit b35e2a7 on main. It adds the ERROR interrupt, bit 3 of
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, set by every refused START and every size
 write refused during an update, so that a driver that sleeps on ``irq``
 hears of every refusal (interface, "IRQ_STATUS and IRQ_ENABLE fields").

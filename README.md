@@ -195,7 +195,7 @@ tops. The spare cells have been used once, in metal only.
 
 ## Release
 
-Release 1.4 is the commit "Release 1.4" on main, and run 32 in `runs/` is its release
+Release 1.4 is commit b35e2a7 on main, and run 32 in `runs/` is its release
 run. It hands over release 1.3's tile and the top of the ECO level
 `qra_top_error_irq`. Release 1.3 stays commit c840440 (run 28); main still
 builds its tile and top, the same files byte for byte (run 32), and its own
