@@ -173,4 +173,7 @@ margin +4.46 ns), whose path runs through ``start_accept``'s NAND3B, now
 loaded by a 200 um wire to ``spare_7_inv1``, and the spares to
 ``spare_7_flop0``; every other group is as in release 1.3. ``make
 pictures`` drew ``runs/qra_top_final.png`` from the ECO level and
-``runs/qra_top_error_irq_region.png``.
+``runs/qra_top_error_irq_region.png``. The region picture was drawn again
+from this run's DEF after the release, with the filler cells hidden so that
+the slave's logic shows between the three clusters (the picture script of
+the commit after the release).

@@ -74,6 +74,7 @@ puts "used spares: [llength $used] in clusters [lsort -integer [dict keys $clust
 foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
   gui::set_display_controls "Layers/$layer" visible false
 }
+gui::set_display_controls "Instances/Physical/*" visible false
 
 set margin [expr {20 * $dbu}]
 set area [lmap value [list [expr {$x_min - $margin}] [expr {max(0, $y_min - $margin)}] \
