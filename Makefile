@@ -41,21 +41,7 @@ RTL_qra_tile = rtl/qra_pkg.sv rtl/qra_clock_gate.sv rtl/qra_lockup.sv \
 	rtl/qra_boundary.sv rtl/qra_rotator.sv rtl/qra_gain.sv rtl/qra_tile.sv
 RTL_qra_top = rtl/qra_pkg.sv $(filter-out rtl/qra_pkg.sv,$(wildcard rtl/*.sv))
 
-# Release 1.4's ECO level builds the top module from a patched copy of the
-# sources under its build folder (see "Error interrupt" below).
-ECO_LEVEL = qra_top_error_irq
-ECO_DIR = eco/error_irq
-ECO_SOURCE = $(BUILD_ROOT)/$(ECO_LEVEL)/src
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch $(ECO_DIR)/reset_bench.patch)
-TOP_$(ECO_LEVEL) = qra_top
-DESIGN_$(ECO_LEVEL) = $(ECO_SOURCE)/design.json
-SDC_$(ECO_LEVEL) = constraints/qra_top.sdc
-MACRO_LIBS_$(ECO_LEVEL) = $(MACRO_LIBS_qra_top)
-MACRO_LEFS_$(ECO_LEVEL) = $(MACRO_LEFS_qra_top)
-MACRO_GDS_$(ECO_LEVEL) = $(MACRO_GDS_qra_top)
-BLACKBOXES_$(ECO_LEVEL) = $(BLACKBOXES_qra_top)
-
-TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
+TOP = $(LEVEL)
 DESIGN ?= $(DESIGN_$(LEVEL))
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) files),$(RTL_$(LEVEL)))
 RTL_INCLUDES = $(if $(wildcard $(DESIGN)),$(shell scripts/design_files $(DESIGN) inc))
@@ -157,7 +143,6 @@ MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(RESULTS)/views/$(TOP)_$(mode).sd
 # The top's timing views and constraints also read the SRAMs and tiles at each corner.
 VIEW_MACRO_LIBS_qra_top = $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/qra_tile/views/qra_tile_$(corner).lib) \
 	$(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib)
-VIEW_MACRO_LIBS_$(ECO_LEVEL) = $(VIEW_MACRO_LIBS_qra_top)
 VIEW_MACRO_LIBS = $(VIEW_MACRO_LIBS_$(LEVEL))
 
 views: $(VIEW_FILES)
@@ -227,56 +212,13 @@ $(TILE_VIEW_FILES) $(BUILD_ROOT)/qra_tile/views/qra_tile_typ.lib:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile views
 endif
 
-# Error interrupt
-# Release 1.4 adds the error interrupt as a change in metal only on release
-# 1.3's routed top, which the stages above still build. The ECO level's
-# sources are a patched copy under its build folder, synthesized as the
-# equivalence reference; its layout is the base top's final database, edited
-# by the ECO's script with spare cells and new wires only.
-.PHONY: eco-source eco-error-irq
-
-eco-source:
-	@scripts/eco_source.py $(ECO_SOURCE) - $(ECO_PATCHES)
-
-eco-error-irq: eco-source
-	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth final gds
-
-ifeq ($(LEVEL),$(ECO_LEVEL))
-SCRIPT_9_2_spare_eco = $(ECO_DIR)/eco.tcl
-SCRIPT_10_final = $(ECO_DIR)/finish.tcl
-INPUT_9_2_spare_eco = $(BUILD_ROOT)/qra_top/10_final.odb
-INPUT_10_final = $(RESULTS)/9_2_spare_eco.odb
-HELPERS_9_2_spare_eco = $(BUILD_ROOT)/qra_top/10_final.def
-HELPERS_10_final = flow/clock_arrival.tcl
-STAGE_ENV += BASE=$(BUILD_ROOT)/qra_top
-
-$(RESULTS)/9_2_spare_eco.odb: $(RESULTS)/%.odb: $(RESULTS)/%.stamp
-	$(run_stage)
-
-$(BUILD_ROOT)/qra_top/10_final.odb:
-	@$(MAKE) --no-print-directory LEVEL=qra_top final
-endif
-
-# Mask layers that the ECO changes
-# Release 1.3's top GDS against the ECO level's, layer by layer, for the
-# mask order. It is a figure for the hand-off and judges nothing.
-GDS_LAYERS = $(BUILD_ROOT)/$(ECO_LEVEL)/gds_layers.txt
-
-.PHONY: gds-layers
-
-gds-layers:
-	@rm -f $(GDS_LAYERS)
-	@$(PYTHON_EXE) scripts/gds_layers.py $(BUILD_ROOT)/qra_top/10_final.gds $(BUILD_ROOT)/$(ECO_LEVEL)/10_final.gds \
-		--output $(GDS_LAYERS)
-
-# Port arcs of the delivered top's timing views against the port budgets,
-# the table of the integration notes. It reads the views and functional
-# constraints that make handoff writes, and times the mean clock arrival on
-# the routed level, the ECO level's since release 1.4.
+# Port arcs of the top's timing views against the port budgets, the table of
+# the integration notes. It reads the views and functional constraints that
+# make handoff writes, and times the mean clock arrival on the routed level.
 .PHONY: port-arcs
 
 port-arcs:
-	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/$(ECO_LEVEL)
+	@scripts/port_arcs.py --timer "$(PLACE_ROUTE)" $(BUILD_ROOT)/qra_top
 
 # CI flow
 # The tile is laid out through stitching, and the stage checks read the logs.
@@ -320,23 +262,17 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # which sees the tiles through their views.
 SIGNOFF_qra_tile ?= signoff/qra_tile.toml
 SIGNOFF_qra_top ?= signoff/qra_top.toml
-SIGNOFF_$(ECO_LEVEL) ?= signoff/$(ECO_LEVEL).toml
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 early:
 	@$(MAKE) --no-print-directory LEVEL=qra_tile $(BUILD_ROOT)/qra_tile/$(CI_STAGE).odb views
 	@$(MAKE) --no-print-directory LEVEL=qra_top synth
-	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) synth
 	signoff run $(SIGNOFF_qra_tile) --early $(BUILD_ROOT)/qra_tile/$(CI_STAGE).def
 	signoff run $(SIGNOFF_qra_top) --early $(BUILD_ROOT)/qra_top/synth/qra_top.v
-	signoff run $(SIGNOFF_$(ECO_LEVEL)) --early $(BUILD_ROOT)/$(ECO_LEVEL)/synth/qra_top.v
 
 signoff-quick:
 	signoff run $(SIGNOFF_qra_tile) --only $(SIGNOFF_ONLY)
 	signoff run $(SIGNOFF_qra_top) --only $(SIGNOFF_ONLY)
-	@$(MAKE) --no-print-directory eco-source
-	signoff run $(SIGNOFF_$(ECO_LEVEL)) --only $(SIGNOFF_ONLY)
 
 # Floorplan and scan targets of the placed tile
 check-floorplan:
@@ -363,34 +299,30 @@ test:
 	test $$failed -eq 0
 
 # Sign-off
-# Rebuilds the tile, release 1.3's top and the ECO level to GDS, tile first
-# since the tops read its views and GDS, and only then runs the sign-off
-# command: on the tile first, since the tops' level and LVS checks look for
-# its run, then on the two tops side by side, each with its log in the build
-# folder. The project's own checks follow on the top and on the ECO level,
-# then the memory test's power and drop on both and the GDS layers that the
-# ECO changed. The tile's planted faults run the own checks, which read both
-# levels, so the tops must be built before the tile is judged. Every step
-# runs even after a failure, and the target fails if any did. SIGNOFF_ARGS
-# passes more options to the sign-off command (--record, -j N).
+# Rebuilds the tile and the top to GDS, tile first since the top reads its
+# views and GDS, and only then runs the sign-off command: on the tile first,
+# since the top's level and LVS checks look for its run, then on the top,
+# each with its log in the build folder. The project's own checks and the
+# power of the memory test and of the idle window follow. The tile's planted
+# faults run the own checks, which read both levels, so the top must be
+# built before the tile is judged. Every step runs even after a failure, and
+# the target fails if any did. SIGNOFF_ARGS passes more options to the
+# sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
 	check-floorplan-tile check-floorplan-top
-SIGNOFF_LEVELS = qra_tile qra_top $(ECO_LEVEL)
+SIGNOFF_LEVELS = qra_tile qra_top
 SIGNOFF_ARGS ?=
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=qra_tile final gds views || failed="$$failed tile-build"; \
 	$(MAKE) --no-print-directory LEVEL=qra_top final gds || failed="$$failed top-build"; \
-	$(MAKE) --no-print-directory eco-error-irq || failed="$$failed eco-build"; \
-	$(MAKE) --no-print-directory signoff-qra_tile || failed="$$failed qra_tile"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-qra_top signoff-$(ECO_LEVEL) || failed="$$failed tops"; \
-	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
-	for level in qra_top $(ECO_LEVEL); do \
-		$(MAKE) --no-print-directory TOP_LEVEL=$$level own-checks || failed="$$failed own-checks-$$level"; \
-		$(MAKE) --no-print-directory TOP_LEVEL=$$level power-bist || failed="$$failed power-bist-$$level"; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory gds-layers || failed="$$failed gds-layers"; \
+	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory power-bist || failed="$$failed power-bist"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
@@ -401,9 +333,8 @@ signoff-%:
 	exit $$status
 
 # Own checks
-# They read the tile and the top level named by TOP_LEVEL, qra_top or the
-# ECO level, whose design description and benches are the patched copy. The
-# ECO level's logs go to its own build folder.
+# They read the tile and the top level named by TOP_LEVEL, and write their
+# logs under the build folder.
 TOP_LEVEL ?= qra_top
 TOP_DESIGN = $(or $(DESIGN_$(TOP_LEVEL)),design.json)
 TOP_SDC = $(or $(SDC_$(TOP_LEVEL)),constraints/$(TOP_LEVEL).sdc)
@@ -532,41 +463,32 @@ fill-density:
 
 # Pictures
 # The routed layout of each level, drawn small for the README and runs/, with
-# the spare clusters marked. The top is drawn from the ECO level, the top of
-# the release. The region that the ECO changed is drawn large with the used
-# spares selected and the new nets' wires alone.
-PICTURE_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
+# the spare clusters marked.
+PICTURE_LEVELS = qra_tile qra_top
 
 pictures:
-	@for pair in $(PICTURE_LEVELS); do \
-		level=$${pair%%:*}; name=$${pair##*:}; \
-		width=400; [ $$name = qra_tile ] && width=200; \
-		QT_QPA_PLATFORM=offscreen LEVEL=$$name PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
-			PICTURE=runs/$${name}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
+	@for level in $(PICTURE_LEVELS); do \
+		width=400; [ $$level = qra_tile ] && width=200; \
+		QT_QPA_PLATFORM=offscreen LEVEL=$$level PICTURE_WIDTH=$$width DEF=$(BUILD_ROOT)/$$level/10_final.def \
+			PICTURE=runs/$${level}_final.png openroad -no_init -gui scripts/layout_picture.tcl \
 			> $(BUILD_ROOT)/$$level/logs/picture.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/$$level/logs/picture.log; exit 1; }; \
-		test -f runs/$${name}_final.png || exit 1; \
+		test -f runs/$${level}_final.png || exit 1; \
 	done
-	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD_ROOT)/$(ECO_LEVEL)/10_final.def \
-		PICTURE=runs/$(ECO_LEVEL)_region.png openroad -no_init -gui $(ECO_DIR)/picture.tcl \
-		> $(BUILD_ROOT)/$(ECO_LEVEL)/logs/region_picture.log 2>&1 || \
-		{ tail -n 20 $(BUILD_ROOT)/$(ECO_LEVEL)/logs/region_picture.log; exit 1; }
 
 # Hand-off views
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the tile and the top, gathered
-# afresh in one folder for chip integration, with their checksums. Release
-# 1.4 hands over release 1.3's tile and the ECO level's top, each under its
-# module's name.
+# afresh in one folder for chip integration, with their checksums.
 HANDOFF = $(BUILD_ROOT)/handoff
-HANDOFF_LEVELS = qra_tile:qra_tile $(ECO_LEVEL):qra_top
+HANDOFF_LEVELS = qra_tile qra_top
 
-handoff: eco-source
-	@for pair in $(HANDOFF_LEVELS); do \
-		$(MAKE) --no-print-directory LEVEL=$${pair%%:*} final gds views sdc || exit 1; \
+handoff:
+	@for level in $(HANDOFF_LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$$level final gds views sdc || exit 1; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@set -e; for pair in $(HANDOFF_LEVELS); do \
-		from=$(BUILD_ROOT)/$${pair%%:*}; name=$${pair##*:}; \
+	@set -e; for name in $(HANDOFF_LEVELS); do \
+		from=$(BUILD_ROOT)/$$name; \
 		cp $$from/$(VIEW_STAGE).gds $(HANDOFF)/$$name.gds; \
 		cp $$from/$(VIEW_STAGE).v $(HANDOFF)/$$name.v; \
 		cp $$from/views/$$name.lef $(HANDOFF)/; \

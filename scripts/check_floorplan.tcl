@@ -74,11 +74,6 @@ set targets {
   }
 }
 
-# The error interrupt's ECO level is the top with spare cells in use, two of
-# them flops stitched into the hclk chain.
-dict set targets qra_top_error_irq [dict get $targets qra_top]
-dict set targets qra_top_error_irq used_spare_flops {5 2}
-
 # spare cluster contents: role, master and count, where a count of 0 means
 # one or more
 set spare_plan {

@@ -22,18 +22,16 @@ PROJECT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_ROOT", PROJECT / "build")).resolve()
 WORK = Path(os.environ.get("CHECKS_DIR", BUILD / "own_checks")).resolve() / "scan_shift"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-STAGES = ["10_final", "9_2_spare_eco", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
+STAGES = ["10_final", "9_1_eco", "9_route", "8_grt", "7_cts", "6_place", "5_stitch"]
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 TOP_LEVEL = os.environ.get("TOP_LEVEL", "qra_top")
 CHAINS = {"qra_tile": 4, "qra_top": 6}
 
-# Chain lengths by level, from the integration notes (section Test). Free
-# spare flops are on no chain. The error interrupt's ECO stitches the two
-# spare flops that it uses into the hclk chain.
+# Chain lengths by level, from the integration notes (section Test). Spare
+# flops are on no chain.
 LENGTHS = {
     "qra_tile": [620, 621, 620, 621],
-    "qra_top": [3720, 3726, 3720, 3726, 1761, 117],
-    "qra_top_error_irq": [3720, 3726, 3720, 3726, 1761, 119],
+    "qra_top": [3720, 3726, 3720, 3726, 1761, 119],
 }
 
 
