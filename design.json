@@ -5,6 +5,7 @@
             "rtl/qra_sync.sv", "rtl/qra_reset_sync.sv", "rtl/qra_fifo.sv", "rtl/qra_sram.sv",
             "rtl/qra_memory.sv", "rtl/qra_feeder.sv", "rtl/qra_return.sv", "rtl/qra_readout.sv",
             "rtl/qra_sequencer.sv", "rtl/qra_ahb.sv", "rtl/qra_mbist_compare.sv", "rtl/qra_mbist.sv",
+            "rtl/qra_wake.sv",
             "rtl/qra_top.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5},

@@ -25,7 +25,10 @@ module qra_feeder
   output logic [ELEMENT_BITS-1:0] tile_data,
   output logic tile_first,
   output logic tile_last,
-  output logic [1:0] tile_kind
+  output logic [1:0] tile_kind,
+
+  // work in flight
+  output logic busy
 );
 
   localparam int DELAY = 5;
@@ -101,5 +104,7 @@ module qra_feeder
       end
     end
   end
+
+  assign busy = |stage_valid || tile_valid;
 
 endmodule

@@ -11,9 +11,9 @@ module qra_mbist
   input  logic start_reset_n,
   input  logic test_enable,
 
-  // starts
-  input  logic mbist_start,
-  input  logic start_toggle,
+  // start requests, one-cycle pulses
+  input  logic pin_request,
+  input  logic register_request,
   input  logic update_request,
   input  logic update_busy,
   output logic update_start,
@@ -56,12 +56,6 @@ module qra_mbist
     FLUSH
   } phase_t;
 
-  logic pin_sync;
-  logic pin_seen;
-  logic pin_request;
-  logic toggle_sync;
-  logic toggle_seen;
-  logic register_request;
   logic request;
   logic update_waiting;
   logic update_pending;
@@ -71,46 +65,6 @@ module qra_mbist
   logic register_owed;
   logic owed_next;
   logic test_clk;
-
-  // pin start
-  // The synchronizer and the previous sample reset to 1, so that a level held
-  // high through a reset is not taken for a rising edge.
-  qra_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_pin_sync (
-    .clk(clk),
-    .reset_n(rst_n),
-    .d(mbist_start),
-    .q(pin_sync)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_seen <= 1'b1;
-    end else begin
-      pin_seen <= pin_sync;
-    end
-  end
-
-  assign pin_request = pin_sync && !pin_seen;
-
-  // register start
-  qra_sync u_toggle_sync (
-    .clk(clk),
-    .reset_n(start_reset_n),
-    .d(start_toggle),
-    .q(toggle_sync)
-  );
-
-  always_ff @(posedge clk or negedge start_reset_n) begin
-    if (!start_reset_n) begin
-      toggle_seen <= 1'b0;
-    end else begin
-      toggle_seen <= toggle_sync;
-    end
-  end
-
-  assign register_request = toggle_sync != toggle_seen;
 
   // arbitration
   assign request = pin_request || register_request;

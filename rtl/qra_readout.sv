@@ -25,7 +25,10 @@ module qra_readout
   output logic beat_valid,
   output logic [2*ELEMENT_BITS-1:0] beat_data,
   input  logic beat_taken,
-  output logic last_beat_taken
+  output logic last_beat_taken,
+
+  // work in flight
+  output logic busy
 );
 
   // a word arrives three cycles after its issue
@@ -194,6 +197,8 @@ module qra_readout
       beat_data <= {{ELEMENT_BITS{1'b0}}, held_half};
     end
   end
+
+  assign busy = running;
 
   assert property (@(posedge clk) disable iff (!rst_n) reserved <= COUNT_BITS'(FIFO_DEPTH));
 

@@ -27,7 +27,10 @@ module qra_return
   input  logic write_accept,
 
   output logic rotated_row_written,
-  output logic marker_returned
+  output logic marker_returned,
+
+  // work in flight
+  output logic busy
 );
 
   localparam int WRITE_QUEUE = 4;
@@ -223,6 +226,9 @@ module qra_return
       end
     end
   end
+
+  assign busy = east_stage_valid || middle_stage_valid || west_valid || write_valid
+             || marker_waiting || marker_returned;
 
   assert property (@(posedge clk) disable iff (!rst_n) word_done |-> queue_space);
 

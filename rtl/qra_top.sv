@@ -2,7 +2,8 @@
 // path, read-out, memory BIST, the two streaming ports and the AHB-Lite
 // slave. The slave runs on hclk and everything else on clk, joined by the
 // start toggles, the busy levels and the held sizes, cycle count and BIST
-// results. The slave also drives the completion interrupt.
+// results. The slave also drives the interrupt. All of clk but the wake set
+// runs on clk_run, which the run gate stops between updates and tests.
 module qra_top
   import qra_pkg::*;
 (
@@ -56,13 +57,6 @@ module qra_top
   logic compute_reset_hclk_n;
   logic start_reset_n;
 
-  qra_reset_sync u_compute_reset (
-    .clk(clk),
-    .reset_n(rst_n),
-    .test_mode(test_mode),
-    .sync_reset_n(compute_reset_n)
-  );
-
   qra_reset_sync u_compute_reset_hclk (
     .clk(hclk),
     .reset_n(rst_n),
@@ -70,18 +64,8 @@ module qra_top
     .sync_reset_n(compute_reset_hclk_n)
   );
 
-  // Either reset clears the clk end of the start crossing.
-  qra_reset_sync u_start_reset (
-    .clk(clk),
-    .reset_n(rst_n && hresetn),
-    .test_mode(test_mode),
-    .sync_reset_n(start_reset_n)
-  );
-
   // AHB slave and crossings
   logic start_toggle;
-  logic start_toggle_sync;
-  logic start_toggle_seen;
   logic start_request;
   logic [23:0] sizes;
   logic busy;
@@ -89,6 +73,8 @@ module qra_top
   logic update_start;
 
   logic bist_toggle;
+  logic bist_request;
+  logic pin_request;
   logic bist_running;
   logic bist_finish_toggle;
   logic bist_refuse_toggle;
@@ -129,22 +115,40 @@ module qra_top
     .irq(irq)
   );
 
-  qra_sync u_start_sync (
+  // wake set and run gate
+  // Everything of clk but the wake set is clocked by clk_run. The gate opens
+  // for a request pulse in the cycle before its consumer samples it, and
+  // stays open while any unit has work and for 16 edges after.
+  logic work_busy;
+  logic feeder_busy;
+  logic return_busy;
+  logic readout_busy;
+  logic gate_enable;
+  logic clk_run;
+
+  qra_wake u_wake (
     .clk(clk),
-    .reset_n(start_reset_n),
-    .d(start_toggle),
-    .q(start_toggle_sync)
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .test_mode(test_mode),
+    .start_toggle(start_toggle),
+    .bist_toggle(bist_toggle),
+    .mbist_start(mbist_start),
+    .start_request(start_request),
+    .bist_request(bist_request),
+    .pin_request(pin_request),
+    .compute_reset_n(compute_reset_n),
+    .start_reset_n(start_reset_n),
+    .work_busy(work_busy),
+    .gate_enable(gate_enable)
   );
 
-  always_ff @(posedge clk or negedge start_reset_n) begin
-    if (!start_reset_n) begin
-      start_toggle_seen <= 1'b0;
-    end else begin
-      start_toggle_seen <= start_toggle_sync;
-    end
-  end
-
-  assign start_request = start_toggle_sync != start_toggle_seen;
+  qra_clock_gate u_run_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(clk_run)
+  );
 
   // factor FIFO
   logic factor_enable;
@@ -161,7 +165,7 @@ module qra_top
     .WIDTH(WORD_BITS),
     .DEPTH(FIFO_DEPTH)
   ) u_factor_fifo (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .push_valid(factor_valid && factor_enable),
     .push_ready(factor_space),
@@ -196,7 +200,7 @@ module qra_top
   logic readout_last_beat;
 
   qra_sequencer u_sequencer (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .start_request(update_start),
     .prior_rows(sizes[5:0]),
@@ -258,7 +262,7 @@ module qra_top
   logic [BANKS-1:0] bist_failed;
 
   qra_memory u_memory (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .load_write(load_write),
     .load_bank(load_bank),
@@ -295,12 +299,12 @@ module qra_top
 
   // memory BIST
   qra_mbist u_mbist (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .start_reset_n(start_reset_n),
     .test_enable(scan_en || test_mode),
-    .mbist_start(mbist_start),
-    .start_toggle(bist_toggle),
+    .pin_request(pin_request),
+    .register_request(bist_request),
     .update_request(start_request),
     .update_busy(busy),
     .update_start(update_start),
@@ -338,7 +342,7 @@ module qra_top
   logic [NUM_TILES:0][3:0] scan_chain;
 
   qra_feeder u_feeder (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .feed_valid(feed_valid),
     .feed_marker(feed_marker),
@@ -352,14 +356,15 @@ module qra_top
     .tile_data(stream_data[0]),
     .tile_first(stream_first[0]),
     .tile_last(stream_last[0]),
-    .tile_kind(stream_kind[0])
+    .tile_kind(stream_kind[0]),
+    .busy(feeder_busy)
   );
 
   assign scan_chain[0] = scan_in[3:0];
 
   for (genvar k = 0; k < NUM_TILES; k++) begin : g_tile
     qra_tile u_tile (
-      .clk(clk),
+      .clk(clk_run),
       .rst_n(compute_reset_n),
       .scan_en(scan_en),
       .test_mode(test_mode),
@@ -383,7 +388,7 @@ module qra_top
 
   // return path
   qra_return u_return (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .start(return_start),
     .east_valid(stream_valid[NUM_TILES]),
@@ -398,7 +403,8 @@ module qra_top
     .write_low(pass_write_low),
     .write_accept(pass_write_accept),
     .rotated_row_written(rotated_row_written),
-    .marker_returned(marker_returned)
+    .marker_returned(marker_returned),
+    .busy(return_busy)
   );
 
   // read-out and prior FIFO
@@ -410,7 +416,7 @@ module qra_top
   qra_readout #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_readout (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .start(readout_start),
     .rows_total(rows_total),
@@ -422,7 +428,8 @@ module qra_top
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_taken(beat_taken),
-    .last_beat_taken(readout_last_beat)
+    .last_beat_taken(readout_last_beat),
+    .busy(readout_busy)
   );
 
   assign beat_taken = prior_valid && prior_ready;
@@ -431,7 +438,7 @@ module qra_top
     .WIDTH(WORD_BITS),
     .DEPTH(FIFO_DEPTH)
   ) u_prior_fifo (
-    .clk(clk),
+    .clk(clk_run),
     .rst_n(compute_reset_n),
     .push_valid(beat_valid),
     .push_ready(prior_space),
@@ -441,7 +448,12 @@ module qra_top
     .pop_data(prior_data)
   );
 
+  // Work in the tiles lies between the feeder and the return path, and the
+  // sequencer stays busy until every marker of the update has come back.
+  assign work_busy = busy || bist_running || load_valid || feeder_busy || return_busy || readout_busy
+                  || prior_valid;
+
   // the read-out issues only what the prior FIFO has room for
-  assert property (@(posedge clk) disable iff (!compute_reset_n) beat_valid |-> prior_space);
+  assert property (@(posedge clk_run) disable iff (!compute_reset_n) beat_valid |-> prior_space);
 
 endmodule
