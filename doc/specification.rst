@@ -347,7 +347,9 @@ Clocks, resets and crossings
 
 The compute clock ``clk`` runs at 133 MHz (7.5 ns) and the fabric clock
 ``hclk`` at 66 MHz (15 ns), asynchronous to it. The AHB-Lite slave and its
-registers run on ``hclk``. Everything else runs on ``clk``.
+registers run on ``hclk``. Everything else runs on ``clk``, and all of it
+but the wake set on ``clk_run``, which is stopped between updates (`Clock
+stop between updates`_).
 
 Crossings
 ---------
@@ -563,6 +565,8 @@ Clocking
 The clock enters at the northeast corner. A trunk runs west along the north
 strip above the tiles, with taps down to each tile's ``clk`` pin on its north
 edge, and ends at the SRAMs, feeder, FIFOs and sequencer in the far west.
+From release 1.5 the trunk starts at the run gate in the middle of the
+strip, fed from the port (`Clock stop between updates`_).
 Insertion from the port to any flop or SRAM is at most 4.6 ns and skew at most
 0.7 ns. The skew is shared out as follows:
 
@@ -631,6 +635,131 @@ Scan ports of the tile
   arrive up to 0.8 ns after the falling edge, and ``scan_out`` must leave
   1.1 ns before the rising edge. ``rst_n``, ``scan_en`` and ``test_mode`` get
   2.5 ns at most and 0.2 ns at least.
+
+Clock stop between updates
+==========================
+
+The block runs one update a keyframe, for about 134 us, and is idle for
+over 99% of the time. From release 1.5 the compute clock is stopped
+between updates and tests: a clock gate, the run gate, feeds every ``clk``
+sink of the block but a small wake set, which keeps the ungated clock so
+that it can see a request and open the gate again. Nothing changes at the
+ports. Every request is accepted at the same ``clk`` edge as with a clock
+that never stops, and every output holds its idle value while the clock is
+stopped.
+
+Clock structure
+---------------
+
+``clk`` enters at the northeast corner as before. An ungated feed runs
+west along the north strip to the run gate ``u_run_gate`` (a
+``qra_clock_gate``, kit cell ``sg13g2_slgcp_1``), which stands at the middle
+of the strip, about x = 2,040 um. Its output ``clk_run`` drives the trunk
+east and west from there: the six tiles, both clock pins of every SRAM, the
+BIST controller's own gate, the top's compute units and the ``clk`` spare
+flops. The feed also drives the wake branch, which clocks only the wake set
+``u_wake`` (``qra_wake``), about 20 flops in a placement region beside the
+gate.
+
+Both branches are one clock, ``clk``, and are balanced together to the
+budgets of `Clocking`_: insertion at most 4.6 ns, skew at most 0.7 ns, and
+every top flop and SRAM within 0.1 ns of the mean tile flop, wake set
+included. Paths from the wake set into the gated logic are therefore
+ordinary single-cycle paths. The gate is not a clock source, so no
+generated clock is defined. Its clock pin is early, about 0.7 ns after the
+port, and its enable comes from the wake set at the common arrival, about
+3.1 ns, over a short path inside the region. That leaves about 4 ns for
+the gate's clock gating check, which the sign-off's timing judges. The
+gate's test enable is ``scan_en`` or ``test_mode``, as for every other
+clock gate, so both test modes clock every flop.
+
+Placing the gate and the wake set in the middle keeps the request and reset
+paths short. The farthest sinks are about 2.3 mm away east or west, and the
+``mbist_start`` pin on the south edge (x about 1,000 um) is about 2.5 mm
+from its first stage. The compute reset leaves its synchronizer there too,
+so its tree starts in the middle instead of at the northeast corner.
+
+The wake set
+------------
+
+``qra_wake`` holds these flops, all on the ungated clock and all scan flops
+on the ``clk`` chains:
+
+=============================  ======  =======================================
+flops                          count   cleared by
+=============================  ======  =======================================
+compute reset synchronizer     2       ``rst_n``
+start reset synchronizer       2       ``rst_n`` or ``hresetn``
+start toggle, synchronizer     2 + 1   start reset
+and previous sample
+BIST toggle, synchronizer      2 + 1   start reset
+and previous sample
+``mbist_start``, synchronizer  2 + 1   compute reset (set to 1)
+and previous sample
+``run_enable``                 1       compute reset
+tail count                     4       compute reset
+=============================  ======  =======================================
+
+Each previous-sample flop stands beside the last stage of its
+synchronizer, and both are cleared by the same reset. A change of the
+synchronized toggle (or a rising edge of the synchronized pin) gives a
+request pulse one cycle long: the update start to the BIST controller,
+which passes it on to the sequencer, and the two BIST starts to the BIST
+controller. The consumers keep no copy of any crossing's state.
+
+Wake and sleep
+--------------
+
+The gate's enable is ``run_enable`` or any request pulse. A pulse is high
+in the cycle after the edge at which its synchronizer's last stage took
+the new value, so the gate lets the next edge through and the consumer
+samples the pulse at that edge, exactly as with a free clock. For example,
+a test from the pin is still accepted at the third ``clk`` edge after
+``mbist_start`` rises (`Control`_), and two requests that arrive one cycle
+apart while the clock is stopped are seen one cycle apart, in their order.
+A request that arrives while the gate closes is no different, since the
+pulse alone opens it.
+
+``run_enable`` is set by any request pulse and held while any unit is busy:
+
+- the sequencer, from an accepted start to the last read-out beat taken,
+  which also covers the tiles, since the sequencer waits for every marker,
+- the factor and prior FIFOs while not empty,
+- the feeder, the return path with its write queue, and the read-out,
+- the BIST controller while a test runs.
+
+The tail count keeps ``run_enable`` set for 16 edges after the last edge at
+which a unit was busy, and then ``run_enable`` clears. So after the edge at
+which the prior port takes the last beat of an update, or at which
+``mbist_done`` rises, ``clk_run`` gives 16 more edges and then stays low
+until the next request. The same holds after a refused BIST start, counted
+from the edge that refuses it.
+
+Only the compute reset clears ``run_enable`` and the tail count.
+``hresetn`` clears the toggle synchronizers and their previous samples
+together, so it creates no pulse, and leaves ``run_enable`` alone, so an
+update or test in progress goes on as `Resets`_ requires. The compute
+reset asserts at once on both branches. The gate's latch has no reset, so
+a gated pulse in flight ends whole.
+
+While ``clk_run`` is stopped, every gated flop holds. ``factor_ready`` and
+``prior_valid`` are low, ``mbist_done`` and ``mbist_fail`` keep their
+values, and the levels and toggles that cross into ``hclk`` (busy, the test
+level, the BIST answers) and the words sampled under them (``CYCLES``, the
+BIST results) are still. The slave on ``hclk`` runs on and answers every
+transfer.
+
+Resets while stopped
+  ``rst_n`` clears every flop at once, as before. The compute reset
+  synchronizer runs on the wake branch, so the compute domain leaves reset
+  on the second ``clk`` edge after ``rst_n`` rises, and the block comes up
+  idle with the gate closed. ``hresetn`` clears the slave and the wake
+  set's start synchronizers and creates no request.
+
+Test modes
+  ``scan_en`` or ``test_mode`` opens the run gate as it opens every clock
+  gate, so shift and capture clock every flop, and an update or test run in
+  test mode sees a free clock.
 
 Power grid
 ==========

@@ -111,13 +111,13 @@ reason = "the cycle count is still once busy has fallen, and the slave samples i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_compute_reset.stages", "u_compute_reset_hclk.stages", "u_start_reset.stages"]
+to = ["u_wake.u_compute_reset.stages", "u_compute_reset_hclk.stages", "u_wake.u_start_reset.stages"]
 reason = "rst_n asserts asynchronously and is released into clk and into hclk through reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_start_reset.stages"]
+to = ["u_wake.u_start_reset.stages"]
 reason = "hresetn also clears the clk end of the start crossing, through a reset synchronizer on clk"
 
 # scan path of the RTL, from scan_in[3:0] through the lockup latches of every tile to scan_out[3:0]
