@@ -66,10 +66,29 @@ proc trunk_run {input x0 x1 y name} {
 }
 
 # sinks of clk
+# The port's net feeds the run gate and the wake set, and the gate's output
+# feeds everything else: the tiles, and the SRAMs, flops and clock gates of
+# the top.
 set clock_net [[$block findBTerm clk] getNet]
+set gate [run_gate clk]
+if {$gate eq ""} {
+  error "clk has no run gate"
+}
+set gate_clock [$gate findITerm CLK]
+set run_net [[$gate findITerm GCLK] getNet]
+set wake_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[$iterm getInst] ne $gate} {
+    lappend wake_sinks [list $iterm {*}[iterm_location $iterm]]
+  }
+  $iterm disconnect
+}
 set tiles {}
 set top_sinks {}
-foreach iterm [$clock_net getITerms] {
+foreach iterm [$run_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
@@ -82,13 +101,16 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 set tiles [lsort -real -index 1 $tiles]
-puts "clk sinks: [llength $tiles] tiles, [llength $top_sinks] flops and SRAMs of the top"
+puts "clk sinks: run gate [$gate getName], [llength $wake_sinks] flops of the wake set,\
+  [llength $tiles] tiles and [llength $top_sinks] flops, SRAMs and clock gates of the top behind the gate"
 
 # trunk
-# From the port, west along the north strip to the middle of the tile row.
-# There the tiles' branch splits into a west and an east half, each ending
-# in a node above its middle tile, which drives a tap above each tile's
-# clock pin. The top's own sinks branch off at the middle too, so that
+# An ungated feed runs from the port west along the north strip to the run
+# gate, which stands in the wake set's region at the middle of the strip.
+# From the gate the trunk runs on east to the middle of the tile row, where
+# the tiles' branch splits into a west and an east half, each ending in a
+# node above its middle tile, which drives a tap above each tile's clock
+# pin. The groups of the top's own sinks branch off at the gate, so that
 # delay can be added to the tiles' branch alone.
 set tile_top 0
 foreach tile $tiles {
@@ -97,10 +119,14 @@ foreach tile $tiles {
 set trunk_y [expr {$tile_top + $clock_trunk_offset}]
 set trunk_insts {}
 lassign [iterm_location [lindex [$clock_net getBTerms] 0]] port_x port_y
+lassign [iterm_location $gate_clock] gate_x gate_y
 set tile_xs [lmap tile $tiles {lindex $tile 1}]
 set middle_x [expr {([lindex $tile_xs 0] + [lindex $tile_xs end]) / 2.0}]
-set root_net [trunk_run $clock_net $port_x $middle_x $trunk_y clock_trunk]
-set tile_root [trunk_buffer $clock_trunk_buffer clock_tile_root $middle_x $trunk_y $root_net]
+set feed_net [trunk_run $clock_net $port_x $gate_x $trunk_y clock_feed]
+$gate_clock connect $feed_net
+set run_root [trunk_buffer $clock_trunk_buffer clock_run_root $gate_x $trunk_y $run_net]
+set tile_run [trunk_run $run_root $gate_x $middle_x $trunk_y clock_tile_run]
+set tile_root [trunk_buffer $clock_trunk_buffer clock_tile_root $middle_x $trunk_y $tile_run]
 
 set half [expr {[llength $tiles] / 2}]
 set index 0
@@ -126,11 +152,8 @@ foreach {side members} [list west [lrange $tiles 0 [expr {$half - 1}]] east [lra
 # gate's clock pin, so that the flops behind it are balanced against the
 # tiles through its driver like any other group. The tree below the gate is
 # built with the others.
-proc is_clock_gate {inst} {
-  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-  return [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
-}
-
+# The wake set is one more group, reached from the feed ahead of the run
+# gate, and balanced against the tiles like the others.
 set row_west [micron [[[[lindex $tiles 0 0] getInst] getBBox] xMin]]
 set west_ys [lsort -real [lmap sink $top_sinks {expr {[lindex $sink 1] < $row_west ? [lindex $sink 2] : [continue]}}]]
 set west_middle [lindex $west_ys [expr {[llength $west_ys] / 2}]]
@@ -157,12 +180,15 @@ foreach sink $top_sinks {
     dict lappend groups strip_east $sink
   }
 }
+set sources [dict map {group sinks} $groups {set run_root}]
+dict set groups wake $wake_sinks
+dict set sources wake $feed_net
 set tree_nets {}
 dict for {group sinks} $groups {
   set x [mean [lmap sink $sinks {lindex $sink 1}]]
   set y [mean [lmap sink $sinks {lindex $sink 2}]]
-  set start [trunk_buffer $clock_trunk_buffer clock_${group}_root $middle_x $trunk_y $root_net]
-  set net [trunk_run $start $middle_x $x $trunk_y clock_${group}_run]
+  set start [trunk_buffer $clock_trunk_buffer clock_${group}_root $gate_x $trunk_y [dict get $sources $group]]
+  set net [trunk_run $start $gate_x $x $trunk_y clock_${group}_run]
   set steps [expr {int(ceil(abs($trunk_y - $y) / $clock_trunk_spacing))}]
   for {set step 1} {$step < $steps} {incr step} {
     set net [trunk_buffer $clock_trunk_buffer clock_${group}_run $x [expr {$trunk_y + ($y - $trunk_y) * $step / double($steps)}] $net]

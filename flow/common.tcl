@@ -80,6 +80,32 @@ proc flop_insts {{clock ""}} {
   return $insts
 }
 
+proc is_clock_gate {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
+}
+
+# A clock's run gate is the clock gate on its port's own net. The gated
+# logic and the spare flops hang on the gate's output, and only the wake
+# set on the port's net.
+proc run_gate {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc gated_clock_net {clock} {
+  set gate [run_gate $clock]
+  if {$gate eq ""} {
+    return [[[ord::get_db_block] findBTerm $clock] getNet]
+  }
+  return [[$gate findITerm GCLK] getNet]
+}
+
 proc open_stage {stage} {
   set previous [lindex $::stages [expr {[lsearch $::stages $stage] - 1}]]
   read_libraries

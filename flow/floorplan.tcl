@@ -308,6 +308,65 @@ if {[info exists mbist_cells]} {
     $mbist_count $mbist_area $x0 $y0 $x1 $y1]
 }
 
+# wake set region
+# The wake set and the run gate stand together in the north strip, above
+# the return path's band, at the middle of the core's width. From there the
+# gate's trunk and the compute reset reach both ends of the block in about
+# the same distance, and the request synchronizers are as near the
+# mbist_start pin as the strip allows. The region is sized like the BIST
+# controller's.
+if {[info exists wake_cells]} {
+  set flop_names {}
+  foreach flop $flops {
+    dict set flop_names [$flop getName] 1
+  }
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $wake_cells [string map {\\ {}} [$inst getName]]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  set wake_area 0.0
+  set wake_count 0
+  dict for {name inst} [own_logic $members] {
+    set master [$inst getMaster]
+    if {[dict exists $flop_names [$inst getName]]} {
+      set area $scan_area
+    } else {
+      set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set wake_area [expr {$wake_area + $area}]
+    incr wake_count
+  }
+  if {$wake_count == 0} {
+    error "wake set: no cell matches $wake_cells"
+  }
+
+  set tile_top -Inf
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $sram_master} {
+      set tile_top [expr {max($tile_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+  }
+  set y0 [expr {$core_y0 + ceil(($tile_top + $sram_halo - $core_y0) / $row_height) * $row_height}]
+  if {[info exists return_stages] && $return_strip eq "north"} {
+    set y0 [expr {$y0 + $return_region_rows * $row_height}]
+  }
+  set y1 [expr {$y0 + $wake_region_rows * $row_height}]
+  set width [expr {$wake_area / $wake_region_density / ($y1 - $y0)}]
+  set center [expr {$core_x0 + $wake_position * ($core_x1 - $core_x0)}]
+  set x0 [snap [expr {$center - $width / 2}] $site_width]
+  set x1 [snap [expr {$x0 + $width}] $site_width]
+  set region [odb::dbRegion_create $block wake]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbGroup_create $region wake
+  puts [format "region wake: %d cells, %.0f um2, %.2f %.2f %.2f %.2f" \
+    $wake_count $wake_area $x0 $y0 $x1 $y1]
+}
+
 # pins
 foreach {side layer fraction patterns} $pin_groups {
   set names {}

@@ -38,6 +38,23 @@ if {[info exists mbist_cells]} {
   puts "group mbist: [llength [$group getInsts]] cells"
 }
 
+# wake set group
+# The wake set's flops keep its name, as the run gate keeps its own, and the
+# gates that feed only them join them.
+if {[info exists wake_cells]} {
+  set group [[ord::get_db_block] findGroup wake]
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $wake_cells [string map {\\ {}} [$inst getName]]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  dict for {name inst} [own_logic $members] {
+    $group addInst $inst
+  }
+  puts "group wake: [llength [$group getInsts]] cells"
+}
+
 # compare units
 # A compare unit reads the capture flops of one bank, which stand at the
 # SRAM's read data pins in the pair channel, and the expected data, which

@@ -208,7 +208,8 @@ if {[llength $sites] == 0} {
 # clocks of the spare flops
 # A cluster's flops take the clock of most of the flops within reach of it.
 # Where flops of another clock are within reach too, the second spare flop
-# takes that clock.
+# takes that clock. A clock with a run gate gives its spare flops the gated
+# net, so a change in metal cannot add a flop to the wake set.
 set clock_flops {}
 foreach clock $spare_clocks {
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
@@ -296,7 +297,7 @@ foreach site $sites {
       switch [$mterm getName] {
         CLK {
           set clock [lindex $clocks [string index $role end]]
-          $iterm connect [[$block findBTerm $clock] getNet]
+          $iterm connect [gated_clock_net $clock]
         }
         RESET_B { $iterm connect [dict get $tie_nets tiehi0] }
         default {

@@ -75,6 +75,14 @@ set mbist_cells {^u_mbist\.}
 set mbist_region_rows 40
 set mbist_region_density 0.5
 
+# wake set
+# The run gate and the flops that keep the ungated clock stand in a region
+# at the middle of the north strip. The gate's enable path stays inside it.
+set wake_cells {^u_wake\.|^u_run_gate\.}
+set wake_position 0.5
+set wake_region_rows 8
+set wake_region_density 0.5
+
 # The BIST bus is one net a bit to all eight SRAMs. Each bit gets a buffer
 # at the open end of every pair channel. Where a bit has more pins in the
 # channel than the fanout limit (the data bit has 64, each mask bit 32),
