@@ -23,6 +23,12 @@ hclk         in    fabric clock, 66 MHz, asynchronous to ``clk``
 hresetn      in    fabric reset, active low, deasserted on an ``hclk`` edge
 ===========  ====  =====================================================
 
+From release 1.5 the block stops its compute clock inside between updates
+and tests. Nothing changes at the ports: ``clk`` must still run whenever
+the block is to see a request, every request is accepted at the same
+``clk`` edge as before, and every output holds its idle value while the
+clock inside is stopped.
+
 Factor rows (``clk``)
 ---------------------
 
