@@ -149,8 +149,8 @@ Test
 ====
 
 ``test_mode`` and ``scan_en`` are tied low in functional use. In scan shift
-both are high, both clocks run at 25 MHz, and every clock gate is open. The
-block has six mux-D chains, of the same lengths as in release 1.2:
+both are high, both clocks run at 25 MHz, and every clock gate is open, the
+run gate of release 1.5 among them. The block has six mux-D chains:
 
 =====  ===============================  =====  ======  ==========================
 chain  ports                            clock  length  contents
@@ -159,8 +159,8 @@ chain  ports                            clock  length  contents
 1      ``scan_in[1]``, ``scan_out[1]``  clk    3,726   tiles 0 to 5, west to east
 2      ``scan_in[2]``, ``scan_out[2]``  clk    3,720   tiles 0 to 5, west to east
 3      ``scan_in[3]``, ``scan_out[3]``  clk    3,726   tiles 0 to 5, west to east
-4      ``scan_in[4]``, ``scan_out[4]``  clk    1,761   the top's ``clk`` flops
-5      ``scan_in[5]``, ``scan_out[5]``  hclk   117     the top's ``hclk`` flops
+4      ``scan_in[4]``, ``scan_out[4]``  clk    1,766   the top's ``clk`` flops
+5      ``scan_in[5]``, ``scan_out[5]``  hclk   119     the top's ``hclk`` flops
 =====  ===============================  =====  ======  ==========================
 
 A full load of the longest chain takes 3,726 shift cycles, 149 us at 25 MHz.

@@ -28,10 +28,10 @@ TOP_LEVEL = os.environ.get("TOP_LEVEL", "qra_top")
 CHAINS = {"qra_tile": 4, "qra_top": 6}
 
 # Chain lengths by level, from the integration notes (section Test). Spare
-# flops are on no chain.
+# flops are on no chain, and the wake set's flops are on chain 4.
 LENGTHS = {
     "qra_tile": [620, 621, 620, 621],
-    "qra_top": [3720, 3726, 3720, 3726, 1761, 119],
+    "qra_top": [3720, 3726, 3720, 3726, 1766, 119],
 }
 
 
