@@ -71,6 +71,7 @@ set targets {
     tiles 1
     spare_reach 250.0
     used_spare_flops {}
+    wake {clock clk region wake flops u_wake.* offset 50.0}
   }
 }
 
@@ -162,6 +163,18 @@ proc lib_cell {inst} {
 proc is_kind {inst property} {
   set cell [lib_cell $inst]
   return [expr {$cell ne "" && [get_property $cell $property]}]
+}
+
+# A timer without the clock gate property knows the kit's gates by name.
+proc is_clock_gate {inst} {
+  set cell [lib_cell $inst]
+  if {$cell eq ""} {
+    return 0
+  }
+  if {[catch {get_property $cell is_clock_gate} gate]} {
+    set gate [string match *lgcp* [get_name $cell]]
+  }
+  return $gate
 }
 
 proc is_latch {inst} {
@@ -794,6 +807,146 @@ dict for {name entry} $spare_instances {
 expect {$cluster_count > 0 && [llength $untied] == 0} \
   "design: every input of a free spare on a tie cell of its cluster, at most $spare_tie_limit to a tie cell" \
   [expr {$cluster_count == 0 ? "no cluster" : "[llength $untied] found, such as [join [lrange $untied 0 2] {, }]"}]
+
+# run gate and wake set
+# The run gate is the clock gate that the clock port reaches through buffers
+# alone. It stands with the wake set's flops and its enable logic in an
+# exclusive region in the middle of the north strip, and the clock's spare
+# flops hang behind it, so that a change in metal cannot add a flop to the
+# wake branch.
+proc clock_branch {net} {
+  set nets {}
+  set gates {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        lappend gates $inst
+      } elseif {[is_kind $inst is_buffer] || [is_kind $inst is_inverter]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $nets [lsort -unique $gates]]
+}
+
+proc inside {inst box} {
+  set cell [$inst getBBox]
+  return [expr {[$cell xMin] >= [$box xMin] && [$cell yMin] >= [$box yMin] &&
+    [$cell xMax] <= [$box xMax] && [$cell yMax] <= [$box yMax]}]
+}
+
+if {[dict exists $target wake]} {
+  set wake [dict get $target wake]
+  set clock_name [dict get $wake clock]
+  set port [$block findBTerm $clock_name]
+  set wake_box ""
+  set region [$block findRegion [dict get $wake region]]
+  set region_faults {}
+  if {$region == "NULL" || [llength [$region getBoundaries]] != 1} {
+    lappend region_faults "no region [dict get $wake region] of one box"
+  } else {
+    set wake_box [lindex [$region getBoundaries] 0]
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      lappend region_faults "[$region getRegionType], not exclusive"
+    }
+    set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set offset [um [expr {([$wake_box xMin] + [$wake_box xMax]) / 2.0 - $middle}]]
+    if {abs($offset) > [dict get $wake offset]} {
+      lappend region_faults [format "%+.1f um from the core's middle" $offset]
+    }
+    set tile_top [tcl::mathfunc::max 0 {*}[lmap tile $tiles {[$tile getBBox] yMax}]]
+    if {[$wake_box yMin] < $tile_top} {
+      lappend region_faults [format "below the tiles' top at %.1f um" [um $tile_top]]
+    }
+  }
+  set region_text [expr {$wake_box eq "" ? "" : [format " at %.1f %.1f %.1f %.1f um" \
+    [um [$wake_box xMin]] [um [$wake_box yMin]] [um [$wake_box xMax]] [um [$wake_box yMax]]]}]
+  expect {[llength $region_faults] == 0} \
+    "design: exclusive region [dict get $wake region]$region_text, in the middle of the core's width within [dict get $wake offset] um and above the tiles" \
+    [join $region_faults {, }]
+
+  # gate and its enable
+  lassign [clock_branch [$port getNet]] wake_nets gates
+  set gate [expr {[llength $gates] == 1 ? [lindex $gates 0] : ""}]
+  set gate_name [expr {$gate eq "" ? "" : [$gate getName]}]
+  if {$gate eq ""} {
+    fail "design: run gate of $clock_name in the wake region: [llength $gates] clock gates reached from the port"
+  } else {
+    expect {$wake_box ne "" && [inside $gate $wake_box]} "design: run gate $gate_name of $clock_name in the wake region" \
+      [format "at %.1f %.1f um" {*}[center $gate]]
+  }
+
+  # The enable is followed back through buffers to the logic that makes it.
+  set drivers {}
+  if {$gate ne ""} {
+    set net [[$gate findITerm GATE] getNet]
+    while {$net != "NULL" && [$net getFirstOutput] != "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      lappend drivers $inst
+      if {![is_kind $inst is_buffer] && ![is_kind $inst is_inverter]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set astray [lmap inst $drivers {expr {$wake_box ne "" && [inside $inst $wake_box] ? [continue] : [$inst getName]}}]
+  expect {[llength $drivers] > 0 && [llength $astray] == 0} \
+    "design: enable of the run gate driven from the wake region ([join [lmap inst $drivers {$inst getName}] { from }])" \
+    [expr {[llength $drivers] == 0 ? "no driver" : "[join $astray {, }] outside"}]
+
+  # wake set
+  set count 0
+  set astray {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match [dict get $wake flops] $name] || [$inst findITerm CLK] == "NULL"} {
+      continue
+    }
+    incr count
+    if {$wake_box eq "" || ![inside $inst $wake_box]} {
+      lappend astray [format "%s at %.1f %.1f um" $name {*}[center $inst]]
+    }
+  }
+  expect {$count > 0 && [llength $astray] == 0} "design: $count flops of the wake set [dict get $wake flops] in the wake region" \
+    [expr {$count == 0 ? "none found" : "[llength $astray] outside, such as [join [lrange $astray 0 2] {, }]"}]
+
+  # spare flops behind the gate
+  set gated_nets {}
+  if {$gate ne ""} {
+    lassign [clock_branch [[$gate findITerm GCLK] getNet]] gated_nets
+  }
+  set behind 0
+  set wrong {}
+  dict for {name entry} $spare_instances {
+    lassign $entry inst cluster role
+    if {$role ne "flop"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    if {[dict exists $wake_nets [$net getName]]} {
+      lappend wrong "$name/CLK on the wake branch ([$net getName])"
+    } elseif {[dict exists $gated_nets [$net getName]]} {
+      incr behind
+    }
+  }
+  expect {$gate ne "" && $behind > 0 && [llength $wrong] == 0} \
+    "design: $behind spare flops clocked behind the run gate and none on the wake branch" \
+    [expr {[llength $wrong] == 0 ? "no run gate or no spare flop behind it" : "[llength $wrong] found, such as [join [lrange $wrong 0 2] {, }]"}]
+}
 
 # scan chains
 # Free spare flops are kept apart from the functional ones and the spare
