@@ -59,6 +59,10 @@ proc sinks {clock} {
   return $pins
 }
 
+proc short {name} {
+  return [regsub {/CLK$|/A_CLK$} $name ""]
+}
+
 proc middle {pin} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
@@ -129,6 +133,55 @@ proc tile_pin_arrival {tile} {
     error "no cell behind the clock pin of $tile"
   }
   return [tcl::mathfunc::min {*}$values]
+}
+
+# Sinks of a clock port ahead of any clock gate, found by following its net
+# through buffers and inverters. Flops, tiles and SRAMs are ends, and so is
+# each clock gate, which is listed apart.
+proc ungated_ends {port} {
+  set registers {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set pending [get_nets -quiet $port]
+  if {[llength $pending] == 0} {
+    error "no net on the port $port"
+  }
+  set seen {}
+  set flops {}
+  set macros {}
+  set gates {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set net_name [get_full_name $net]
+    if {[dict exists $seen $net_name]} {
+      continue
+    }
+    dict set seen $net_name 1
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[get_property $cell ref_name] eq "qra_tile" || [is_sram $cell]} {
+        lappend macros $name
+      } elseif {[dict exists $registers $name]} {
+        lappend flops $name
+      } elseif {[is_clock_gate $cell]} {
+        lappend gates [get_full_name $pin]
+      } else {
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend pending {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+  }
+  return [list [lsort -unique $flops] [lsort -unique $macros] [lsort -unique $gates]]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
 }
 
 # Latency of every flop of an instance from its clock pin, as a range
@@ -214,6 +267,30 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   dict set result sram_count [dict size $sram_cells]
   dict set result top_sinks [extreme [lmap sink $top_sinks {list [lindex $sink 0] [expr {[lindex $sink 1] - $mean}]}]]
   dict set result top_sink_count [llength $top_sinks]
+
+  # run gate and wake set
+  # The wake set is every flop named u_wake.*, and the run gate is the one
+  # clock gate that the port's net reaches through buffers alone.
+  lassign [ungated_ends clk] ahead ahead_macros gate_pins
+  dict set result ahead $ahead
+  dict set result ahead_macros $ahead_macros
+  dict set result gate_pins $gate_pins
+  if {[llength $gate_pins] == 1} {
+    set gate_pin [get_pins [lindex $gate_pins 0]]
+    dict set result gate_arrival [list [middle $gate_pin] [get_property $gate_pin arrival_max_rise]]
+  }
+  set sink_names {}
+  set wake {}
+  foreach sink $top_sinks {
+    lassign $sink name arrival
+    dict set sink_names $name 1
+    if {[string match u_wake.* [plain $name]]} {
+      lappend wake [list [short $name] [expr {$arrival - $mean}]]
+    }
+  }
+  dict set result gate_sinks [lmap pin $gate_pins {expr {[dict exists $sink_names $pin] ? $pin : [continue]}}]
+  dict set result wake [extreme $wake]
+  dict set result wake_names [lsort [lmap sink $wake {lindex $sink 0}]]
   write_result $result
   exit 0
 }
@@ -228,10 +305,6 @@ proc judge {condition message} {
     puts "FAIL $message"
     lappend ::failures $message
   }
-}
-
-proc short {name} {
-  return [regsub {/CLK$|/A_CLK$} $name ""]
 }
 
 foreach level $levels {
@@ -304,6 +377,52 @@ foreach level $levels {
     set offset [expr {max(abs([lindex $low 1]), abs([lindex $high 1]))}]
     judge {$offset <= $top_offset_limit} [format "%d top flops and SRAMs %+.3f to %+.3f ns from the mean tile flop at %.3f, limit %.1f" \
       [dict get $result top_sink_count] [lindex $low 1] [lindex $high 1] [dict get $result tile_mean] $top_offset_limit]
+
+    # The wake set alone is ahead of the run gate, whose clock pin is no sink.
+    set gate_pins [dict get $result gate_pins]
+    set wake_names [lmap name [dict get $result wake_names] {plain $name}]
+    set ahead [lmap name [dict get $result ahead] {plain $name}]
+    set strays {}
+    foreach name $ahead {
+      if {$name ni $wake_names} {
+        lappend strays "$name ahead of the run gate"
+      }
+    }
+    foreach name $wake_names {
+      if {$name ni $ahead} {
+        lappend strays "$name behind the run gate"
+      }
+    }
+    foreach name [dict get $result ahead_macros] {
+      lappend strays "[plain $name] ahead of the run gate"
+    }
+    foreach pin [dict get $result gate_sinks] {
+      lappend strays "the gate's [plain $pin] counted as a sink"
+    }
+    if {[llength $gate_pins] == 1} {
+      lassign [dict get $result gate_arrival] gate_middle gate_late
+      set gate_text [format "run gate %s clock pin at %.3f ns (late %.3f)" \
+        [plain [short [lindex $gate_pins 0]]] $gate_middle $gate_late]
+    } else {
+      set gate_text "run gate"
+      lappend strays "[llength $gate_pins] clock gates on the port's net"
+    }
+    set detail [expr {[llength $strays] == 0 ? "" : ": [llength $strays] wrong, such as [join [lrange $strays 0 2] {, }]"}]
+    judge {[llength $strays] == 0 && [llength $wake_names] > 0} \
+      "$gate_text, no sink, with [llength $ahead] flops ahead of it and [llength $wake_names] flops of the wake set$detail"
+
+    set wake [dict get $result wake]
+    if {[llength $wake_names] == 0} {
+      judge {0} "wake set: no u_wake flop among the sinks of clk"
+    } else {
+      lassign $wake low high
+      set mean [dict get $result tile_mean]
+      set offset [expr {max(abs([lindex $low 1]), abs([lindex $high 1]))}]
+      judge {$offset <= $top_offset_limit} \
+        [format "wake set of %d flops at %.3f to %.3f ns, %+.3f to %+.3f ns from the mean tile flop (%s to %s), limit %.1f" \
+          [llength $wake_names] [expr {$mean + [lindex $low 1]}] [expr {$mean + [lindex $high 1]}] \
+          [lindex $low 1] [lindex $high 1] [plain [lindex $low 0]] [plain [lindex $high 0]] $top_offset_limit]
+    }
   }
 }
 
