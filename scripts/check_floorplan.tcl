@@ -37,8 +37,10 @@ proc expect {condition message {detail ""}} {
 
 # Targets by level: outline, pin edges and layers, stream pairs that must
 # leave at the same offset, macro rules, the largest distance in um from
-# a standard cell to a spare cluster, and the chain and count of spare flops
-# in use (none where empty, and then no spare cell may be in use).
+# a standard cell to a spare cluster, the chain and count of spare flops
+# in use (none where empty, and then no spare cell may be in use), and where
+# a clock has a run gate, its wake region, the wake set's flops and the
+# region's largest offset in um from the middle of the core's width.
 set targets {
   qra_tile {
     utilization 0.60

@@ -160,6 +160,22 @@ needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "buil
          "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
 
 [[fault]]
+name = "clock_check_wake_clock_detour"
+build = 'python3 tests/faults/scale_spef.py build/qra_top/10_final_slow.spef build/signoff/qra_top/parasitics/slow_*.spef --pins "u_wake\..*:CLK" --resistance 1000'
+command = "make clock-check"
+says = "FAIL wake set of"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
+name = "clock_check_wake_flop_behind_run_gate"
+build = "python3 tests/faults/move_to_net.py build/qra_top/10_final.v build/signoff/qra_top/layout/final.v --pin 'u_wake.run_enable*/CLK' --to u_run_gate.u_cell/GCLK"
+command = "make clock-check"
+says = "behind the run gate"
+needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
+         "build/qra_top/10_final.v", "build/qra_top/10_final_slow.spef", "build/qra_top/10_final_fast.spef"]
+
+[[fault]]
 name = "utilization_check_wide_channel"
 build = "python3 tests/faults/move_instance.py build/qra_top/10_final.def 'g_tile[5].u_tile' 20"
 command = "make utilization-check"
@@ -206,4 +222,39 @@ name = "check_floorplan_top_compute_reset_sync_split"
 build = "python3 tests/faults/splice_scan.py build/qra_top/10_final.def 'u_ahb.u_compute_reset_sync.first_stage$_DFF_PN0_' 'u_ahb.irq_enable[0]$_DFFE_PN0P_'"
 command = "make check-floorplan-top"
 says = "chain 5 goes on from the first stage u_ahb.u_compute_reset_sync.first_stage"
+needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_wake_region_moved"
+build = "python3 tests/faults/move_region.py build/qra_top/10_final.def wake 300"
+command = "make check-floorplan-top"
+says = "FAIL design: exclusive region wake"
+needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_run_gate_moved"
+build = "python3 tests/faults/move_instance.py build/qra_top/10_final.def u_run_gate.u_cell -200"
+command = "make check-floorplan-top"
+says = "FAIL design: run gate u_run_gate.u_cell of clk in the wake region"
+needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_run_gate_enable_moved"
+build = "python3 tests/faults/move_driver.py build/qra_top/10_final.def u_run_gate.u_cell GATE 300"
+command = "make check-floorplan-top"
+says = "FAIL design: enable of the run gate driven from the wake region"
+needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_wake_flop_moved"
+build = "python3 tests/faults/move_instance.py build/qra_top/10_final.def 'u_wake.run_enable$_DFFE_PN0P_' 300"
+command = "make check-floorplan-top"
+says = "flops of the wake set u_wake.* in the wake region: 1 outside"
+needs = ["build/qra_top/10_final.def"]
+
+[[fault]]
+name = "check_floorplan_top_spare_flop_on_feed"
+build = "python3 tests/faults/move_to_net.py build/qra_top/10_final.def --pin spare_0_flop0/CLK --to u_run_gate.u_cell/CLK"
+command = "make check-floorplan-top"
+says = "spare_0_flop0/CLK on the wake branch"
 needs = ["build/qra_top/10_final.def"]
