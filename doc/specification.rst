@@ -810,7 +810,7 @@ in between. What it sees depends on the stage of the build:
 view                            ``scan_in[3:0]`` chains       ``scan_in[5:4]`` chains
 ==============================  ============================  ======================
 RTL, synthesized netlist        lockup latches only, 0        open, output tied low
-final netlist                   lockup latches only, 0        1,761 and 117 flops
+final netlist                   lockup latches only, 0        1,766 and 119 flops
 ==============================  ============================  ======================
 
 The tile chains read 0 at the top in every view because the tiles are
