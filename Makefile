@@ -484,6 +484,44 @@ power-bist:
 		> $(POWER_BIST)/qra_top.toml
 	signoff run $(POWER_BIST)/qra_top.toml --only power,ir -j $(THREADS) --out $(POWER_BIST)/report
 
+# Idle power
+# The sign-off's power check on a generated copy of the top's design and
+# configuration whose workload is the idle testbench: one small update, then
+# a window of 25 us in which both clocks run and no beat moves. Each tile
+# would count at its own sign-off run's power, which is its workload's, so
+# the tile's power check runs first on the idle run of the tile bench, and
+# its figure stands for each tile at the top. That run streams a marker, a
+# forwarded row and a marker, whose last beat leaves the tile at 484 ns, and
+# ends at 787 ns; the tile's window is the clocked idle time between.
+POWER_IDLE = $(abspath $(BUILD_ROOT))/$(if $(filter qra_top,$(TOP_LEVEL)),,$(TOP_LEVEL)/)power_idle
+TILE_IDLE_WINDOW_NS = 500 780
+
+.PHONY: power-idle
+
+power-idle:
+	$(if $(filter $(ECO_LEVEL),$(TOP_LEVEL)),@$(MAKE) --no-print-directory eco-source)
+	@mkdir -p $(POWER_IDLE)
+
+# tile
+	@{ cat $(SIGNOFF_qra_tile); printf '\n[power]\nworkload = "test=idle"\nfrom_ns = %s\nto_ns = %s\n' \
+		$(TILE_IDLE_WINDOW_NS); } > $(POWER_IDLE)/qra_tile.toml
+	signoff run $(POWER_IDLE)/qra_tile.toml --only power -j $(THREADS) --out $(POWER_IDLE)/tile
+	scripts/power_split.py $(POWER_IDLE)/tile
+
+# top
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["bench"].update(top="qra_idle_tb", files=["tb/qra_idle_tb.sv"], inc=[], data=[], \
+		seconds=5, plusargs=["+test=idle"]); json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+		$(TOP_DESIGN) $(POWER_IDLE)/design.json
+	@tile_mw=$$(scripts/power_split.py --figure power_mw $(POWER_IDLE)/tile) || exit 1; \
+	{ sed 's|^design = .*|design = "$(POWER_IDLE)/design.json"|' $(SIGNOFF_$(TOP_LEVEL)); \
+		printf '\n[power]\nworkload = "test=idle"\nfrom_ns = "idle_start_ns"\nto_ns = "idle_end_ns"\n'; \
+		printf 'macro_mw.qra_tile = %s\n' $$tile_mw; } > $(POWER_IDLE)/qra_top.toml; \
+	grep -q '^design = "$(POWER_IDLE)/design.json"' $(POWER_IDLE)/qra_top.toml || \
+		{ echo "no design line in $(SIGNOFF_$(TOP_LEVEL))"; exit 1; }
+	signoff run $(POWER_IDLE)/qra_top.toml --only power -j $(THREADS) --out $(POWER_IDLE)/report
+	scripts/power_split.py $(POWER_IDLE)/report
+
 # Cost of fill
 # A probe outside the flow and sign-off. Each routed level is timed with and
 # without fill, the top with timing views written from the filled tile, and

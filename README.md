@@ -236,12 +236,13 @@ the floorplan check of the placed tile.
     make port-arcs      # the integration notes' port-arc table, from the delivered top's hand-off views
     make pictures       # the layout pictures in runs/, spare clusters marked, and the region of the ECO
     make power-bist     # the sign-off's power and drop checks with a memory test as the workload
+    make power-idle     # the sign-off's power check on 25 us of idle after an update, tile first, and its split
     make bist-faults    # the SRAM fault run of the memory BIST (one of the own checks)
 
 `make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
-`SIGNOFF_ARGS="--record -j 4"`). The own checks and `make power-bist` take
-`TOP_LEVEL=qra_top_error_irq` for the ECO level (`qra_top` by default). A
-single level builds with `make final LEVEL=qra_tile` (or `qra_top`, or
+`SIGNOFF_ARGS="--record -j 4"`). The own checks, `make power-bist` and `make
+power-idle` take `TOP_LEVEL=qra_top_error_irq` for the ECO level (`qra_top`
+by default). A single level builds with `make final LEVEL=qra_tile` (or `qra_top`, or
 `qra_top_error_irq` after `make eco-source`), and each layout stage has its
 own target (`floorplan`, `scan`, `pdn`, `gpl`, `spare`, `stitch`, `place`,
 `cts`, `grt`, `route`, `eco`, `final`). `scripts/compare_pins.py OLD.lef
