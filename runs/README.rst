@@ -56,6 +56,7 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 32   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
 32   qra_top   sign-off   +0.201      0           +0.152   0           0      3,474,596 (2)
 32   ECO (10)  sign-off   +0.201      0           +0.152   0 (11)      0      3,474,596 (2)
+33   ECO (10)  power      n/a         n/a         n/a      n/a         n/a    n/a
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -121,3 +122,4 @@ Records:
 - `30_error_irq_trial.rst`: trial of the error interrupt in metal only on release 1.3's rebuilt top: decode nets found by function, the spare map, fanouts before and after, and the sign-off's logic and timing checks on it
 - `31_error_irq_eco.rst`: the error interrupt ECO with its final script, bench and reset-check patches, every sign-off group and the own checks on it, the masks that change, and the table before and after
 - `32_release.rst`: release 1.4, `make signoff` from a clean clone and `--release` on the tile, release 1.3's top and the ECO level, figures against run 28
+- `33_idle_baseline.rst`: idle power of release 1.4's top, 30.5 mW against 126.4 mW in the workload, split by kind of cell and by unit, and what still toggles
