@@ -85,10 +85,15 @@ proc is_clock_gate {inst} {
   return [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
 }
 
-# A clock's run gate is the clock gate on its port's own net. The gated
-# logic and the spare flops hang on the gate's output, and only the wake
-# set on the port's net.
+# A clock that the settings list in run_gate_clocks has a run gate, the
+# clock gate on its port's own net. The gated logic and the spare flops
+# hang on the gate's output, and only the wake set on the port's net. Other
+# clocks, such as the tile's, whose port net feeds many clock gates, have
+# none.
 proc run_gate {clock} {
+  if {![info exists ::run_gate_clocks] || $clock ni $::run_gate_clocks} {
+    return ""
+  }
   set net [[[ord::get_db_block] findBTerm $clock] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {

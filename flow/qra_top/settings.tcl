@@ -78,6 +78,7 @@ set mbist_region_density 0.5
 # wake set
 # The run gate and the flops that keep the ungated clock stand in a region
 # at the middle of the north strip. The gate's enable path stays inside it.
+set run_gate_clocks {clk}
 set wake_cells {^u_wake\.|^u_run_gate\.}
 set wake_position 0.5
 set wake_region_rows 8
