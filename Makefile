@@ -302,8 +302,9 @@ test:
 # Rebuilds the tile and the top to GDS, tile first since the top reads its
 # views and GDS, and only then runs the sign-off command: on the tile first,
 # since the top's level and LVS checks look for its run, then on the top,
-# each with its log in the build folder. The project's own checks and the
-# power of the memory test and of the idle window follow. The tile's planted
+# each with its log in the build folder. The project's own checks, the
+# power of the memory test and of the idle window, and the fill tolerance
+# follow. The tile's planted
 # faults run the own checks, which read both levels, so the top must be
 # built before the tile is judged. Every step runs even after a failure, and
 # the target fails if any did. SIGNOFF_ARGS passes more options to the
@@ -323,6 +324,8 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD_ROOT)/signoff_$$level.log; done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory power-bist || failed="$$failed power-bist"; \
+	$(MAKE) --no-print-directory power-idle || failed="$$failed power-idle"; \
+	$(MAKE) --no-print-directory fill-cost || failed="$$failed fill-cost"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
@@ -423,14 +426,17 @@ power-bist:
 # the tile's power check runs first on the idle run of the tile bench, and
 # its figure stands for each tile at the top. That run streams a marker, a
 # forwarded row and a marker, whose last beat leaves the tile at 484 ns, and
-# ends at 787 ns; the tile's window is the clocked idle time between.
+# ends at 787 ns; the tile's window is the clocked idle time between. The
+# run gate stops the tiles' clock in the top's idle window, so each tile is
+# counted at its leakage from that run. TILE_IDLE_FIGURE = power_mw counts
+# it with its clock running, as on release 1.4's top (run 33).
 POWER_IDLE = $(abspath $(BUILD_ROOT))/$(if $(filter qra_top,$(TOP_LEVEL)),,$(TOP_LEVEL)/)power_idle
 TILE_IDLE_WINDOW_NS = 500 780
+TILE_IDLE_FIGURE ?= leakage_power_mw
 
 .PHONY: power-idle
 
 power-idle:
-	$(if $(filter $(ECO_LEVEL),$(TOP_LEVEL)),@$(MAKE) --no-print-directory eco-source)
 	@mkdir -p $(POWER_IDLE)
 
 # tile
@@ -444,7 +450,7 @@ power-idle:
 		design["bench"].update(top="qra_idle_tb", files=["tb/qra_idle_tb.sv"], inc=[], data=[], \
 		seconds=5, plusargs=["+test=idle"]); json.dump(design, open(sys.argv[2], "w"), indent=2)' \
 		$(TOP_DESIGN) $(POWER_IDLE)/design.json
-	@tile_mw=$$(scripts/power_split.py --figure power_mw $(POWER_IDLE)/tile) || exit 1; \
+	@tile_mw=$$(scripts/power_split.py --figure $(TILE_IDLE_FIGURE) $(POWER_IDLE)/tile) || exit 1; \
 	{ sed 's|^design = .*|design = "$(POWER_IDLE)/design.json"|' $(SIGNOFF_$(TOP_LEVEL)); \
 		printf '\n[power]\nworkload = "test=idle"\nfrom_ns = "idle_start_ns"\nto_ns = "idle_end_ns"\n'; \
 		printf 'macro_mw.qra_tile = %s\n' $$tile_mw; } > $(POWER_IDLE)/qra_top.toml; \
@@ -454,9 +460,10 @@ power-idle:
 	scripts/power_split.py $(POWER_IDLE)/report
 
 # Cost of fill
-# A probe outside the flow and sign-off. Each routed level is timed with and
-# without fill, the top with timing views written from the filled tile, and
-# the filled GDS of each level is measured with the kit's density deck.
+# Each routed level is timed with and without fill, the top with timing
+# views written from the filled tile, and fails if a setup endpoint is below
+# zero with fill. The filled GDS of each level is measured with the kit's
+# density deck by fill-density, outside make signoff.
 FILL_COST = $(abspath $(BUILD_ROOT))/fill_cost
 DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
 

@@ -5,7 +5,8 @@
                                           fill of FOLDER/filled.def into FOLDER/filled.gds,
                                           and of each DEF into the placed CELL
   fill_cost.py density FOLDER             densities from the kit's deck logs
-  fill_cost.py compare FOLDER             capacitance and slack, bare against filled
+  fill_cost.py compare FOLDER             capacitance and slack, bare against filled; fails
+                                          when a setup endpoint is below zero with fill
 """
 
 import re
@@ -145,6 +146,7 @@ def compare(folder):
     if grown == 0:
         fail("the extraction does not see the fill")
 
+    failed = []
     for corner, side in (("slow", "max"), ("fast", "min")):
         before = read_slacks(folder / f"bare_{corner}_{side}.txt")
         after = read_slacks(folder / f"filled_{corner}_{side}.txt")
@@ -162,6 +164,15 @@ def compare(folder):
                         key=lambda endpoint: before[endpoint])
         for endpoint in ranked[:5]:
             print(f"  {endpoint}: {before[endpoint]:.3f} -> {after[endpoint]:.3f} ns")
+        if side == "max":
+            short = sorted((after[endpoint], endpoint) for endpoint in after if after[endpoint] < 0.0)
+            if short:
+                failed.append(f"{len(short)} setup endpoints below zero with fill, worst {short[0][0]:.3f} ns "
+                              f"at {short[0][1]}")
+
+    if failed:
+        fail("; ".join(failed))
+    print("\nfill tolerance: no setup endpoint below zero with fill")
 
 
 def main():
