@@ -456,3 +456,88 @@ frozen, equiv and rtl checks.
        against 0.486 on release 1.3's top, skew 0.010 ns on both, ``clk``
        unchanged); run 30 found 5 unchanged nets rewired by the router,
        none a clock net
+
+Release 1.5: compute clock stopped between updates
+===================================================
+
+The plan to stop the compute clock between updates was reviewed in the same
+way before design work, against the requirements, the whole plan, the
+specification's clocking, reset, crossing and BIST sections, the
+interface's table of meeting requests, the top's RTL around the crossings
+and the top's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An extra wake flop behind each synchronizer moves every request one
+       ``clk`` edge later. ``mbist_start`` rising after edge n reaches the
+       last stage at n + 2 and the added flop at n + 3, so the test is
+       accepted at n + 4 instead of n + 3, and the bench's pin-start case,
+       which checks the edge exactly, fails. A BIST_CONTROL start then
+       misses its window whenever the first stage misses its edge.
+     - serious
+     - No added flop. A previous-sample flop beside each synchronizer's
+       last stage makes a one-cycle request pulse, and the gate's enable is
+       ``run_enable`` or any pulse, so the gated edge comes in the cycle in
+       which the consumer samples the pulse.
+     - the bench's twelve runs unchanged, every acceptance edge as checked
+       (runs 34 and 35); the wake bench's starts while stopped and both
+       orders of a BIST start and an update start one cycle apart
+   * - ``hresetn`` alone would stop an update for good. Held low for 30 ns
+       in the load phase, it would clear ``run_enable`` and close the
+       gate; the front end then sees ``factor_ready`` high and hands over
+       beats that no edge stores, no request follows, and BUSY stays set
+       with every START refused until ``rst_n``.
+     - serious
+     - Only the compute reset clears ``run_enable`` and its tail count.
+       ``hresetn`` clears only the start synchronizers and their previous
+       samples.
+     - the wake bench's ``hresetn`` during an update and during a test,
+       with the clock running and in the 16-edge tail
+   * - The two ends of each crossing would be cleared about 4 ns apart. With
+       the synchronizers in the wake set and the previous samples left in
+       the sequencer and the BIST region 3.5 mm away, a ``clk_run`` edge
+       between the two clears sees a BIST start that nobody made, refused
+       during an update, which sets ``mbist_done`` and ``mbist_fail``; in
+       the tail the same starts an update with sizes that ``hresetn`` has
+       just cleared, N = 0, and BUSY never falls.
+     - serious
+     - Each previous-sample flop stands beside its synchronizer in
+       ``qra_wake``, both cleared by one reset, and the consumers take
+       one-cycle pulses and keep no copy.
+     - as above, and the reset check (``make reset-xcheck``)
+   * - The ``mbist_start`` pin would be 4.5 mm from its first stage against
+       its 1.5 ns input budget. With the pins frozen and the wake set at the
+       clock port near x = 3,930 um, about 5.5 ns are left for about 5.2 ns
+       of wire and port buffer, and about -0.7 ns with fill.
+     - serious
+     - The run gate and the wake set stand at the middle of the north
+       strip, fed by an ungated branch from the port, so the pin is about
+       2.5 mm away and the enable path stays inside the region.
+     - the sign-off's port budget items (runs 34 and 35); the floorplan
+       check's wake region items; ``make fill-cost``
+   * - A fixed margin of +0.21 ns does not cover fill on long paths. Run 16
+       lost 0.86 ns on one repeated wire of 3.4 to 3.8 mm, so the compute
+       reset's string at +0.21 ns would read about -0.6 ns with fill, and a
+       compute reset synchronizer at the northeast corner would put the
+       west sinks 4.3 to 4.7 mm away.
+     - serious
+     - The criterion is ``make fill-cost`` on the release layout with every
+       setup endpoint of both levels at zero or better, and the compute
+       reset synchronizer stands with the wake set, about 2.3 mm from its
+       farthest sinks.
+     - ``make fill-cost`` in ``make signoff`` (run 34: worst +0.074 ns with
+       fill at the top, on ``g_tile[5].u_tile/rst_n``; run 35)
+   * - The plan's launch time and distances were off. Wake flops balanced
+       to the mean tile flop launch at about 3.1 ns once the gate is in the
+       tree, not 2.8 ns, and the slave-to-corner and busy-flag paths are
+       about 4.7 mm, not 3.5 and 4 mm.
+     - minor
+     - Figures corrected for the placement at the middle of the strip.
+     - the gate's clock gating check in the sign-off's timing (runs 34 and
+       35)

@@ -47,16 +47,16 @@ joins the tiles in the same way.
 
 The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
 tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
-ideal supplies at its own pins (run 28):
+ideal supplies at its own pins (run 34):
 
-=========  =================================  ===============================  ======
-level      worst rail                         drop                             share
-=========  =================================  ===============================  ======
-qra_tile   ``VDD``         1.41 mV (0.117%)      2.0%
-qra_top    ``VSS``          1.60 mV (0.134%)       1.0%
-=========  =================================  ===============================  ======
+=========  ==========  =================  ======
+level      worst rail  drop               share
+=========  ==========  =================  ======
+qra_tile   ``VDD``     1.41 mV (0.117%)   2.0%
+qra_top    ``VSS``     2.03 mV (0.169%)   1.0%
+=========  ==========  =================  ======
 
-At a tile cell the two drops add, to at most 3.0 mV (0.25%). Measured against the whole 3%, that leaves 33.0 mV (2.75%) for the chip grid from the pads to the block's TopMetal1 pins.
+At a tile cell the two drops add, to at most 3.4 mV (0.29%). Measured against the whole 3%, that leaves 32.6 mV (2.71%) for the chip grid from the pads to the block's TopMetal1 pins.
 On the planned shares the block takes all of the 3%, so a chip that books its own grid against the same 3%
 should book the measured figures and not the shares.
 
@@ -70,20 +70,39 @@ builds). The update's row is the sign-off's figure and the test's row is
 our own. Both count each tile at the 17.24 mW of its
 own workload run, although the tiles are idle during a test, so the test's
 figures are on the high side. Both are at the typical corner, on the top of
-release 1.3 (run 28):
+release 1.5 (run 34):
 
-=================  ==========  ==========  ======================
-activity           power       SRAMs       worst static drop
-=================  ==========  ==========  ======================
-update (workload)  126.4 mW    3.0 mW      1.60 mV (0.134%), VSS
-memory test        152.8 mW    28.2 mW     1.67 mV (0.139%), VSS
-=================  ==========  ==========  ======================
+=================  ==========  ======================
+activity           power       worst static drop
+=================  ==========  ======================
+update (workload)  126.0 mW    2.03 mV (0.169%), VSS
+memory test        152.4 mW    2.05 mV (0.171%), VDD
+=================  ==========  ======================
 
-The memory test's row comes from run 29, on the layout of run 28. The
-release run itself measured the test in a window left from release 1.1's
-bench (154 to 195 us), which since release 1.2's bench changes begins 8 us
-before the test (161.9 to 204.2 us) and misses its last 9 us, and so read
-143.7 mW with the SRAMs at 19.7 mW. The window is now 163 to 203 us.
+Power states
+  From release 1.5 the block stops its compute clock inside between
+  updates and tests (specification, "Clock stop between updates"). The
+  chip keeps ``clk`` and ``hclk`` running, and needs no power-state
+  handshake: a START or a BIST start wakes the block, which answers at the
+  same edges as before. The states, at the typical corner:
+
+  ==========  ===========================================  ==========
+  state       when                                         power
+  ==========  ===========================================  ==========
+  idle        from 16 ``clk`` edges after an update or     1.0 mW
+              test ends to the next request
+  update      from START to 16 edges after the last        126.0 mW
+              prior beat is taken
+  test        from a BIST start to 16 edges after          152.4 mW
+              ``mbist_done`` rises
+  ==========  ===========================================  ==========
+
+  Idle is measured over 25 us after an update with both clocks running and
+  a STATUS read each microsecond (``make power-idle``, run 34), with each
+  tile at its leakage. Release 1.4 read 30.5 mW in the same window (run
+  33). The block is idle for over 99% of the time at a few keyframes a
+  second, so its mean power is near the idle figure plus 126 mW times the
+  share of time spent in updates (about 134 us each).
 
 
 Clocks
@@ -100,24 +119,28 @@ give its own registers that talk to the block:
 =====  ======  =======  =========  =======
 clock  corner  mean     insertion  skew
 =====  ======  =======  =========  =======
-clk    slow    2.84 ns  3.15 ns    0.23 ns
-clk    typ     1.82 ns
-clk    fast    1.25 ns
-hclk   slow    0.45 ns  0.49 ns    0.01 ns
-hclk   typ     0.28 ns
-hclk   fast    0.19 ns
+clk    slow    3.48 ns  3.86 ns    0.24 ns
+clk    typ     2.22 ns
+clk    fast    1.51 ns
+hclk   slow    0.48 ns  0.52 ns    0.01 ns
+hclk   typ     0.30 ns
+hclk   fast    0.20 ns
 =====  ======  =======  =========  =======
 
-The figures are those of run 32, on the ECO level: the means from the
-sign-off's clock check, insertion and skew from the own clock check. Insertion and skew are measured from the
+The figures are those of run 34: the means from the sign-off's clock
+check, insertion and skew from the own clock check. Inside the block,
+``clk`` runs from the pin along the north strip to a clock gate in the
+middle of the strip, which stops the clock of everything but a small wake
+set between updates. The gate and the feed to it put the mean 0.64 ns later
+than in release 1.4 (2.84 ns at the slow corner). Insertion and skew are measured from the
 ``clk`` pin to every flop and SRAM clock pin of the block, tiles, spare
 flops and the SRAMs' ``A_BIST_CLK`` included (the 4.6 ns and 0.7 ns
 targets). The chip therefore delivers ``clk`` to the block's pin about
-2.84 ns ahead of its
+3.48 ns ahead of its
 own registers on the factor and prior ports at the slow corner, for example
 by treating the pin as a clock sink with the insertion that the Liberty
 views give (``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk``). ``hclk`` needs the same at 0.45 ns.
+``clk``). ``hclk`` needs the same at 0.48 ns.
 
 If the chip instead clocks the block's pin at the same time as its own
 registers, the block's insertion is taken from the chip. The figures that
@@ -126,6 +149,8 @@ follow are those of release 1.0 (run 19), whose mean ``clk`` arrival was
 then leaves the chip 1.7 ns at the slow corner rather than 3.4 ns, and every
 ``clk`` input must be held for up to 2.0 ns after the pin's edge at the slow
 corner and 0.9 ns at the fast one, against the 0.1 ns that the budgets ask.
+Release 1.5's mean ``clk`` arrival is 0.64 ns later than release 1.4's, and
+these figures grow by about as much.
 
 Resets
 ======
@@ -264,12 +289,11 @@ above, and apart from their clock load the clusters draw only leakage. A
 later release that uses spares keeps the outline, the pins and the
 abstract, and hands over a new GDS, netlist, timing views and parasitics.
 
-Release 1.4 is such a release. Its error interrupt uses 16 spares of the
-top (13 gates, two flops and a ``buf_4``, from clusters 7, 8 and 16 beside
-the AHB slave) and new wires; no cell is added, removed, resized or moved,
-and the tile is release 1.3's. The two used flops join the ``hclk`` scan
-chain, which grows from 117 to 119 flops (``scan_in[5]`` to
-``scan_out[5]``). The hand-off below names the masks that change.
+Release 1.4 was such a release: its error interrupt used 16 spares of the
+top and new wires. Release 1.5 is a new spin of the top, whose spare pass
+placed 52 clusters afresh, none used. Its ``clk`` spare flops are clocked
+behind the clock gate that stops the compute clock, so a later change in
+metal cannot add a flop to the wake set that runs while the block is idle.
 
 Fill
 ====
@@ -337,8 +361,8 @@ the functional clocking with ``scan_en`` left free, so the scan ports have
 arcs too. Every arc is referred to the block's clock pin and so includes the
 insertion above.
 
-The table compares the port arcs of release 1.4's top (the ECO level, run
-32) with the port budgets, for the worst port of each group. It is generated by ``scripts/port_arcs.py`` (``make port-arcs``) from
+The table compares the port arcs of release 1.5's top (run 34) with the
+port budgets, for the worst port of each group. It is generated by ``scripts/port_arcs.py`` (``make port-arcs``) from
 that level's slow and fast views, its functional constraints and its routed
 layout. A setup time at an input, with the mean arrival added, must be no
 larger than the period less the input budget, and a clock-to-output delay,
@@ -351,31 +375,29 @@ off, at least 0.
 
 The mean arrival is taken at the register that the constraints name as the
 reference of each clock's port delays, timed on the routed level with its
-own extracted parasitics. It is 2.855 ns at
-the slow corner and 1.251 ns at the fast one
-for ``clk``, and 0.452 ns and 0.193 ns for ``hclk``. Sign-off
+own extracted parasitics. It is 3.498 ns at
+the slow corner and 1.517 ns at the fast one
+for ``clk``, and 0.481 ns and 0.200 ns for ``hclk``. Sign-off
 extracts the layout afresh, so its means differ a little. On release 1.0's
 layout they were 0.012 ns (``clk``) and 0.002 ns (``hclk``) earlier, which
 moves no margin by more than 0.02 ns. ``irq`` has the budget of the other
-AHB outputs. Release 1.4's change moved the worst read-data arc to
-``ahb_hrdata[3]`` (4.65 ns, release 1.3's worst was 3.68 ns) and the
-worst AHB input to ``ahb_hwdata[0]`` (3.29 ns of setup, 2.15 ns before),
-both through the spare cells that the ERROR logic uses, which stand up to
-about 270 um from the nets they join. ``ahb_hreadyout`` and ``ahb_hresp`` are constant and have no
-arcs.
+AHB outputs. With the ERROR interrupt synthesized from the RTL again, the
+read data and AHB inputs are back near release 1.3's arcs (release 1.4
+read them through spare cells). ``ahb_hreadyout`` and ``ahb_hresp`` are
+constant and have no arcs.
 
-=================================  =====  ======  =====  ======  ======  ===========
-ports                              clock  budget  limit  arc     margin  hold
-                                          (ns)    (ns)   (ns)    (ns)    margin (ns)
-=================================  =====  ======  =====  ======  ======  ===========
-``factor_valid``, ``factor_data``  clk    3.0     4.5    0.45 s  +1.20   +0.38
-``factor_ready``                   clk    3.0     4.5    5.08 o  +2.27   +0.59
-``prior_ready``                    clk    3.4     4.1    0.34 s  +0.91   +0.42
-``prior_valid``, ``prior_data``    clk    3.4     4.1    5.89 o  +1.07   +0.40
-AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    3.29 s  +4.46   +0.30
-``ahb_hrdata``                     hclk   6.8     8.2    4.65 o  +4.00   +0.29
-``irq``                            hclk   6.8     8.2    1.00 o  +7.65   +0.23
-=================================  =====  ======  =====  ======  ======  ===========
+=================================  =====  ======  =====  =======  ======  ===========
+ports                              clock  budget  limit  arc      margin  hold
+                                          (ns)    (ns)   (ns)     (ns)    margin (ns)
+=================================  =====  ======  =====  =======  ======  ===========
+``factor_valid``, ``factor_data``  clk    3.0     4.5    -0.30 s  +1.30   +0.40
+``factor_ready``                   clk    3.0     4.5    5.08 o   +2.92   +0.49
+``prior_ready``                    clk    3.4     4.1    -0.38 s  +0.98   +0.42
+``prior_valid``, ``prior_data``    clk    3.4     4.1    6.54 o   +1.06   +0.42
+AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    2.18 s   +5.54   +0.25
+``ahb_hrdata``                     hclk   6.8     8.2    3.66 o   +5.02   +0.30
+``irq``                            hclk   6.8     8.2    1.14 o   +7.55   +0.26
+=================================  =====  ======  =====  =======  ======  ===========
 
 (s: setup time, o: clock-to-output delay)
 
@@ -390,34 +412,11 @@ Hand-off
 
 ``make handoff`` builds the tile and the top from the repository and
 gathers the hand-off into ``build/handoff``, with an ``MD5SUMS`` file.
-Release 1.4 hands over release 1.3's tile and the top of the ECO level
-``qra_top_error_irq``, release 1.3's top with the ERROR interrupt in metal,
-under the module's name ``qra_top``; both were built by its release run
-(run 32 in ``runs/``). The tile's files are release 1.3's byte for byte,
-and the top's outline, pins, abstract and placement are too.
-
-Masks
-  Against release 1.3's top, only metal and via layers change (``make
-  gds-layers``, a flat comparison of the two GDS files, run 32). A chip
-  that has release 1.3's masks needs new ones for these layers alone:
-
-  =======  =========  ===============  ================
-  layer    GDS        shapes, 1.3      shapes, 1.4
-  =======  =========  ===============  ================
-  Metal1   8/0        5,583,331        5,583,336
-  Via1     19/0       1,530,962        1,530,984
-  Metal2   10/0       2,642,083        2,642,205
-  Via2     29/0       1,029,794        1,029,900
-  Metal3   30/0       1,337,999        1,338,360
-  Via3     49/0       394,156          394,306
-  Metal4   50/0       204,073          204,322
-  Via4     66/0       198,203          198,243
-  Metal5   67/0       25,485           25,550
-  =======  =========  ===============  ================
-
-  Every other layer of the block's GDS, the device layers, the contacts,
-  TopVia1, TopMetal1 and the pin and label layers among them, is the same
-  as release 1.3's. The block draws no TopMetal2.
+Release 1.5 hands over release 1.3's tile, byte for byte, and a new top
+built from the RTL, both built by its release run (run 35 in ``runs/``). The
+top's outline, pins and abstract are release 1.2's, as before, but its
+placement, clock tree and routing are new, so every mask of the top
+changes against release 1.4.
 
 =========================  =====  ===============================================
 file                       level  use
