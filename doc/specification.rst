@@ -590,7 +590,13 @@ of the trunk, like the groups of the top's own flops. In release 1.3 the
 spare flops are sinks like any other flop (run 28): the tile pins arrive at
 1.48 to 1.50 ns, the mean tile flop at 2.82 ns, and every top flop and SRAM
 within -0.05 to +0.05 ns of it, with an insertion of 3.15 ns and a skew of
-0.23 ns.
+0.23 ns. With the run gate of release 1.5 (run 34) the gate's clock pin is
+at 0.79 ns, the tile pins at 2.14 to 2.16 ns, the mean tile flop at
+3.49 ns, every top flop and SRAM within -0.06 to +0.05 ns of it and the
+wake set within +0.04 ns, with an insertion of 3.86 ns and a skew of
+0.24 ns. The feed passes over the tile row's middle on its way to the gate
+and the trunk comes back from it, which costs about 0.65 ns at the tile
+pins.
 
 Abutted stream paths
   Tile k's ``out_*`` flops drive tile k + 1's ``in_*`` flops through one buffer
