@@ -126,6 +126,15 @@ top = "qra_top_scanpath_tb"
 files = ["tb/qra_top_scanpath_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# compute clock stop between updates, at the ports; make wake-bench runs the
+# same bench with its watch of clk_run inside the design, which the mutants'
+# netlist does not keep under that name
+[[extra_bench]]
+top = "qra_wake_tb"
+files = ["tb/qra_wake_tb.sv"]
+plusargs = ["+test=wake", "+test=order", "+test=closing", "+test=fabric_reset", "+test=stopped_reset",
+            "+test=test_modes"]
+
 # Planted faults of the own checks. Each damages a copy of a built file of
 # the top, and its check must fail with the message.
 [[fault]]
