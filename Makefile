@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
-.PHONY: bist-faults check-floorplan-tile check-floorplan-top own-checks
+.PHONY: bist-faults wake-bench check-floorplan-tile check-floorplan-top own-checks
 .PHONY: all synth floorplan scan pdn gpl spare stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions pictures clean FORCE
@@ -309,7 +309,7 @@ test:
 # the target fails if any did. SIGNOFF_ARGS passes more options to the
 # sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
-	check-floorplan-tile check-floorplan-top
+	wake-bench check-floorplan-tile check-floorplan-top
 SIGNOFF_LEVELS = qra_tile qra_top
 SIGNOFF_ARGS ?=
 
@@ -396,6 +396,35 @@ bist-faults:
 	fi
 tm2-spacing:
 	$(CHECK_ENV) $(PYTHON_EXE) scripts/tm2_spacing.py
+
+# Run gate of the compute clock
+# With QRA_WAKE_GATE defined the clock stop's bench also watches clk_run
+# inside the design, so that a gate held open or a tail of the wrong length
+# shows, which no port does. The sign-off's mutants run the benches on a
+# flattened netlist that has no net of that name, so the sign-off takes the
+# bench at the ports alone, and this target runs it with the watch on the RTL.
+WAKE_BENCH = $(abspath $(CHECKS_DIR))/wake_bench
+WAKE_RUNS = wake order closing fabric_reset stopped_reset test_modes
+
+wake-bench:
+	@mkdir -p $(WAKE_BENCH)
+	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
+		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
+		scripts/design_files $(TOP_DESIGN) files; echo tb/qra_wake_tb.sv; } > $(WAKE_BENCH)/files.f
+	@failed=""; \
+	for run in $(WAKE_RUNS); do \
+		status=0; THREADS=$(THREADS) tools/simulate $(WAKE_BENCH)/files.f qra_wake_tb +define+FUNCTIONAL \
+			+define+QRA_WAKE_GATE +test=$$run > $(WAKE_BENCH)/$$run.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(WAKE_BENCH)/$$run.log; then \
+			echo "wake_bench: $$run passed"; \
+		else \
+			grep -m 1 "^BENCH FAIL" $(WAKE_BENCH)/$$run.log; \
+			echo "wake_bench: $$run failed, see $(WAKE_BENCH)/$$run.log"; failed="$$failed $$run"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "wake_bench: FAIL"; exit 1; fi; \
+	echo "wake_bench: PASS"
 
 # Power and static drop with the memory test's activity
 # The sign-off's power and drop checks take one activity, the run named

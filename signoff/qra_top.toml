@@ -145,6 +145,13 @@ says = "bist_faults: FAIL"
 needs = []
 
 [[fault]]
+name = "wake_bench_run_gate_held_open"
+patch = "tests/faults/run_gate_held_open.patch"
+command = "make wake-bench"
+says = "wake_bench: FAIL"
+needs = []
+
+[[fault]]
 name = "flat_timing_top_capacitance"
 build = "python3 tests/faults/scale_spef.py build/qra_top/10_final_slow.spef build/signoff/qra_top/parasitics/slow_*.spef --nets '.*' --capacitance 2"
 command = "make flat-timing"

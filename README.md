@@ -237,6 +237,7 @@ the floorplan check of the placed tile.
     make pictures       # the layout pictures in runs/, spare clusters marked, and the region of the ECO
     make power-bist     # the sign-off's power and drop checks with a memory test as the workload
     make bist-faults    # the SRAM fault run of the memory BIST (one of the own checks)
+    make wake-bench     # the clock stop's bench with its watch of the gated clock (one of the own checks)
 
 `make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
 `SIGNOFF_ARGS="--record -j 4"`). The own checks and `make power-bist` take
