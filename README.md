@@ -238,6 +238,7 @@ the floorplan check of the placed tile.
     make power-bist     # the sign-off's power and drop checks with a memory test as the workload
     make power-idle     # the sign-off's power check on 25 us of idle after an update, tile first, and its split
     make bist-faults    # the SRAM fault run of the memory BIST (one of the own checks)
+    make wake-bench     # the clock stop's bench with its watch of the gated clock (one of the own checks)
 
 `make signoff` takes `SIGNOFF_ARGS` for the sign-off command (for example
 `SIGNOFF_ARGS="--record -j 4"`). The own checks, `make power-bist` and `make
