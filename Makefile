@@ -282,7 +282,7 @@ check-floorplan:
 
 # What CI runs
 # Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS = signoff-quick ci-flow eq early check-floorplan
+TEST_STEPS = signoff-quick wake-bench ci-flow eq early check-floorplan
 
 test:
 	@passed=0; failed=0; failures=""; \
