@@ -204,7 +204,10 @@ ELEMENT      March element of the first failing read, 0 to 12, numbered as in
 ===========  ================================================================
 
 Every field of BIST_STATUS other than BUSY, and BIST_FAIL, change only in the
-cycle in which BUSY falls, when the slave takes a START, and at a reset. A
+cycle in which BUSY falls, when the slave takes a START, in the cycle after
+BUSY rises for a test from the pin, and at a reset. A read in the first
+``hclk`` cycle with BUSY set for a test from the pin therefore still shows
+the last result, DONE included. A
 START while BUSY, or while ``STATUS.RESET`` is set, is ignored. ``STATUS``
 and the update's registers do not see the test, except that an update
 started during a test keeps ``STATUS.BUSY`` high until it has run.

@@ -1112,7 +1112,9 @@ Registers
   refusal toggle when it refuses the START. The pending flag clears when
   either answer is seen, so a START that meets a test or an update never
   leaves BUSY set. When the synchronized level rises the result fields are
-  cleared, which covers a test started from the pin. When it falls, or when
+  cleared at the next ``hclk`` edge, which covers a test started from the
+  pin; for such a test BUSY reads 1 one cycle before DONE and the result
+  clear. When it falls, or when
   the finish toggle is seen, DONE, FAIL, the bank bits and ``BIST_FAIL`` are
   loaded from the controller's result registers. These change only at the
   end of a test and are therefore still for the whole of the next test. A
