@@ -10,6 +10,15 @@ built from synthesis to GDS at 4 threads. This run decided the floorplan
 and the trunk: it was judged at the clock stage and after routing, and the
 same layout is what the release run rebuilds.
 
+The fold
+========
+
+Release 1.4's RTL patch was applied to ``rtl/`` and its two bench patches to
+``tb/`` (commit c64ffd3). Both folders then equal the patched copies that
+release 1.4's ``make eco-source`` writes (``diff -r`` of each against
+``build/qra_top_error_irq/src`` of a release 1.4 build printed nothing),
+and every file of ``tb/`` equals the locked bench.
+
 The tile
 ========
 
