@@ -128,5 +128,9 @@ fill, the top's worst setup endpoint is the compute reset at tile 5's
 ``rst_n`` (+0.367 ns bare, +0.074 ns filled), and the largest single loss
 is 0.43 ns at ``scan_out[5]``. ``make fill-cost`` passes at both levels.
 
+No closure round followed: this first layout met every target that it was
+judged on, with no ECO on the routed database (the flow's ECO stage found
+nothing to mend), so it is also the layout that the release rebuilds.
+
 Not run here: the benches, coverage and mutants with the new cases, DRC
 and LVS of the top. The release run covers them.
