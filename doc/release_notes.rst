@@ -4,7 +4,48 @@ QR array release notes
 
 Each release is a commit on main, named in the README and below, and is
 rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
-Release 1.4 hands over release 1.3's tile and the top of its ECO level.
+Release 1.5 hands over release 1.3's tile and a new spin of the top.
+
+Release 1.5
+===========
+
+Release 1.5 is commit @COMMIT@ on main. It stops the compute clock between
+updates. The block is idle for over 99% of the time, and release 1.4's
+clock trees drew 30.5 mW while it was (run 33); release 1.5 draws 1.0 mW
+there (run 35). Nothing changes at the ports: every request is accepted at
+the same ``clk`` edge as before, and release 1.4's bench, now locked, passes
+unchanged (specification, "Clock stop between updates").
+
+Changes against 1.4
+  - Release 1.4's RTL patch of ``qra_ahb`` and its bench and reset-check
+    patches are in ``rtl/`` and ``tb/``. The ECO level
+    ``qra_top_error_irq`` and ``eco/error_irq/`` left main.
+  - A clock gate, the run gate ``u_run_gate``, in the middle of the north
+    strip drives ``clk_run`` to every ``clk`` sink but the wake set
+    ``qra_wake``: the reset synchronizers, the three start synchronizers
+    with a previous sample beside each, and ``run_enable`` with a 16-edge
+    tail. A request pulse opens the gate in the cycle in which its consumer
+    samples it; every busy unit holds it open; only the compute reset
+    clears ``run_enable``. The BIST controller takes request pulses and
+    keeps no copy of a toggle.
+  - Layout: the wake set has an exclusive region beside the gate; an
+    ungated feed runs from the clock port to the gate, and the wake branch
+    is balanced with the trunk behind the gate as one clock; every ``clk``
+    spare flop is behind the gate; the compute reset leaves from the middle.
+    Insertion is 3.86 ns (3.15 ns in release 1.4) and the mean ``clk``
+    arrival at the port registers 0.64 ns later.
+  - Benches: the clock stop's bench (``tb/qra_wake_tb.sv``) at the ports as
+    an extra bench of the sign-off, and with a watch of ``clk_run`` in
+    ``make wake-bench``; the idle window's bench (``tb/qra_idle_tb.sv``) for
+    ``make power-idle``.
+  - Own checks: the clock check judges the gate in the tree and the wake set
+    in the balance, the floorplan check the wake region, the gate and the
+    spare flops' clocks, each with planted faults; ``make signoff`` adds
+    ``make power-idle`` and ``make fill-cost``, which now fails on a setup
+    endpoint below zero with fill.
+
+Sign-off
+  @SIGNOFF@
 
 Release 1.4
 ===========

@@ -57,6 +57,10 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 32   qra_top   sign-off   +0.201      0           +0.152   0           0      3,474,596 (2)
 32   ECO (10)  sign-off   +0.201      0           +0.152   0 (11)      0      3,474,596 (2)
 33   ECO (10)  power      n/a         n/a         n/a      n/a         n/a    n/a
+34   qra_top   route      +0.455      0           +0.158   0           not    3,475,101 (2)
+                                                                       run
+35   qra_tile  sign-off   @R35TILE@
+35   qra_top   sign-off   @R35TOP@
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -123,3 +127,5 @@ Records:
 - `31_error_irq_eco.rst`: the error interrupt ECO with its final script, bench and reset-check patches, every sign-off group and the own checks on it, the masks that change, and the table before and after
 - `32_release.rst`: release 1.4, `make signoff` from a clean clone and `--release` on the tile, release 1.3's top and the ECO level, figures against run 28
 - `33_idle_baseline.rst`: idle power of release 1.4's top, 30.5 mW against 126.4 mW in the workload, split by kind of cell and by unit, and what still toggles
+- `34_run_gate_layout.rst`: the run gate and the wake set in the top's layout, judged at the clock stage and after routing, with idle power, workload power and the fill tolerance
+- `35_release.rst`: release 1.5, `make signoff` from a clean clone and `--release` at both levels

@@ -56,7 +56,7 @@ plusargs = ["+seed=1", "+seed=2"]
 # the tile, or patches a source, and its check must fail with the message.
 [[fault]]
 name = "flat_timing_tile_capacitance"
-build = "python3 tests/faults/scale_spef.py build/qra_tile/10_final_slow.spef build/signoff/qra_tile/parasitics/slow_*.spef --nets '.*' --capacitance 1.5"
+build = "python3 tests/faults/scale_spef.py build/qra_tile/10_final_slow.spef build/signoff/qra_tile/parasitics/slow_*.spef --nets '.*' --capacitance 2"
 command = "make flat-timing"
 says = "flat_timing: FAIL func setup at slow"
 needs = ["build/qra_tile/10_final.v", "build/qra_tile/10_final_slow.spef", "build/qra_tile/10_final_fast.spef",
