@@ -1305,7 +1305,10 @@ Clocking
   and otherwise the same clock. The ``hclk`` flops are those of the AHB
   slave, so only clusters near it have some within reach. In release 1.3 three clusters have one ``hclk`` flop each. The spare flops' outputs
   are open, so they start no timed path, but they count in the insertion,
-  the skew and the tile latency like every other sink.
+  the skew and the tile latency like every other sink. From release 1.5 a
+  ``clk`` spare flop of the top is joined to the run gate's output
+  ``clk_run``, never to the feed, so a change in metal cannot add a flop
+  to the wake set.
 
 Scan
   Spare flops are on no chain (`Scan and test`_). A change that uses one
@@ -1367,6 +1370,9 @@ level  clusters  cells  area (um2)  largest distance (um)
 tile   17        323    4,904       144.3
 top    50        950    14,424      230.8
 =====  ========  =====  ==========  =====================
+
+Release 1.5's top, a new spin, has 52 clusters of 988 cells (15,001 um2),
+with the largest distance 240.8 um (run 35).
 
 Checks
 ------
