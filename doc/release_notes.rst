@@ -9,7 +9,7 @@ Release 1.5 hands over release 1.3's tile and a new spin of the top.
 Release 1.5
 ===========
 
-Release 1.5 is commit @COMMIT@ on main. It stops the compute clock between
+Release 1.5 is the commit on main whose message begins "Release 1.5". It stops the compute clock between
 updates. The block is idle for over 99% of the time, and release 1.4's
 clock trees drew 30.5 mW while it was (run 33); release 1.5 draws 1.0 mW
 there (run 35). Nothing changes at the ports: every request is accepted at
@@ -45,7 +45,16 @@ Changes against 1.4
     endpoint below zero with fill.
 
 Sign-off
-  @SIGNOFF@
+  The release run (run 35 in ``runs/``) is one ``make signoff`` from a
+  clean clone with an empty build folder, with ``--record``, which rebuilds
+  the tile and the top and judges both, runs every own check, ``make
+  power-bist``, ``make power-idle`` and ``make fill-cost``, followed by
+  ``signoff run --release`` on each: SIGNOFF PASS at both levels (tile 29
+  checks with ``--record`` and 30 with ``--release``, top 31 and 32). The
+  tile came out byte for byte as release 1.4's. A first attempt failed the
+  tile's planted-fault check, whose capacitance fault no longer reached the
+  top's larger margin, and the fault was made stronger. The README sets
+  the figures beside those of release 1.4.
 
 Release 1.4
 ===========

@@ -59,8 +59,8 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
 33   ECO (10)  power      n/a         n/a         n/a      n/a         n/a    n/a
 34   qra_top   route      +0.455      0           +0.158   0           not    3,475,101 (2)
                                                                        run
-35   qra_tile  sign-off   @R35TILE@
-35   qra_top   sign-off   @R35TOP@
+35   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
+35   qra_top   sign-off   +0.455      0           +0.158   0           0      3,475,101 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches

@@ -13,33 +13,17 @@ qra_tile,timed_endpoints,10278
 qra_tile,wire_length_um,500290
 qra_top,bench_tiles,6
 qra_top,bench_update_cycles,17762
-qra_top,cell_area_um2,219332
+qra_top,cell_area_um2,219836
 qra_top,core_area_um2,6.59106e+06
 qra_top,die_area_um2,6.68387e+06
 qra_top,excepted_endpoints,318
 qra_top,exceptions,10
-qra_top,hold_slack_ns,0.152408
+qra_top,hold_slack_ns,0.158056
 qra_top,max_delays_ns,22.5
 qra_top,period_ns,7.5
-qra_top,power_mw,126.423
-qra_top,setup_slack_ns,0.200902
-qra_top,synth_cells,7592
-qra_top,timed_endpoints,10755
+qra_top,power_mw,126.001
+qra_top,setup_slack_ns,0.455263
+qra_top,synth_cells,7628
+qra_top,timed_endpoints,10792
 qra_top,update_cycles_at_six_tiles,17762
-qra_top,wire_length_um,966906
-qra_top_error_irq,bench_tiles,6
-qra_top_error_irq,bench_update_cycles,17762
-qra_top_error_irq,cell_area_um2,219332
-qra_top_error_irq,core_area_um2,6.59106e+06
-qra_top_error_irq,die_area_um2,6.68387e+06
-qra_top_error_irq,excepted_endpoints,318
-qra_top_error_irq,exceptions,10
-qra_top_error_irq,hold_slack_ns,0.152408
-qra_top_error_irq,max_delays_ns,22.5
-qra_top_error_irq,period_ns,7.5
-qra_top_error_irq,power_mw,126.426
-qra_top_error_irq,setup_slack_ns,0.200789
-qra_top_error_irq,synth_cells,7584
-qra_top_error_irq,timed_endpoints,10765
-qra_top_error_irq,update_cycles_at_six_tiles,17762
-qra_top_error_irq,wire_length_um,974165
+qra_top,wire_length_um,1.00552e+06

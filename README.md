@@ -42,7 +42,7 @@ and run 33 for idle power) stand beside them. Runs are listed in
 
 | target | limit | tile | top | release 1.4 (tile; top) |
 |---|---|---|---|---|
-| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path @TILE_FLOP@), hold +0.109 ns | setup +0.455 ns, hold +0.158 ns | the same; setup +0.201 ns, hold +0.152 ns |
+| compute clock | 7.5 ns, uncertainty 0.25/0.05 ns | setup met (worst flop path +0.424 ns, release 1.4's tile byte for byte), hold +0.109 ns | setup +0.455 ns, hold +0.158 ns | the same; setup +0.201 ns, hold +0.152 ns |
 | fabric clock | 15 ns | n/a | met in sign-off | n/a; met |
 | port budgets | factor 3.0, prior 3.4, AHB and `irq` 6.8 ns | n/a | met, smallest margin +0.98 ns (`prior_ready`) | n/a; met, smallest margin +0.91 ns |
 | `update_cycles * tiles / 6` | 18,900 | n/a | 17,762 at six tiles | 17,762 at six tiles |
@@ -57,14 +57,14 @@ and run 33 for idle power) stand beside them. Runs are listed in
 | outline | tile 490.56 x 971.46 um, top 4,074.24 x 1,640.52 um | 476,559 um2 | 6,683,872 um2 | the same |
 | pins | as in release 1.2's abstract | the same | the same | the same |
 | cells (synthesized, buffers and ties aside) | tile 24,000, top 13,000 | 11,490 | 7,118 | 11,490; 7,032 (patched RTL) |
-| spare cells | every cell within 150 um (tile) or 250 um (top) of a cluster | 17 clusters, 144.3 um | 52 clusters, @SPARE_TOP@, every `clk` spare flop behind the run gate | 17, 144.3 um; 50, 230.8 um, 16 used |
+| spare cells | every cell within 150 um (tile) or 250 um (top) of a cluster | 17 clusters, 144.3 um | 52 clusters, 240.8 um, none used, every `clk` spare flop behind the run gate | 17, 144.3 um; 50, 230.8 um, 16 used |
 | channels between tiles | 15 um at most | n/a | 10.08 um | 10.08 um |
-| clock insertion | 4.6 ns | n/a | 3.856 ns (`clk`), 0.518 ns (`hclk`) | 3.149 ns, 0.487 ns |
-| clock skew | 0.7 ns | 0.245 ns | 0.239 ns (`clk`), 0.009 ns (`hclk`) | 0.245 ns; 0.232 ns, 0.010 ns |
-| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.251 to 1.449 ns | @TILE_LAT@ in place | 1.251 to 1.449 ns; 1.245 to 1.460 ns |
+| clock insertion | 4.6 ns | n/a | 3.830 ns (`clk`), 0.515 ns (`hclk`) | 3.149 ns, 0.487 ns |
+| clock skew | 0.7 ns | 0.245 ns | 0.230 ns (`clk`), 0.009 ns (`hclk`) | 0.245 ns; 0.232 ns, 0.010 ns |
+| tile latency | 1.0 to 1.6 ns (planned 1.1 to 1.5) | 1.251 to 1.449 ns | 1.245 to 1.460 ns in place | 1.251 to 1.449 ns; 1.245 to 1.460 ns |
 | static IR drop | 3% per rail (tile 2%, top 1%) | 1.41 mV (0.117%) | 0.169%; 0.171% during a memory test | 0.117%; 0.134%, 0.139% |
 | routing layers | tile Metal1-4, top Metal1-5, no TopMetal2 | met | met, 0 TopMetal2 shapes | met; met |
-| tile models against flat timing | 100 ps | n/a | @MODEL@ | 28 ps |
+| tile models against flat timing | 100 ps | n/a | 27 ps | 28 ps |
 | mutants (own bench) | 26 of 30, control 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | 30 of 30, 20 of 20; 28 of 30, 19 of 20 |
 | coverage (lines, branches) | 90% each | 100%, 100% | 99.3%, 98.0% | 100%, 100%; 99.3%, 98.0% |
 
@@ -79,13 +79,24 @@ estimates. The fill figures take fill as grounded metal, also an estimate
 ## Status
 
 Release 1.5 is judged by its release run, run 35: one `make signoff` with
-`--record` from a clean clone of 9fd3f0a with an empty build folder, which
+`--record` from a clean clone of 76d70e1 with an empty build folder, which
 rebuilds the tile and the top, runs the sign-off command on both, then the
 own checks, `make power-bist`, `make power-idle` and `make fill-cost`,
 followed by `signoff run --release` on both levels and `make handoff`. The
 release commit adds only documents and run records to the commit built.
 
-@STATUS@
+- `qra_tile`: SIGNOFF PASS (29 checks with `--record`, 30 with `--release`)
+- `qra_top`: SIGNOFF PASS (31 checks with `--record`, DRC with the kit's extra rules; 32 with `--release`)
+- The project's own checks (flat timing, model check, clock check,
+  utilization, scan shift, four-state reset check, TopMetal2 spacing, the
+  SRAM fault run, the clock stop's bench with its watch of `clk_run`, and
+  the floorplan check of the routed tile and top), the memory test's power
+  and drop, the idle power and the fill tolerance: every one passed.
+
+A first release run, from 9fd3f0a, failed the tile's planted-fault check:
+a fault that scaled the tile's capacitance by 1.5 no longer made flat timing
+fail once the top's worst path had gained margin. The fault now scales by 2
+(run 35 gives the details).
 
 Nothing is pending: there is no `signoff/pending` and `tb/pending` is the
 locked file. The figures of both levels are recorded in `runs/signoff.csv`.
@@ -124,7 +135,7 @@ report, a review or a failing test.
   simulation runs only the locked bench. In RTL simulation a synchronizer
   never misses an edge, so only the third-edge acceptance of a register
   start was exercised, at one `hclk` phase.
-- The clock's insertion grew by 0.7 ns to 3.86 ns (limit 4.6 ns), because
+- The clock's insertion grew by 0.7 ns to 3.83 ns (limit 4.6 ns), because
   the feed passes over the tile row's middle on its way to the gate in the
   middle of the strip and the trunk comes back east from it. The mean
   `clk` arrival at the port registers moves with it, 0.64 ns later
@@ -169,7 +180,7 @@ measured on the release layout and judged.
 
 ## Release
 
-Release 1.5 is commit @COMMIT@ on main, and run 35 in `runs/` is its release
+Release 1.5 is the commit on main whose message begins "Release 1.5", and run 35 in `runs/` is its release
 run. It hands over release 1.3's tile and release 1.5's top. Release 1.4
 stays commit b35e2a7 (run 32), with its ECO level and patches in
 `eco/error_irq/`, and builds from its commit:
