@@ -9,7 +9,7 @@ Release 1.5 hands over release 1.3's tile and a new spin of the top.
 Release 1.5
 ===========
 
-Release 1.5 is the commit on main whose message begins "Release 1.5". It stops the compute clock between
+Release 1.5 is commit 4e14471 on main. It stops the compute clock between
 updates. The block is idle for over 99% of the time, and release 1.4's
 clock trees drew 30.5 mW while it was (run 33); release 1.5 draws 1.0 mW
 there (run 35). Nothing changes at the ports: every request is accepted at

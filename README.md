@@ -180,7 +180,7 @@ measured on the release layout and judged.
 
 ## Release
 
-Release 1.5 is the commit on main whose message begins "Release 1.5", and run 35 in `runs/` is its release
+Release 1.5 is commit 4e14471 on main, and run 35 in `runs/` is its release
 run. It hands over release 1.3's tile and release 1.5's top. Release 1.4
 stays commit b35e2a7 (run 32), with its ECO level and patches in
 `eco/error_irq/`, and builds from its commit:
