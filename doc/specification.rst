@@ -1428,6 +1428,11 @@ error interrupt in metal`_).
 Release 1.4: the error interrupt in metal
 =========================================
 
+Release 1.5 folds this change into the RTL and rebuilds the top, and the
+ECO's files, its level and its make targets have left main. Release 1.4 is
+still built from its commit (``git checkout b35e2a7 && make signoff``).
+This section records how the change in metal was made.
+
 A refused size write sets ``STATUS.ERROR`` but no interrupt bit, so a
 driver that sleeps on ``irq`` hears of it only when it next polls. Release
 1.4 adds the interrupt bit ERROR, bit 3 of ``IRQ_STATUS`` and
