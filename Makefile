@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: signoff handoff flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing
-.PHONY: bist-faults wake-bench check-floorplan-tile check-floorplan-top own-checks
+.PHONY: bist-faults wake-bench reset-cross check-floorplan-tile check-floorplan-top own-checks
 .PHONY: all synth floorplan scan pdn gpl spare stitch place cts grt route eco final gds views sdc ci-flow stage-checks eq \
 	equivalence early \
 	signoff-quick check-floorplan test versions pictures clean FORCE
@@ -428,6 +428,37 @@ wake-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "wake_bench: FAIL"; exit 1; fi; \
 	echo "wake_bench: PASS"
+
+# Reset crossings
+# Each reset alone, swept in 10 ps steps through an edge of the other clock,
+# with the reset of one flop of every synchronizer pair 60 ps late:
+# RESET_SKEW=seen delays the previous-sample flop, last the synchronizer's
+# last stage, and none takes the late reset out.
+RESET_CROSS = $(abspath $(CHECKS_DIR))/reset_cross
+RESET_CROSS_RUNS = rst_n_update rst_n_finished_test rst_n_refused_test rst_n_running_test \
+	hresetn_finished_update hresetn_finished_test hresetn_running_update
+RESET_SKEW ?= seen
+
+reset-cross:
+	@mkdir -p $(RESET_CROSS)/$(RESET_SKEW)
+	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
+		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
+		scripts/design_files $(TOP_DESIGN) files; echo tb/qra_reset_cross_tb.sv; } > $(RESET_CROSS)/files.f
+	@failed=""; \
+	for run in $(RESET_CROSS_RUNS); do \
+		log=$(RESET_CROSS)/$(RESET_SKEW)/$$run.log; \
+		status=0; THREADS=$(THREADS) tools/simulate $(RESET_CROSS)/files.f qra_reset_cross_tb +define+FUNCTIONAL \
+			+test=$$run +skew=$(RESET_SKEW) > $$log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+			echo "reset_cross: $$run passed"; \
+		else \
+			grep -m 1 "offsets failed" $$log; grep -m 1 "^BENCH FAIL" $$log || tail -n 3 $$log; \
+			echo "reset_cross: $$run failed, see $$log"; failed="$$failed $$run"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset_cross: FAIL"; exit 1; fi; \
+	echo "reset_cross: PASS"
 
 # Power and static drop with the memory test's activity
 # The sign-off's power and drop checks take one activity, the run named
