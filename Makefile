@@ -282,7 +282,7 @@ check-floorplan:
 
 # What CI runs
 # Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS = signoff-quick wake-bench ci-flow eq early check-floorplan
+TEST_STEPS = signoff-quick wake-bench reset-cross ci-flow eq early check-floorplan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -310,7 +310,7 @@ test:
 # the target fails if any did. SIGNOFF_ARGS passes more options to the
 # sign-off command (--record, -j N).
 OWN_CHECKS = flat-timing model-check clock-check utilization-check scan-shift reset-xcheck tm2-spacing bist-faults \
-	wake-bench check-floorplan-tile check-floorplan-top
+	wake-bench reset-cross check-floorplan-tile check-floorplan-top
 SIGNOFF_LEVELS = qra_tile qra_top
 SIGNOFF_ARGS ?=
 

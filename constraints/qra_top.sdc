@@ -111,11 +111,14 @@ set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# hresetn also reaches the compute domain, through the reset synchronizer
-# that clears the clk end of the start crossing. Its bound counts from the
-# hclk edge that releases it, so it is one hclk period: the fabric's 6.8 ns
-# and 8.2 ns on chip up to the synchronizer.
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 15.0
+# hresetn also reaches the compute domain, through the start reset
+# synchronizer, whose copy start_held masks the start requests. Its bound
+# counts from the hclk edge that releases it: the fabric's 6.8 ns and 5.0 ns
+# on chip up to the synchronizer. start_held must see hresetn less than a clk
+# period, less two setup windows, after the start toggle that hresetn clears
+# has reached its synchronizer, and 5.0 ns with the synchronizer's
+# reset-to-output delay stays under that whatever the toggle's own path.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 11.8
 
 # Scan and test
 # Chains 0 to 4 shift on clk and chain 5 on hclk. The tester's budget is a

@@ -1,12 +1,13 @@
 // AHB-Lite slave on hclk with the registers and the hclk ends of the
 // crossings. A start is checked against the sizes, busy and the compute reset
-// when its write ends, and an accepted start flips the start toggle and sets
-// the pending flag that holds BUSY until the synchronized busy is seen. DONE
-// and the cycle count are taken when the synchronized busy falls. The memory
-// BIST's registers work in the same way, with the controller's answer to a
-// START clearing their pending flag. The interrupt registers record the end
-// of an update, of a test, the entry of the compute domain into reset and
-// each refused write that sets STATUS.ERROR, and irq is their enabled OR,
+// when its write ends, and an accepted start flips the start toggle, copies
+// the sizes for the sequencer and sets the pending flag that holds BUSY until
+// the synchronized busy is seen. DONE and the cycle count are taken when the
+// synchronized busy falls outside a compute reset. The memory BIST's
+// registers work in the same way, with the controller's answer to a START
+// clearing their pending flag. The interrupt registers record the end of an
+// update, of a test, the entry of the compute domain into reset and each
+// refused write that sets STATUS.ERROR, and irq is their enabled OR,
 // registered.
 module qra_ahb
   import qra_pkg::*;
@@ -27,7 +28,7 @@ module qra_ahb
 
   // crossings
   output logic start_toggle,
-  output logic [23:0] sizes,
+  output logic [23:0] start_sizes,
   input  logic busy,
   input  logic [23:0] update_cycles,
 
@@ -59,6 +60,7 @@ module qra_ahb
   localparam logic [9:0] IRQ_ENABLE = 10'h009;
 
   logic crossing_reset_n;
+  logic compute_held;
   logic data_phase;
   logic data_write;
   logic [9:0] data_index;
@@ -70,6 +72,7 @@ module qra_ahb
   logic done;
   logic error;
   logic [23:0] cycles;
+  logic [23:0] sizes;
 
   logic status_busy;
   logic sizes_legal;
@@ -113,8 +116,26 @@ module qra_ahb
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
 
-  // Either reset clears the hclk ends of the start and busy crossings.
+  // Either reset clears the two start toggles, and the compute reset the
+  // sizes copy. Every flop that samples the other domain, and every flop that
+  // reads one of those, is cleared by hresetn alone, so that a reset of the
+  // compute domain cannot clear the two flops of an edge detector some
+  // picoseconds apart and make a pulse that a running flop takes.
   assign crossing_reset_n = hresetn && compute_reset_n;
+
+  // compute reset as the slave's logic sees it
+  // The synchronizer's copy asserts at any time, so it is registered once and
+  // only the register is read. It rises within one hclk edge of rst_n, before
+  // any level or toggle that the compute reset clears can have passed its
+  // two-flop synchronizer, so every event that the reset makes is ignored,
+  // and it falls on the edge after the copy is released.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      compute_held <= 1'b0;
+    end else begin
+      compute_held <= !compute_reset_n;
+    end
+  end
 
   // address phase
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -132,23 +153,23 @@ module qra_ahb
   // busy from the compute domain
   qra_sync u_busy_sync (
     .clk(hclk),
-    .reset_n(crossing_reset_n),
+    .reset_n(hresetn),
     .d(busy),
     .q(busy_sync)
   );
 
-  always_ff @(posedge hclk or negedge crossing_reset_n) begin
-    if (!crossing_reset_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       busy_seen <= 1'b0;
     end else begin
       busy_seen <= busy_sync;
     end
   end
 
-  assign busy_fall = busy_seen && !busy_sync;
+  assign busy_fall = busy_seen && !busy_sync && !compute_held;
   // BUSY holds through the cycle of the fall, so that DONE is set before BUSY
   // reads low and no read sees both clear.
-  assign status_busy = pending || busy_sync || busy_seen;
+  assign status_busy = (pending || busy_sync || busy_seen) && !compute_held;
 
   // writes
   assign sizes_legal = sizes[7:0] <= 8'(MAX_PRIOR_ROWS)
@@ -156,17 +177,34 @@ module qra_ahb
                     && sizes[23:16] <= 8'(COLUMNS)
                     && sizes[15:0] != '0;
   assign start_write = data_phase && data_write && data_index == CONTROL && ahb_hwdata[0];
-  assign start_accept = start_write && !status_busy && compute_reset_n && sizes_legal;
+  assign start_accept = start_write && !status_busy && !compute_held && sizes_legal;
   assign sizes_write = data_phase && data_write && data_index == SIZES;
 
   always_ff @(posedge hclk or negedge crossing_reset_n) begin
     if (!crossing_reset_n) begin
       start_toggle <= 1'b0;
-      pending <= 1'b0;
     end else if (start_accept) begin
       start_toggle <= !start_toggle;
+    end
+  end
+
+  // The sequencer samples the copy under the synchronized toggle, and hresetn
+  // does not clear it, so a start accepted just before a fabric reset runs
+  // with the sizes that were accepted.
+  always_ff @(posedge hclk or negedge compute_reset_n) begin
+    if (!compute_reset_n) begin
+      start_sizes <= '0;
+    end else if (start_accept) begin
+      start_sizes <= sizes;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      pending <= 1'b0;
+    end else if (start_accept) begin
       pending <= 1'b1;
-    end else if (busy_sync) begin
+    end else if (busy_sync || compute_held) begin
       pending <= 1'b0;
     end
   end
@@ -204,27 +242,27 @@ module qra_ahb
   // memory BIST: test level and answers from the compute domain
   qra_sync u_bist_busy_sync (
     .clk(hclk),
-    .reset_n(crossing_reset_n),
+    .reset_n(hresetn),
     .d(bist_running),
     .q(bist_busy_sync)
   );
 
   qra_sync u_finish_sync (
     .clk(hclk),
-    .reset_n(crossing_reset_n),
+    .reset_n(hresetn),
     .d(bist_finish_toggle),
     .q(finish_sync)
   );
 
   qra_sync u_refuse_sync (
     .clk(hclk),
-    .reset_n(crossing_reset_n),
+    .reset_n(hresetn),
     .d(bist_refuse_toggle),
     .q(refuse_sync)
   );
 
-  always_ff @(posedge hclk or negedge crossing_reset_n) begin
-    if (!crossing_reset_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       bist_busy_seen <= 1'b0;
       finish_seen <= 1'b0;
       refuse_seen <= 1'b0;
@@ -235,30 +273,36 @@ module qra_ahb
     end
   end
 
-  assign bist_rise = bist_busy_sync && !bist_busy_seen;
-  assign bist_fall = bist_busy_seen && !bist_busy_sync;
-  assign bist_answered = finish_sync != finish_seen;
-  assign bist_refused = refuse_sync != refuse_seen;
+  assign bist_rise = bist_busy_sync && !bist_busy_seen && !compute_held;
+  assign bist_fall = bist_busy_seen && !bist_busy_sync && !compute_held;
+  assign bist_answered = finish_sync != finish_seen && !compute_held;
+  assign bist_refused = refuse_sync != refuse_seen && !compute_held;
   assign bist_status_busy = bist_pending || bist_busy_sync || bist_busy_seen;
 
   assign bist_start_write = data_phase && data_write && data_index == BIST_CONTROL && ahb_hwdata[0];
-  assign bist_start_accept = bist_start_write && !bist_status_busy && compute_reset_n;
+  assign bist_start_accept = bist_start_write && !bist_status_busy && !compute_held;
 
   always_ff @(posedge hclk or negedge crossing_reset_n) begin
     if (!crossing_reset_n) begin
       bist_toggle <= 1'b0;
-      bist_pending <= 1'b0;
     end else if (bist_start_accept) begin
       bist_toggle <= !bist_toggle;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bist_pending <= 1'b0;
+    end else if (bist_start_accept) begin
       bist_pending <= 1'b1;
-    end else if (bist_answered || bist_refused) begin
+    end else if (bist_answered || bist_refused || compute_held) begin
       bist_pending <= 1'b0;
     end
   end
 
   // The results are still from the end of a test to the end of the next.
-  always_ff @(posedge hclk or negedge crossing_reset_n) begin
-    if (!crossing_reset_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
       bist_refused_flag <= 1'b0;
@@ -267,7 +311,7 @@ module qra_ahb
       bist_bank <= '0;
       bist_word <= '0;
       bist_element <= '0;
-    end else if (bist_start_accept || bist_rise) begin
+    end else if (bist_start_accept || bist_rise || compute_held) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
       bist_refused_flag <= 1'b0;
@@ -361,13 +405,14 @@ module qra_ahb
     ahb_hrdata = '0;
     if (data_phase && !data_write) begin
       case (data_index)
-        STATUS: ahb_hrdata = {28'd0, !compute_reset_n, error, done, status_busy};
+        STATUS: ahb_hrdata = {28'd0, compute_held, error, done, status_busy};
         SIZES: ahb_hrdata = {8'd0, sizes};
         CONFIG: ahb_hrdata = {16'd0, 8'(COLUMNS), 8'(NUM_TILES)};
         CYCLES: ahb_hrdata = {8'd0, cycles};
-        BIST_STATUS: ahb_hrdata = {16'd0, bist_banks, 4'd0, bist_refused_flag, bist_fail, bist_done,
-                                   bist_status_busy};
-        BIST_FAIL: ahb_hrdata = {bist_valid, 11'd0, bist_element, 5'd0, bist_bank, bist_word};
+        // The results clear on the edge after compute_held rises.
+        BIST_STATUS: ahb_hrdata = compute_held ? '0 : {16'd0, bist_banks, 4'd0, bist_refused_flag, bist_fail,
+                                                       bist_done, bist_status_busy};
+        BIST_FAIL: ahb_hrdata = compute_held ? '0 : {bist_valid, 11'd0, bist_element, 5'd0, bist_bank, bist_word};
         IRQ_STATUS: ahb_hrdata = {28'd0, irq_status};
         IRQ_ENABLE: ahb_hrdata = {28'd0, irq_enable};
         default: ahb_hrdata = '0;

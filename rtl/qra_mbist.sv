@@ -9,6 +9,7 @@ module qra_mbist
   input  logic clk,
   input  logic rst_n,
   input  logic start_reset_n,
+  input  logic start_held,
   input  logic test_enable,
 
   // start requests, one-cycle pulses
@@ -74,11 +75,13 @@ module qra_mbist
   assign update_start = update_pending && !running;
 
   // An update start that comes during a test is held until the test ends.
-  always_ff @(posedge clk or negedge start_reset_n) begin
-    if (!start_reset_n) begin
+  // The fabric reset drops it in step with the clock, since the slave no
+  // longer shows it as pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_waiting <= 1'b0;
     end else begin
-      update_waiting <= running && (update_waiting || update_request);
+      update_waiting <= running && !start_held && (update_waiting || update_request);
     end
   end
 
@@ -385,16 +388,11 @@ module qra_mbist
   end
 
   // Results change only at the end of a test, so the slave can sample them
-  // at the fall of the synchronized test level.
-  always_ff @(posedge test_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_fail <= 1'b0;
-      result_banks <= '0;
-      result_valid <= 1'b0;
-      result_bank <= '0;
-      result_word <= '0;
-      result_element <= '0;
-    end else if (finish) begin
+  // at the fall of the synchronized test level. They have no reset, because
+  // the slave may load them up to an hclk cycle after that fall and rst_n may
+  // come in between. The slave reads them only after a test has ended.
+  always_ff @(posedge test_clk) begin
+    if (finish) begin
       result_fail <= |failed;
       result_banks <= failed;
       result_valid <= valid_next;

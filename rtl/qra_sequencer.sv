@@ -459,14 +459,10 @@ module qra_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counting <= 1'b0;
-      cycles_low <= '0;
-      cycles_high <= '0;
       cycles_carry <= 1'b0;
       cycles_full <= 1'b0;
     end else if (start) begin
       counting <= 1'b0;
-      cycles_low <= '0;
-      cycles_high <= '0;
       cycles_carry <= 1'b0;
       cycles_full <= 1'b0;
     end else begin
@@ -475,15 +471,26 @@ module qra_sequencer
       end else if (pass_read_accept) begin
         counting <= 1'b1;
       end
+      cycles_carry <= cycles_step && cycles_low == '1;
+      if (cycles_step && cycles_high == '1 && cycles_low == 12'hffe) begin
+        cycles_full <= 1'b1;
+      end
+    end
+  end
+
+  // The count has no reset. The slave loads it up to an hclk cycle after
+  // busy falls, and rst_n may come in between, so the compute reset must not
+  // clear it. Every start clears it.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cycles_low <= '0;
+      cycles_high <= '0;
+    end else begin
       if (cycles_step) begin
         cycles_low <= cycles_low + 1'b1;
       end
-      cycles_carry <= cycles_step && cycles_low == '1;
       if (cycles_carry) begin
         cycles_high <= cycles_high + 1'b1;
-      end
-      if (cycles_step && cycles_high == '1 && cycles_low == 12'hffe) begin
-        cycles_full <= 1'b1;
       end
     end
   end

@@ -56,6 +56,7 @@ module qra_top
   logic compute_reset_n;
   logic compute_reset_hclk_n;
   logic start_reset_n;
+  logic start_held;
 
   qra_reset_sync u_compute_reset_hclk (
     .clk(hclk),
@@ -99,7 +100,7 @@ module qra_top
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .start_toggle(start_toggle),
-    .sizes(sizes),
+    .start_sizes(sizes),
     .busy(busy),
     .update_cycles(update_cycles),
     .bist_toggle(bist_toggle),
@@ -139,6 +140,7 @@ module qra_top
     .pin_request(pin_request),
     .compute_reset_n(compute_reset_n),
     .start_reset_n(start_reset_n),
+    .start_held(start_held),
     .work_busy(work_busy),
     .gate_enable(gate_enable)
   );
@@ -302,6 +304,7 @@ module qra_top
     .clk(clk_run),
     .rst_n(compute_reset_n),
     .start_reset_n(start_reset_n),
+    .start_held(start_held),
     .test_enable(scan_en || test_mode),
     .pin_request(pin_request),
     .register_request(bist_request),

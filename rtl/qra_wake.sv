@@ -4,6 +4,8 @@
 // a previous sample beside each, and the run enable of the clock gate. A
 // request opens the gate in the same cycle in which its pulse reaches the
 // consumer, so requests are accepted at the same edge as with a free clock.
+// The start synchronizers are cleared by the compute reset alone, and the
+// fabric reset only masks their requests.
 module qra_wake (
   input  logic clk,
   input  logic rst_n,
@@ -21,6 +23,7 @@ module qra_wake (
   // resets of the gated logic
   output logic compute_reset_n,
   output logic start_reset_n,
+  output logic start_held,
 
   // gate
   input  logic work_busy,
@@ -48,7 +51,7 @@ module qra_wake (
     .sync_reset_n(compute_reset_n)
   );
 
-  // Either reset clears the clk end of the start crossings.
+  // Either reset clears the BIST controller's answers to the slave.
   qra_reset_sync u_start_reset (
     .clk(clk),
     .reset_n(rst_n && hresetn),
@@ -56,41 +59,54 @@ module qra_wake (
     .sync_reset_n(start_reset_n)
   );
 
+  // fabric reset as the clk logic sees it
+  // hresetn clears the slave's toggles, and the synchronizers below follow
+  // them. The start reset's copy is registered once, and it rises within one
+  // clk edge of hresetn, before a toggle that hresetn clears can have passed
+  // its two-flop synchronizer, so those changes make no request.
+  always_ff @(posedge clk or negedge compute_reset_n) begin
+    if (!compute_reset_n) begin
+      start_held <= 1'b1;
+    end else begin
+      start_held <= !start_reset_n;
+    end
+  end
+
   // update start
   qra_sync u_start_sync (
     .clk(clk),
-    .reset_n(start_reset_n),
+    .reset_n(compute_reset_n),
     .d(start_toggle),
     .q(start_sync)
   );
 
-  always_ff @(posedge clk or negedge start_reset_n) begin
-    if (!start_reset_n) begin
+  always_ff @(posedge clk or negedge compute_reset_n) begin
+    if (!compute_reset_n) begin
       start_seen <= 1'b0;
     end else begin
       start_seen <= start_sync;
     end
   end
 
-  assign start_request = start_sync != start_seen;
+  assign start_request = start_sync != start_seen && !start_held;
 
   // BIST start from BIST_CONTROL
   qra_sync u_bist_sync (
     .clk(clk),
-    .reset_n(start_reset_n),
+    .reset_n(compute_reset_n),
     .d(bist_toggle),
     .q(bist_sync)
   );
 
-  always_ff @(posedge clk or negedge start_reset_n) begin
-    if (!start_reset_n) begin
+  always_ff @(posedge clk or negedge compute_reset_n) begin
+    if (!compute_reset_n) begin
       bist_seen <= 1'b0;
     end else begin
       bist_seen <= bist_sync;
     end
   end
 
-  assign bist_request = bist_sync != bist_seen;
+  assign bist_request = bist_sync != bist_seen && !start_held;
 
   // BIST start from the pin
   // The synchronizer and the previous sample reset to 1, so that a level held

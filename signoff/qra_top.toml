@@ -98,9 +98,9 @@ reason = "the BIST results change only at the end of a test, and the slave sampl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.sizes"]
+from = ["u_ahb.start_sizes"]
 to = ["u_sequencer.factor_count", "u_sequencer.marginal", "u_sequencer.prior_count"]
-reason = "the sizes are held stable from an accepted start to the end of the update, and the sequencer samples them under the synchronized start toggle"
+reason = "the slave copies the sizes when it accepts a start and holds the copy until the next accepted start, and the sequencer samples it under the synchronized start toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -149,6 +149,13 @@ name = "wake_bench_run_gate_held_open"
 patch = "tests/faults/run_gate_held_open.patch"
 command = "make wake-bench"
 says = "wake_bench: FAIL"
+needs = []
+
+[[fault]]
+name = "reset_cross_busy_pair_on_compute_reset"
+patch = "tests/faults/busy_pair_on_compute_reset.patch"
+command = "make reset-cross"
+says = "reset_cross: FAIL"
 needs = []
 
 [[fault]]
