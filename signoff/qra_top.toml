@@ -135,6 +135,14 @@ files = ["tb/qra_wake_tb.sv"]
 plusargs = ["+test=wake", "+test=order", "+test=closing", "+test=fabric_reset", "+test=stopped_reset",
             "+test=test_modes"]
 
+# the slave's view of rst_n at its minimum length, edge by edge: STATUS.RESET
+# and BUSY, START refusal, IRQ_STATUS.RESET and irq, at eight phases against
+# hclk, in functional and test mode
+[[extra_bench]]
+top = "qra_reset_edges_tb"
+files = ["tb/qra_reset_edges_tb.sv"]
+plusargs = ["+test=functional", "+test=test_mode"]
+
 # Planted faults of the own checks. Each damages a copy of a built file of
 # the top, and its check must fail with the message.
 [[fault]]
