@@ -31,7 +31,7 @@ CHAINS = {"qra_tile": 4, "qra_top": 6}
 # flops are on no chain, and the wake set's flops are on chain 4.
 LENGTHS = {
     "qra_tile": [620, 621, 620, 621],
-    "qra_top": [3720, 3726, 3720, 3726, 1766, 119],
+    "qra_top": [3720, 3726, 3720, 3726, 1767, 138],
 }
 
 
