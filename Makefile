@@ -430,28 +430,34 @@ wake-bench:
 	echo "wake_bench: PASS"
 
 # Reset crossings
-# Each reset alone, swept in 10 ps steps through an edge of the other clock,
-# with the reset of one flop of every synchronizer pair 60 ps late:
-# RESET_SKEW=seen delays the previous-sample flop, last the synchronizer's
-# last stage, and none takes the late reset out.
+# Each reset alone, swept through an edge of the other clock, with the reset
+# of one flop of every synchronizer pair 60 ps late: RESET_SKEW=seen delays
+# the previous-sample flop, last the synchronizer's last stage, and none
+# takes the late reset out. The last three runs sweep rst_n through the ends
+# of an update and of a test, and hresetn through the end of a test that an
+# update start waits for, in 10 ps steps near every clock edge.
+# THREADS simulations run side by side with one thread each, which on this
+# bench does about twice the work of one simulation on THREADS threads. The
+# longest runs go first.
 RESET_CROSS = $(abspath $(CHECKS_DIR))/reset_cross
-RESET_CROSS_RUNS = rst_n_update rst_n_finished_test rst_n_refused_test rst_n_running_test \
-	hresetn_finished_update hresetn_finished_test hresetn_running_update
+RESET_CROSS_RUNS = rst_n_test_end hresetn_waiting_update rst_n_update_end rst_n_update rst_n_finished_test \
+	rst_n_refused_test rst_n_running_test hresetn_finished_update hresetn_finished_test hresetn_running_update
 RESET_SKEW ?= seen
 
 reset-cross:
 	@mkdir -p $(RESET_CROSS)/$(RESET_SKEW)
+	@rm -f $(RESET_CROSS)/$(RESET_SKEW)/*.log $(RESET_CROSS)/$(RESET_SKEW)/*.status
 	@{ echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; echo "$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
 		echo "$(KIT)/sg13g2_sram/verilog/$(SRAM).v"; \
 		scripts/design_files $(TOP_DESIGN) files; echo tb/qra_reset_cross_tb.sv; } > $(RESET_CROSS)/files.f
+	@$(MAKE) --no-print-directory -j $(THREADS) RESET_SKEW=$(RESET_SKEW) $(addprefix reset-cross-run-,$(RESET_CROSS_RUNS))
 	@failed=""; \
 	for run in $(RESET_CROSS_RUNS); do \
 		log=$(RESET_CROSS)/$(RESET_SKEW)/$$run.log; \
-		status=0; THREADS=$(THREADS) tools/simulate $(RESET_CROSS)/files.f qra_reset_cross_tb +define+FUNCTIONAL \
-			+test=$$run +skew=$(RESET_SKEW) > $$log 2>&1 || status=$$?; \
-		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
-			echo "reset_cross: $$run passed"; \
+		if [ "$$(cat $(RESET_CROSS)/$(RESET_SKEW)/$$run.status 2>/dev/null)" = 0 ] && grep -q "^BENCH PASS" $$log \
+			&& ! grep -q "^BENCH FAIL" $$log; then \
+			echo "reset_cross: $$run passed ($$(grep -m 1 "offsets failed" $$log))"; \
 		else \
 			grep -m 1 "offsets failed" $$log; grep -m 1 "^BENCH FAIL" $$log || tail -n 3 $$log; \
 			echo "reset_cross: $$run failed, see $$log"; failed="$$failed $$run"; \
@@ -459,6 +465,12 @@ reset-cross:
 	done; \
 	if [ -n "$$failed" ]; then echo "reset_cross: FAIL"; exit 1; fi; \
 	echo "reset_cross: PASS"
+
+# one run of the reset crossing bench, its exit status kept beside the log
+reset-cross-run-%: FORCE
+	@status=0; THREADS=1 tools/simulate $(RESET_CROSS)/files.f qra_reset_cross_tb +define+FUNCTIONAL \
+		+test=$* +skew=$(RESET_SKEW) > $(RESET_CROSS)/$(RESET_SKEW)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(RESET_CROSS)/$(RESET_SKEW)/$*.status
 
 # Power and static drop with the memory test's activity
 # The sign-off's power and drop checks take one activity, the run named
