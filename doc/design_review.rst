@@ -541,3 +541,85 @@ and the top's constraints.
      - Figures corrected for the placement at the middle of the strip.
      - the gate's clock gating check in the sign-off's timing (runs 34 and
        35)
+
+Release 1.5.1: reset crossings
+==============================
+
+After release 1.5 the reset crossings were worked through once more, each
+reset alone with a skew on one reset net, which gave the first row. The
+plan's mend (`Resets at the crossings` in the specification) was then
+reviewed in the same way, against the requirements, the specification and
+the interface description, which gave the other rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``rst_n`` alone during an update, 30 to 50 ps before an ``hclk``
+       edge, with the reset of ``busy_seen`` 60 ps later than that of the
+       busy synchronizer: the two clear apart, their AND pulses, and DONE,
+       UPDATE and ``CYCLES`` take it. The same gives BIST on the answer
+       toggles and the test level, and ``hresetn`` alone gives a start
+       request that the sequencer or the BIST controller takes.
+     - serious
+     - No asynchronous reset clears a flop whose output goes to a flop
+       that it does not clear, but for a synchronizer's first stage. Each
+       domain sees the other's reset through one register,
+       ``compute_held`` and ``start_held``, which is set before any
+       change that the reset makes can be taken.
+     - ``make reset-cross``: seven runs, each reset swept in 10 ps steps
+       through an edge of the other clock with either flop of each pair
+       60 ps late; all failed before the mend at -50 to -10 ps and pass
+       after it
+   * - An update ends, its fall passes the busy synchronizer at h2, and
+       ``rst_n`` falls before h3. ``compute_held`` is still 0 at h3, so
+       DONE and UPDATE are set, and ``CYCLES`` loads a count that
+       ``rst_n`` has just cleared. A test's end loads FAIL and the bank
+       bits from cleared result registers.
+     - serious
+     - The cycle count and the BIST results have no reset: a start clears
+       the count and a test's end loads the results, so the slave always
+       loads the values of the update or test that ended.
+     - ``make reset-cross``, runs ``rst_n_update_end`` and
+       ``rst_n_test_end``
+   * - An update start that waits for a test survives ``hresetn`` when the
+       test ends before ``start_held`` is set, while the plan said it is
+       dropped.
+     - minor
+     - The documents say that it runs, with the sizes of its START, or is
+       dropped.
+     - ``make reset-cross``, run ``hresetn_waiting_update``
+   * - Edge counts were taken from the pin, while the constraints allow
+       7.5 ns from ``rst_n`` to its synchronizer, so a count can be one
+       edge longer on silicon.
+     - minor
+     - The specification counts edges from the reset's arrival at its
+       synchronizer and says so.
+     - documents only
+   * - Test mode said that ``STATUS.RESET`` follows ``rst_n`` without
+       delay, while ``compute_held`` is a register.
+     - minor
+     - Corrected: it reads 1 from the first ``hclk`` edge after ``rst_n``
+       falls until the first after it rises.
+     - the bench's run ``reset_compute`` (reset in test mode)
+   * - ``clk`` stopped when ``rst_n`` rises: the slave sees the reset end
+       at the third ``hclk`` edge, a START is accepted while the compute
+       domain is still held in reset, and the update runs when ``clk``
+       restarts.
+     - minor
+     - None in the design. The slave could see the compute domain leave
+       reset only through another synchronizer, which would move the
+       first START that the bench takes after ``rst_n``. The specification
+       and the interface state the behaviour, and software starts ``clk``
+       before it writes a start.
+     - not covered by a bench; listed in the README
+   * - ``rst_n`` within two ``hclk`` edges of ``hresetn``'s release sets
+       no RESET, because the interrupt's synchronizer still holds "in
+       reset".
+     - minor
+     - None, as before: stated in the interface's interrupt table.
+     - not covered by a bench

@@ -159,10 +159,10 @@ Both resets are active low.
 
 ``rst_n`` may be asserted at any time. It is taken into each domain through
 a reset synchronizer, so it needs no timing relation to either clock. It
-must be held low for at least 60 ns (4 ``hclk`` cycles), which covers the
-synchronizers of both clocks. The compute domain leaves reset within 3
-``clk`` edges of its release, and ``STATUS.RESET`` clears within 3 ``hclk``
-edges.
+must be held low for at least 60 ns, which covers the synchronizers of both
+clocks. The compute domain leaves reset within 3 ``clk`` edges of its
+release, and ``STATUS.RESET`` clears at the third ``hclk`` edge, or the
+fourth when the synchronizer's release meets an edge.
 
 ``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite fabrics do,
 within the port budget of the other AHB inputs (6.8 ns after the edge). It
@@ -184,8 +184,8 @@ chain  ports                            clock  length  contents
 1      ``scan_in[1]``, ``scan_out[1]``  clk    3,726   tiles 0 to 5, west to east
 2      ``scan_in[2]``, ``scan_out[2]``  clk    3,720   tiles 0 to 5, west to east
 3      ``scan_in[3]``, ``scan_out[3]``  clk    3,726   tiles 0 to 5, west to east
-4      ``scan_in[4]``, ``scan_out[4]``  clk    1,766   the top's ``clk`` flops
-5      ``scan_in[5]``, ``scan_out[5]``  hclk   119     the top's ``hclk`` flops
+4      ``scan_in[4]``, ``scan_out[4]``  clk    1,767   the top's ``clk`` flops
+5      ``scan_in[5]``, ``scan_out[5]``  hclk   138     the top's ``hclk`` flops
 =====  ===============================  =====  ======  ==========================
 
 A full load of the longest chain takes 3,726 shift cycles, 149 us at 25 MHz.

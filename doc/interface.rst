@@ -176,7 +176,9 @@ DONE    the last update ended normally; cleared by an accepted start and by
         ``hresetn``
 ERROR   a start or a size write was refused; cleared by an accepted start and
         by ``hresetn``
-RESET   the compute domain is in reset
+RESET   the slave sees the compute domain in reset: from the first ``hclk``
+        edge after ``rst_n`` falls to the third after it rises (the fourth
+        when the reset synchronizer's release meets an edge)
 ======  =====================================================================
 
 BIST_STATUS and BIST_FAIL fields:
@@ -189,7 +191,7 @@ BUSY         a test was started from this register or runs from the pin, and
              accepted START
 DONE         the last test ended, or the last START was refused; cleared by
              an accepted START, by the start of a test from the pin, by
-             ``hresetn`` and while ``rst_n`` is asserted
+             ``hresetn``, and reads 0 while ``STATUS.RESET`` reads 1
 FAIL         with DONE: a bank failed, or the START was refused
 REFUSED      with DONE: the last START was refused because an update ran or
              was starting
@@ -262,11 +264,35 @@ START and a second START in the next transfer          the second sees BUSY and 
 SIZES write while BUSY                                 ignored, ERROR set
 SIZES write in the transfer right after START          ignored, ERROR set (BUSY is already set)
 STATUS read in the transfer right after START          BUSY = 1, DONE = 0
-``rst_n`` during an update                             update abandoned, BUSY falls, DONE stays 0
+``rst_n`` during an update                             update abandoned; from the first ``hclk``
+                                                       edge after ``rst_n`` falls BUSY reads 0
+                                                       and RESET 1; DONE stays 0
 ``hresetn`` during an update                           update goes on, BUSY seen again after the
-                                                       reset, DONE set at its end
+                                                       reset, DONE set at its end; an update
+                                                       that ends while ``hresetn`` is asserted,
+                                                       or before the first ``hclk`` edge after
+                                                       its release, sets neither DONE nor
+                                                       UPDATE, loads no CYCLES, and STATUS then
+                                                       reads neither BUSY nor DONE
 START in the same cycle as ``rst_n`` asserts           refused with ERROR if RESET is already
                                                        seen, else taken and then abandoned
+``rst_n`` while the end of an update crosses to        DONE and UPDATE set with the update's
+``hclk``, after it has passed the busy                 CYCLES, then RESET
+synchronizer
+``rst_n`` while the end of a test crosses to           the result is loaded and BIST set, then
+``hclk``, after it has passed the synchronizer         RESET; BIST_STATUS and BIST_FAIL read 0
+                                                       from the first ``hclk`` edge after
+                                                       ``rst_n`` falls, so a read may never show
+                                                       that result
+START after ``rst_n`` has risen with ``clk`` stopped   taken once RESET reads 0; the update
+                                                       runs when ``clk`` runs
+first START after ``rst_n`` rises                      the first taken is the one whose data
+                                                       phase ends at the fourth ``hclk`` edge
+                                                       after the rise (the second in test
+                                                       mode); earlier ones are refused
+START accepted just before ``hresetn`` asserts         the update either runs with the sizes of
+                                                       that START, seen BUSY again after the
+                                                       reset, or is dropped
 bank read and write in one cycle                       cannot occur: reads and writes use
                                                        alternate cycles during passes
 factor beat offered before START or after the load     not taken, ``factor_ready`` low
@@ -291,12 +317,21 @@ BIST start during a test                               ignored; the test goes on
                                                        cleared; no test after the reset
 ``hresetn`` during a test                              test goes on, BIST_STATUS shows BUSY
                                                        again after the reset and the result
-                                                       when the test ends; pins unchanged
+                                                       when the test ends; pins unchanged; a
+                                                       test that ends while ``hresetn`` is
+                                                       asserted, or before the first ``hclk``
+                                                       edge after its release, loads no result:
+                                                       BIST_STATUS reads 0 and BIST is not set,
+                                                       while ``mbist_done`` and ``mbist_fail``
+                                                       show the result
 ``rst_n`` and ``hresetn`` during a test                as ``rst_n``
 ``mbist_start`` held high through ``rst_n``,           no test starts; the pin must fall and rise
 ``hresetn`` or both                                    again
-an update start waiting for a test, and a reset        the waiting start is dropped by either
-                                                       reset; ``STATUS.BUSY`` falls
+an update start waiting for a test, and a reset        the waiting start is dropped and
+                                                       ``STATUS.BUSY`` falls; with ``hresetn``
+                                                       alone, a test that ends before the
+                                                       ``clk`` side sees the reset lets the
+                                                       update run, seen BUSY again after it
 first start after ``rst_n``                            taken once the compute domain has left
                                                        reset (pin: a rising edge seen after that)
 first transfer after ``hresetn``                       a BIST START in it is taken
@@ -336,11 +371,21 @@ test from the pin ends                                 BIST set with BIST_STATUS
                                                        cleared; the update goes on, and its end
                                                        sets DONE and UPDATE (not enabled, so
                                                        ``irq`` stays low until IRQ_ENABLE is
-                                                       written)
+                                                       written), unless it ends while
+                                                       ``hresetn`` is asserted or before the
+                                                       first ``hclk`` edge after its release:
+                                                       then neither is set and no CYCLES loaded
 ``hresetn`` alone during a test                        as above; the test's end sets
-                                                       BIST_STATUS.DONE and BIST
+                                                       BIST_STATUS.DONE and BIST, unless it
+                                                       ends while ``hresetn`` is asserted or
+                                                       before the first ``hclk`` edge after its
+                                                       release: then BIST_STATUS reads 0 and
+                                                       BIST is not set
 ``rst_n`` and ``hresetn`` together                     both registers and ``irq`` cleared; no
                                                        RESET after the resets end
+``rst_n`` asserted within two ``hclk`` edges of        no RESET, since the slave's synchronizer
+``hresetn``'s release                                  still holds "in reset"; an update or test
+                                                       it stops sets no DONE either
 first access after ``hresetn`` (alone or with          IRQ_STATUS and IRQ_ENABLE read 0, unless
 ``rst_n``)                                             an event came since
 first access after ``rst_n`` alone                     IRQ_STATUS.RESET reads 1; IRQ_ENABLE as

@@ -278,7 +278,7 @@ Cycle budget
 ------------
 
 At six tiles and N = 80, the passes stream 80 x 48 + 74 x 42 + 68 x 36 +
-62 x 30 + 56 x 24 + 50 x 20 + 44 x 20 + 38 x 20 = 15,220 cycles of rows. The
+62 x 30 + 56 x 24 + 50 x 20 + 44 x 20 + 38 x 20 = 15,240 cycles of rows. The
 marker of each pass ends the last row's period, so it adds nothing of its own.
 The R rows add 1,176 + 48 = 1,224 cycles of unload gap. The last pass's marker
 takes about 6 x 20 cycles through the chain plus the return path, and the
@@ -305,15 +305,16 @@ Cycle count
   5 ``clk`` edges later. With t\ :sub:`D` the last ``clk`` edge before that
   ``hclk`` edge,
 
-      ``CYCLES`` = t\ :sub:`D` - t\ :sub:`F` - 6 - r, with r = 0, 1 or 2.
+      ``CYCLES`` = t\ :sub:`D` - t\ :sub:`F` - 7 - r, with r = 0, 1 or 2.
 
-  For example, the ``m48`` case (N = 32) gives ``CYCLES`` = 5,212 with
-  t\ :sub:`D` - t\ :sub:`F` = 5,218. From the sizes alone, the count is the
-  stream of `Pass scheduling`_ (rows S apart and the unload gaps) plus 140
-  to 152 cycles for the last marker's way through the chain and the start of
-  the read-out, plus one cycle a beat and the stalls of the read-out, plus
-  any holds of the read-after-write count. On the bench's cases that sum
-  is not exact to the cycle, so checks use the two formulas above.
+  For example, the ``m48`` case (N = 32) of the bench's run ``sizes`` gives
+  ``CYCLES`` = 5,212 with t\ :sub:`D` - t\ :sub:`F` = 5,220 on the RTL.
+  From the sizes alone, the count is the stream of `Pass scheduling`_ (rows
+  S apart and the unload gaps) plus 140 to 152 cycles for the last marker's
+  way through the chain and the start of the read-out, plus one cycle a
+  beat and the stalls of the read-out, plus any holds of the
+  read-after-write count. On the bench's cases that sum is not exact to the
+  cycle, so checks use the two formulas above.
 
 At an odd tile count the rows of every odd pass start on an odd column, so a
 row of L elements touches (L + 1) / 2 words. The spacing is then rounded up to
@@ -359,20 +360,94 @@ signal                  direction    scheme
 ======================  ===========  =====================================
 start toggle            hclk to clk  toggle through a two-flop synchronizer
 busy                    clk to hclk  level through a two-flop synchronizer
-sizes                   hclk to clk  held stable, sampled under the start
+sizes copy              hclk to clk  held stable, sampled under the start
 cycle count             clk to hclk  held stable, sampled at busy's fall
 ``rst_n``               into hclk    reset synchronizer, asserts at once
 ``hresetn``             into clk     reset synchronizer, asserts at once
 ======================  ===========  =====================================
 
-An accepted start flips the start toggle and sets a start-pending flag in the
-``hclk`` domain in the same cycle. ``STATUS.BUSY`` is the pending flag or the
-synchronized busy level, held for one more cycle after that level falls so
-that ``STATUS.DONE`` is already set when BUSY reads low. The pending flag clears when the synchronized busy is
-seen high, or when the compute domain enters reset. So from the cycle after the
-start write, software sees busy, with done cleared, and a second start or a
-size write is refused. ``STATUS.DONE`` is set when the synchronized busy falls
-outside a compute reset, and the cycle count is captured in the same cycle.
+An accepted start flips the start toggle, copies ``SIZES`` for the
+sequencer and sets a start-pending flag in the ``hclk`` domain in the same
+cycle. ``STATUS.BUSY`` is the pending flag or the synchronized busy level,
+held for one more cycle after that level falls so that ``STATUS.DONE`` is
+already set when BUSY reads low. The pending flag clears when the
+synchronized busy is seen high, or when the slave sees the compute domain in
+reset. So from the cycle after the start write, software sees busy, with
+done cleared, and a second start or a size write is refused. ``STATUS.DONE``
+is set when the synchronized busy falls while the slave does not see the
+compute domain in reset, and the cycle count is captured in the same cycle.
+
+Resets at the crossings
+  An asynchronous reset clears only flops whose outputs go to flops that the
+  same reset clears, or to the first stage of a synchronizer in the other
+  domain. The last stage of a synchronizer and its previous-sample flop
+  therefore always share the reset of the flops that take their pulse. If
+  they did not, a reset that reaches the two some picoseconds apart would
+  make a pulse between them, and an edge of the other reset's flops inside
+  that skew would take it as a real event.
+
+  ================================================  ==========================
+  flops                                             asynchronous reset
+  ================================================  ==========================
+  the slave's registers and pending flags, the      ``hresetn``
+  ``hclk`` synchronizers of busy, the test level
+  and the two BIST answers with their previous
+  samples, DONE, ERROR, ``CYCLES``, the BIST
+  result fields, the interrupt registers,
+  ``compute_held``
+  the update and BIST start toggles                 ``hresetn``, and ``rst_n``
+                                                    through the ``hclk`` reset
+                                                    synchronizer
+  the sizes copy                                    ``rst_n``, through the
+                                                    ``hclk`` reset synchronizer
+  the cycle count and the BIST controller's         none; a start clears the
+  results                                           count, and the end of a
+                                                    test loads the results
+  the ``clk`` synchronizers of the two start        the compute reset
+  toggles and ``mbist_start`` with their previous
+  samples, ``start_held`` and everything else on
+  ``clk``
+  the BIST controller's two answer toggles and its  the start reset (either
+  record of an answer owed                          reset)
+  ================================================  ==========================
+
+  Each domain sees the other's reset through one register on its own clock.
+  ``compute_held`` on ``hclk`` takes the ``hclk`` reset synchronizer's
+  output at every edge, so it is set from the first ``hclk`` edge after
+  ``rst_n`` falls until the edge after that synchronizer releases. While it
+  is set, the slave takes no event from busy, the test level or the BIST
+  answers, clears its two pending flags and the BIST result fields at the
+  next edge, refuses STARTs, and reads ``STATUS.RESET`` as 1 and
+  ``STATUS.BUSY``, ``BIST_STATUS`` and ``BIST_FAIL`` as 0. ``start_held`` in
+  the wake set takes the start reset synchronizer's output at every ``clk``
+  edge in the same way. While it is set, no change of the two start
+  toggles becomes a request, and an update start that waits for a test is
+  dropped.
+
+  One register is enough because a reset reaches it within one edge of its
+  clock, while a level or toggle that the same reset changes in the other
+  domain needs two edges to pass its synchronizer and a third before a flop
+  takes the change as an event. The register is therefore set first as
+  long as the reset reaches it less than one period of its clock, less two
+  setup windows, after it reaches the flops that it clears in the other
+  domain. The constraints bound the path of ``rst_n`` to each reset
+  synchronizer at 7.5 ns, half an ``hclk`` period, and the path of
+  ``hresetn`` to the start reset synchronizer at 5.0 ns inside the block,
+  which stays under a ``clk`` period with the synchronizer's
+  reset-to-output delay added. The register samples an asynchronous edge
+  and can go metastable, and it has a whole cycle to settle before any flop
+  reads it, as a synchronizer's first stage does. The changes that a reset makes in the other domain all come while
+  it is asserted: the levels fall, the toggles return to 0 and the
+  synchronizers follow them. Both minimum lengths leave time for that, so a
+  reset ends with both sides at their reset values and its release makes no
+  event.
+
+  One exception is left. The sizes copy takes ``SIZES``, which ``hresetn``
+  clears, when a START is accepted, and ``hresetn`` does not clear the copy.
+  A START whose data phase ends as ``hresetn`` falls can therefore leave a
+  copy that is half cleared, but such a START never runs: ``hresetn`` also
+  returns its toggle to 0, and ``start_held`` is set before that change, or
+  the toggle's flip, can become a request.
 
 Resets
 ------
@@ -381,45 +456,66 @@ Both resets are active low. ``rst_n`` asserts asynchronously and deasserts
 through a two-flop synchronizer on ``clk``. ``hresetn`` is used as the fabric
 delivers it, deasserted on an ``hclk`` edge, and timed for recovery and
 removal, so the slave answers the first transfer after reset. Each reset is
-also synchronized into the other domain, asserting at once, and either reset
-clears both ends of the start and busy crossings.
+also synchronized into the other domain, asserting at once, and seen there
+through ``compute_held`` and ``start_held`` (`Crossings`_).
 
 ``rst_n`` alone
   The compute domain stops at once: the sequencer, tiles, FIFOs and counters
   return to idle, and a running update is abandoned. ``factor_ready`` and
   ``prior_valid`` are low during the reset. The AHB slave keeps running.
-  ``STATUS.RESET`` shows the compute domain in reset, ``STATUS.BUSY`` falls
-  without setting ``STATUS.DONE``, and a start written then is refused with
-  ``STATUS.ERROR``. The SRAM contents are lost for the update. ``rst_n`` must
-  be held low for at least 4 ``hclk`` cycles (60 ns), which covers the
+  From the first ``hclk`` edge after ``rst_n`` falls, ``STATUS.RESET`` reads
+  1 and ``STATUS.BUSY`` 0, and a start written then is refused with
+  ``STATUS.ERROR``. The update's end is not taken, so DONE is not set,
+  unless the end had passed the busy synchronizer before that edge: then
+  DONE and UPDATE are set with the update's ``CYCLES``, since the cycle
+  count and the BIST results are not reset by ``rst_n``. The SRAM contents are lost for the update.
+  ``rst_n`` must be held low for at least 60 ns, which covers the
   synchronizers of both clocks.
 
 ``hresetn`` alone
   The slave and its registers return to their reset values (sizes and
   ``CYCLES`` 0, done and error clear), and the ``hclk`` ends of the crossings
-  are cleared. The compute side of the start crossing is cleared too, so no
-  start is created. A running update goes on: after the reset, ``STATUS.BUSY``
-  shows it through the synchronized busy level, and ``STATUS.DONE`` rises when
-  it ends. In the first two ``hclk`` cycles after the reset the synchronized
-  busy has not come back yet, so a SIZES write there is taken even during a
-  running update. It cannot disturb that update, whose sizes were sampled at
-  its start. ``hresetn`` must be held low for at least 2 ``hclk`` cycles
-  (30 ns).
+  are cleared. The start toggles return to 0, and ``start_held`` keeps that
+  change from becoming a request, so no start is created. A start accepted
+  just before the reset either reaches the sequencer first and runs with
+  the sizes it was accepted with, which ``hresetn`` does not clear, or is
+  dropped. A running update goes on: after the reset, ``STATUS.BUSY`` shows
+  it through the synchronized busy level, and ``STATUS.DONE`` rises when it
+  ends. An update that ends while ``hresetn`` is asserted, or before the
+  first ``hclk`` edge after its release, is not seen busy again: it sets
+  neither DONE nor UPDATE, loads no ``CYCLES``, and ``STATUS`` then reads
+  neither BUSY nor DONE. In the first two ``hclk`` cycles after the reset the
+  synchronized busy has not come back yet, so a SIZES write there is taken
+  even during a running update. It cannot disturb that update, whose sizes
+  were sampled at its start. ``hresetn`` must be held low for at least 2
+  ``hclk`` cycles (30 ns).
 
 Both together
   The block returns to idle. The minimum is the longer of the two, 60 ns.
 
 After ``hresetn`` rises, the slave accepts a transfer in the first address
 phase. After ``rst_n`` rises, the compute domain leaves reset within 3 ``clk``
-edges and ``STATUS.RESET`` clears within 3 ``hclk`` edges. A start written
-while ``STATUS.RESET`` is still set is refused. ``STATUS.RESET`` reads 1 from
-the first ``hclk`` cycle in which ``rst_n`` is low.
+edges. ``STATUS.RESET`` clears at the third ``hclk`` edge, or the fourth when
+the reset synchronizer's release meets an edge, and a start is refused
+exactly while it reads 1. In test mode the synchronizers are bypassed, and
+``STATUS.RESET`` clears at the first ``hclk`` edge after ``rst_n`` rises.
 
 ``clk`` may be stopped while ``rst_n`` is asserted, as at power-up before the
 clock runs. The flops clear as ``rst_n`` falls, and the compute domain still
 leaves reset on the second ``clk`` edge after the clock restarts, so the
 restart creates no start and the block comes up idle. The minimum length of
-``rst_n`` is the same.
+``rst_n`` is the same. The slave sees the reset end on its own clock,
+however, three ``hclk`` edges after ``rst_n`` rises. If ``clk`` is still
+stopped then, a start written after that is accepted: BUSY reads 1, and the
+update starts once ``clk`` runs and the compute domain has left reset.
+Software that stops ``clk`` must therefore start ``clk`` before it writes a
+start.
+
+Edge counts after a reset's fall or rise, here and in the interface
+description, count from the moment the reset reaches its synchronizer in
+the other domain. The constraints bound that to 7.5 ns after the pin for
+``rst_n``, so on silicon a count can be one edge longer than from the
+pin.
 
 Outputs during and after reset
   ``factor_ready`` and ``prior_valid`` are low from the moment ``rst_n`` falls
@@ -434,7 +530,8 @@ Outputs during and after reset
 Test mode
   With ``test_mode`` = 1 the reset synchronizers are bypassed and every flop
   takes its reset straight from its port. ``rst_n`` then acts on both domains
-  at once: ``STATUS.RESET`` follows it without delay, and a start in the
+  at once: ``STATUS.RESET`` reads 1 from the first ``hclk`` edge after
+  ``rst_n`` falls until the first edge after it rises, and a start in the
   first transfer after ``rst_n`` rises is taken. ``test_mode`` also opens
   every clock gate, so each R entry of a tile loads on every ``clk`` edge and
   an update run in test mode sends no valid prior data. In a tile, beats
@@ -696,9 +793,10 @@ flops                          count   cleared by
 =============================  ======  =======================================
 compute reset synchronizer     2       ``rst_n``
 start reset synchronizer       2       ``rst_n`` or ``hresetn``
-start toggle, synchronizer     2 + 1   start reset
+``start_held``                 1       compute reset (set to 1)
+start toggle, synchronizer     2 + 1   compute reset
 and previous sample
-BIST toggle, synchronizer      2 + 1   start reset
+BIST toggle, synchronizer      2 + 1   compute reset
 and previous sample
 ``mbist_start``, synchronizer  2 + 1   compute reset (set to 1)
 and previous sample
@@ -741,10 +839,12 @@ which the prior port takes the last beat of an update, or at which
 until the next request. The same holds after a refused BIST start, counted
 from the edge that refuses it.
 
-Only the compute reset clears ``run_enable`` and the tail count.
-``hresetn`` clears the toggle synchronizers and their previous samples
-together, so it creates no pulse, and leaves ``run_enable`` alone, so an
-update or test in progress goes on as `Resets`_ requires. The compute
+Only the compute reset clears ``run_enable``, the tail count and the start
+synchronizers with their previous samples. ``hresetn`` returns the start
+toggles to 0, and ``start_held`` masks the requests while the synchronizers
+follow them (`Crossings`_), so it creates no request, and it leaves
+``run_enable`` alone, so an update or test in progress goes on as `Resets`_
+requires. The compute
 reset asserts at once on both branches. The gate's latch has no reset, so
 a gated pulse in flight ends whole.
 
@@ -759,8 +859,8 @@ Resets while stopped
   ``rst_n`` clears every flop at once, as before. The compute reset
   synchronizer runs on the wake branch, so the compute domain leaves reset
   on the second ``clk`` edge after ``rst_n`` rises, and the block comes up
-  idle with the gate closed. ``hresetn`` clears the slave and the wake
-  set's start synchronizers and creates no request.
+  idle with the gate closed. ``hresetn`` clears the slave and sets
+  ``start_held``, and creates no request.
 
 Test modes
   ``scan_en`` or ``test_mode`` opens the run gate as it opens every clock
@@ -871,7 +971,7 @@ in between. What it sees depends on the stage of the build:
 view                            ``scan_in[3:0]`` chains       ``scan_in[5:4]`` chains
 ==============================  ============================  ======================
 RTL, synthesized netlist        lockup latches only, 0        open, output tied low
-final netlist                   lockup latches only, 0        1,766 and 119 flops
+final netlist                   lockup latches only, 0        1,767 and 138 flops
 ==============================  ============================  ======================
 
 The tile chains read 0 at the top in every view because the tiles are
@@ -895,11 +995,12 @@ looks like any other pair of ``hclk`` flops. It also moves the start of chain
 floorplan check finds the synchronizers by the wrapper in the same way.
 
 Spare flops are on no chain. The scan swap, the stitch and the ``scan_en``
-tree skip every ``spare_`` instance, so every chain has its length of
-release 1.2. Release 1.4's change in metal stitches the two spare flops that
-it uses into the ``hclk`` chain, so on its ECO level that chain, from
-``scan_in[5]``, has 119 flops (`Release 1.4: the error interrupt in
-metal`_).
+tree skip every ``spare_`` instance. Release 1.4's change in metal
+stitched the two spare flops that it used into the ``hclk`` chain, which
+grew from 117 to 119 flops (`Release 1.4: the error interrupt in
+metal`_). Release 1.5.1 adds ``compute_held`` and the 18 bits of the
+sizes copy that the sequencer reads to the ``hclk`` chain (138 flops),
+and ``start_held`` to chain 4 (1,767).
 
 Memory BIST
 ===========
@@ -1123,19 +1224,28 @@ Registers
   clear DONE and the whole result are already there. BUSY clears at the
   third ``hclk`` edge after the ``clk`` edge that ends the test, or the
   fourth when the first synchronizer stage misses the fall. A START while
-  BUSY or while the compute domain is in reset is ignored.
+  BUSY or while ``STATUS.RESET`` reads 1 is ignored.
 
 Resets
-  ``rst_n`` stops a test at once. ``A_BIST_EN`` falls with it, the result
-  registers, the compare units, ``mbist_done`` and ``mbist_fail`` clear, and
-  the ``hclk`` side clears its BIST fields and pending flag through the
-  compute reset that it already sees. ``hresetn`` alone clears the slave's
-  BIST fields, its pending flag and both ends of the two toggle crossings,
-  as it does for the update. A running test goes on, the synchronized level
-  shows BUSY again after the reset, and the result is loaded when the test
-  ends. An update start waiting for a test is dropped by either reset,
-  because it is part of the start crossing. The minimum reset lengths of
-  `Resets`_ apply unchanged.
+  ``rst_n`` stops a test at once. ``A_BIST_EN`` falls with it, and the
+  compare units, ``mbist_done`` and ``mbist_fail`` clear. The controller's
+  result registers keep the last test's result, which the slave loads only
+  at the end of a test.
+  From the first ``hclk`` edge after ``rst_n`` falls the slave reads
+  ``BIST_STATUS`` and ``BIST_FAIL`` as 0, and at the next edge it clears its
+  BIST fields and pending flag (``compute_held``, `Crossings`_). ``hresetn``
+  alone clears the slave's BIST fields, its pending flag, the BIST start
+  toggle and the controller's two answer toggles, as it does for the
+  update. A running test goes on, the synchronized level shows BUSY again
+  after the reset, and the result is loaded when the test ends. A test that
+  ends while ``hresetn`` is asserted, or before the first ``hclk`` edge
+  after its release, loads no result: ``BIST_STATUS`` reads 0 and BIST is
+  not set, while ``mbist_done`` and ``mbist_fail`` show the result. An
+  update start waiting for a test is dropped by ``rst_n``. ``hresetn``
+  drops it through ``start_held`` too, unless the test ends at or before
+  the ``clk`` edge at which ``start_held`` is set: the update then runs,
+  with the sizes of its START, and BUSY shows it again after the reset. The minimum reset
+  lengths of `Resets`_ apply unchanged.
 
 Memory contents
   The SRAM contents are undefined after a test, and after a reset that stops
@@ -1208,16 +1318,20 @@ Sources
 Compute reset
   The slave's copy of the compute reset (``compute_reset_n``, from the reset
   synchronizer on ``hclk``) asserts as ``rst_n`` falls, at any time, so it is
-  taken as data only through a two-flop synchronizer (``qra_sync``) and a
-  previous-sample flop. RESET is set when the previous sample shows the
-  domain running and the synchronizer shows it in reset, three or four
-  ``hclk`` edges after ``rst_n`` falls. All three flops are cleared by
-  ``hresetn`` to the value that means "in reset". A reset of both domains,
+  taken as data only through registers: ``compute_held`` for the slave's
+  own logic and its reads (`Crossings`_), and for the event a two-flop
+  synchronizer (``qra_sync``) and a previous-sample flop. RESET is set when
+  the previous sample shows the domain running and the synchronizer shows
+  it in reset, three or four ``hclk`` edges after ``rst_n`` falls. These
+  three flops are cleared by ``hresetn`` to the value that means "in
+  reset". A reset of both domains,
   or of ``hresetn`` alone, therefore ends with no RESET, and only a compute
   reset that asserts after ``hresetn`` has ended sets it. An update or a
   test that ``rst_n`` stops sets neither DONE, so RESET is what wakes the
-  firmware then. The minimum of 4 ``hclk`` cycles for ``rst_n`` (see
-  `Resets`_) leaves the synchronizer at least two edges in which to see it.
+  firmware then. The reset synchronizer on ``hclk`` holds its copy until
+  the second ``hclk`` edge after ``rst_n`` rises, so even the minimum of
+  60 ns for ``rst_n`` (see `Resets`_) leaves this synchronizer at least two
+  edges in which to see it.
 
 Registers and output
   A write of 1 clears a bit of ``IRQ_STATUS``, and an event in the same
@@ -1242,9 +1356,11 @@ Crossings
   copy of the compute reset, asserted asynchronously by ``rst_n``, read as
   a level through a two-flop synchronizer on ``hclk``. The sign-off's
   crossing search sees both ends on ``hclk`` and reports no crossing there,
-  so the synchronizer is checked by the bench's reset cases, and the stitch
-  and the floorplan check keep its two stages together by the wrapper (see
-  `Scan and test`_).
+  nor at ``compute_held`` and ``start_held``, so these are checked by the
+  bench's reset cases and by the reset crossing bench (``make
+  reset-cross``), and the stitch and the floorplan check keep the
+  synchronizer's two stages together by the wrapper (see `Scan and
+  test`_).
 
 Spare cells
 ===========
