@@ -47,16 +47,16 @@ joins the tiles in the same way.
 
 The static drop allowed on each rail is 3% (36 mV at 1.2 V), of which the
 tiles take 2.0% and the top level 1.0%. Sign-off measures each level with
-ideal supplies at its own pins (run 35):
+ideal supplies at its own pins (run 37):
 
 =========  ==========  =================  ======
 level      worst rail  drop               share
 =========  ==========  =================  ======
 qra_tile   ``VDD``     1.41 mV (0.117%)   2.0%
-qra_top    ``VSS``     2.03 mV (0.169%)   1.0%
+qra_top    ``VDD``     2.29 mV (0.191%)   1.0%
 =========  ==========  =================  ======
 
-At a tile cell the two drops add, to at most 3.4 mV (0.29%). Measured against the whole 3%, that leaves 32.6 mV (2.71%) for the chip grid from the pads to the block's TopMetal1 pins.
+At a tile cell the two drops add, to at most 3.7 mV (0.31%). Measured against the whole 3%, that leaves 32.3 mV (2.69%) for the chip grid from the pads to the block's TopMetal1 pins.
 On the planned shares the block takes all of the 3%, so a chip that books its own grid against the same 3%
 should book the measured figures and not the shares.
 
@@ -70,13 +70,13 @@ builds). The update's row is the sign-off's figure and the test's row is
 our own. Both count each tile at the 17.24 mW of its
 own workload run, although the tiles are idle during a test, so the test's
 figures are on the high side. Both are at the typical corner, on the top of
-release 1.5 (run 35):
+release 1.5.1 (run 37):
 
 =================  ==========  ======================
 activity           power       worst static drop
 =================  ==========  ======================
-update (workload)  126.0 mW    2.03 mV (0.169%), VSS
-memory test        152.4 mW    2.05 mV (0.171%), VDD
+update (workload)  126.5 mW    2.29 mV (0.191%), VDD
+memory test        153.0 mW    2.31 mV (0.192%), VDD
 =================  ==========  ======================
 
 Power states
@@ -89,11 +89,11 @@ Power states
   ==========  ===========================================  ==========
   state       when                                         power
   ==========  ===========================================  ==========
-  idle        from 16 ``clk`` edges after an update or     1.0 mW
+  idle        from 16 ``clk`` edges after an update or     1.1 mW
               test ends to the next request
-  update      from START to 16 edges after the last        126.0 mW
+  update      from START to 16 edges after the last        126.5 mW
               prior beat is taken
-  test        from a BIST start to 16 edges after          152.4 mW
+  test        from a BIST start to 16 edges after          153.0 mW
               ``mbist_done`` rises
   ==========  ===========================================  ==========
 
@@ -119,28 +119,28 @@ give its own registers that talk to the block:
 =====  ======  =======  =========  =======
 clock  corner  mean     insertion  skew
 =====  ======  =======  =========  =======
-clk    slow    3.48 ns  3.83 ns    0.23 ns
-clk    typ     2.22 ns
-clk    fast    1.51 ns
-hclk   slow    0.48 ns  0.52 ns    0.01 ns
-hclk   typ     0.30 ns
-hclk   fast    0.20 ns
+clk    slow    3.54 ns  3.90 ns    0.24 ns
+clk    typ     2.27 ns
+clk    fast    1.55 ns
+hclk   slow    0.53 ns  0.57 ns    0.02 ns
+hclk   typ     0.33 ns
+hclk   fast    0.22 ns
 =====  ======  =======  =========  =======
 
-The figures are those of run 35, the release run: the means from the
+The figures are those of run 37, the release run: the means from the
 sign-off's clock check, insertion and skew from the own clock check. Inside the block,
 ``clk`` runs from the pin along the north strip to a clock gate in the
 middle of the strip, which stops the clock of everything but a small wake
-set between updates. The gate and the feed to it put the mean 0.64 ns later
+set between updates. The gate and the feed to it put the mean 0.70 ns later
 than in release 1.4 (2.84 ns at the slow corner). Insertion and skew are measured from the
 ``clk`` pin to every flop and SRAM clock pin of the block, tiles, spare
 flops and the SRAMs' ``A_BIST_CLK`` included (the 4.6 ns and 0.7 ns
 targets). The chip therefore delivers ``clk`` to the block's pin about
-3.48 ns ahead of its
+3.54 ns ahead of its
 own registers on the factor and prior ports at the slow corner, for example
 by treating the pin as a clock sink with the insertion that the Liberty
 views give (``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk``). ``hclk`` needs the same at 0.48 ns.
+``clk``). ``hclk`` needs the same at 0.53 ns.
 
 If the chip instead clocks the block's pin at the same time as its own
 registers, the block's insertion is taken from the chip. The figures that
@@ -149,8 +149,8 @@ follow are those of release 1.0 (run 19), whose mean ``clk`` arrival was
 then leaves the chip 1.7 ns at the slow corner rather than 3.4 ns, and every
 ``clk`` input must be held for up to 2.0 ns after the pin's edge at the slow
 corner and 0.9 ns at the fast one, against the 0.1 ns that the budgets ask.
-Release 1.5's mean ``clk`` arrival is 0.64 ns later than release 1.4's, and
-these figures grow by about as much.
+Release 1.5.1's mean ``clk`` arrival is 0.70 ns later than release 1.4's,
+and these figures grow by about as much.
 
 Resets
 ======
@@ -361,7 +361,7 @@ the functional clocking with ``scan_en`` left free, so the scan ports have
 arcs too. Every arc is referred to the block's clock pin and so includes the
 insertion above.
 
-The table compares the port arcs of release 1.5's top (run 35) with the
+The table compares the port arcs of release 1.5.1's top (run 37) with the
 port budgets, for the worst port of each group. It is generated by ``scripts/port_arcs.py`` (``make port-arcs``) from
 that level's slow and fast views, its functional constraints and its routed
 layout. A setup time at an input, with the mean arrival added, must be no
@@ -375,9 +375,8 @@ off, at least 0.
 
 The mean arrival is taken at the register that the constraints name as the
 reference of each clock's port delays, timed on the routed level with its
-own extracted parasitics. It is 3.498 ns at
-the slow corner and 1.517 ns at the fast one
-for ``clk``, and 0.481 ns and 0.200 ns for ``hclk``. Sign-off
+own extracted parasitics. It is 3.555 ns at the slow corner and 1.548 ns
+at the fast one for ``clk``, and 0.531 ns and 0.220 ns for ``hclk``. Sign-off
 extracts the layout afresh, so its means differ a little. On release 1.0's
 layout they were 0.012 ns (``clk``) and 0.002 ns (``hclk``) earlier, which
 moves no margin by more than 0.02 ns. ``irq`` has the budget of the other
@@ -390,13 +389,13 @@ constant and have no arcs.
 ports                              clock  budget  limit  arc      margin  hold
                                           (ns)    (ns)   (ns)     (ns)    margin (ns)
 =================================  =====  ======  =====  =======  ======  ===========
-``factor_valid``, ``factor_data``  clk    3.0     4.5    -0.30 s  +1.30   +0.40
-``factor_ready``                   clk    3.0     4.5    5.08 o   +2.92   +0.49
-``prior_ready``                    clk    3.4     4.1    -0.38 s  +0.98   +0.42
-``prior_valid``, ``prior_data``    clk    3.4     4.1    6.54 o   +1.06   +0.42
-AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    2.18 s   +5.54   +0.25
-``ahb_hrdata``                     hclk   6.8     8.2    3.66 o   +5.02   +0.30
-``irq``                            hclk   6.8     8.2    1.14 o   +7.55   +0.26
+``factor_valid``, ``factor_data``  clk    3.0     4.5    0.04 s   +0.91   +0.46
+``factor_ready``                   clk    3.0     4.5    5.03 o   +3.03   +0.45
+``prior_ready``                    clk    3.4     4.1    -0.14 s  +0.69   +0.49
+``prior_valid``, ``prior_data``    clk    3.4     4.1    6.59 o   +1.07   +0.36
+AHB-Lite inputs, ``hresetn``       hclk   6.8     8.2    2.37 s   +5.30   +0.31
+``ahb_hrdata``                     hclk   6.8     8.2    3.84 o   +4.90   +0.30
+``irq``                            hclk   6.8     8.2    1.03 o   +7.70   +0.21
 =================================  =====  ======  =====  =======  ======  ===========
 
 (s: setup time, o: clock-to-output delay)
@@ -412,11 +411,11 @@ Hand-off
 
 ``make handoff`` builds the tile and the top from the repository and
 gathers the hand-off into ``build/handoff``, with an ``MD5SUMS`` file.
-Release 1.5 hands over release 1.3's tile, byte for byte, and a new top
-built from the RTL, both built by its release run (run 35 in ``runs/``). The
+Release 1.5.1 hands over release 1.3's tile, byte for byte, and a new top
+built from the RTL, both built by its release run (run 37 in ``runs/``). The
 top's outline, pins and abstract are release 1.2's, as before, but its
 placement, clock tree and routing are new, so every mask of the top
-changes against release 1.4.
+changes against release 1.5.
 
 =========================  =====  ===============================================
 file                       level  use

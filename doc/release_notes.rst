@@ -4,7 +4,60 @@ QR array release notes
 
 Each release is a commit on main, named in the README and below, and is
 rebuilt from that commit alone by ``make signoff`` and ``make handoff``.
-Release 1.5 hands over release 1.3's tile and a new spin of the top.
+Release 1.5.1 hands over release 1.3's tile and a new spin of the top.
+
+Release 1.5.1
+=============
+
+Release 1.5.1 mends the reset crossings of release 1.5. Either reset could
+clear the two flops of an edge detector some picoseconds apart, and an edge
+of the other clock inside that skew took the pulse: ``rst_n`` alone could
+set DONE, UPDATE and ``CYCLES`` or BIST, and ``hresetn`` alone could start
+an update or a memory test that nobody wrote. Nothing else changes at the
+ports, and every acceptance edge of the locked bench is kept
+(specification, "Resets at the crossings").
+
+Changes against 1.5
+  - The slave's synchronizers, previous samples, pending flags and BIST
+    result fields are cleared by ``hresetn`` alone, and ``compute_held``
+    registers the slave's copy of the compute reset once. While it is set
+    the slave takes no event from the compute side, refuses STARTs and
+    reads RESET 1 and BUSY 0, from the first ``hclk`` edge after ``rst_n``
+    falls to the third after it rises. STATUS.RESET and BUSY are now
+    registered.
+  - The ``clk`` start synchronizers are cleared by the compute reset alone,
+    and ``start_held`` in the wake set keeps the start toggles that
+    ``hresetn`` returns to 0 from making a request. An accepted START
+    copies SIZES for the sequencer, and ``hresetn`` does not clear the copy.
+  - The cycle count and the BIST controller's results have no reset, so the
+    slave always loads the values of the update or test that ended.
+  - Constraints: ``hresetn`` to the start reset synchronizer is bounded at
+    5.0 ns on chip (11.8 ns with the input delay, 15.0 ns before).
+  - Benches: ``make reset-cross`` sweeps each reset alone through the edges
+    of the other clock with one flop of each pair reset 60 ps late (in CI
+    and the own checks, with a planted fault); ``tb/qra_reset_edges_tb.sv``
+    checks the slave's view of ``rst_n`` edge by edge at the ports, as an
+    extra bench of the sign-off.
+  - Scan: chain 4 has 1,767 flops and chain 5 138.
+  - Documents: the specification's cycle count for M = 48 (t_D - t_F - 7 -
+    r), the cycle budget's sum (15,240), the outcomes of ``hresetn`` at the
+    end of an update or a test, when BUSY and RESET change after ``rst_n``,
+    and one minimum for ``rst_n``, 60 ns.
+  - Release 1.4's change in metal stands in ``eco/error_irq/`` again,
+    outside the build and CI; it runs at commit b35e2a7.
+
+Sign-off
+  The release run (run 37 in ``runs/``) is one ``make signoff`` from a
+  clean clone of 52a1076 with an empty build folder, with ``--record``,
+  followed by ``signoff run --release`` on each level: SIGNOFF PASS at both
+  levels (tile 29 checks with ``--record`` and 30 with ``--release``, top 31
+  and 32), and every own check, ``make power-bist``, ``make power-idle`` and
+  ``make fill-cost`` passed. The tile came out byte for byte as release
+  1.5's. Idle power is 1.127 mW, the workload 126.5 mW and a memory test
+  153.0 mW. Two earlier attempts from b516446 were stopped: a hand-off run
+  at another thread count rewrote files of the first while it was judged,
+  and both would have failed a planted fault whose patch the mend had
+  outdated. The README sets the figures beside those of release 1.5.
 
 Release 1.5
 ===========

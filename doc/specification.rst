@@ -885,24 +885,27 @@ tile counts at its leakage. The estimate before design work was about
 1 mW: the ``hclk`` domain's 120 flops and their tree about 0.3 mW, the
 feed, the gate and the wake branch about 0.5 mW, and leakage under 0.1 mW.
 
-===========================  ==============  ==============
-idle, 25 us after an update  release 1.4     release 1.5
-===========================  ==============  ==============
-whole block                  30.53 mW        1.015 mW
-top's clock tree             8.20 mW         0.531 mW
-top's registers              10.41 mW        0.458 mW
-top's logic and SRAMs        0.10 mW         0.003 mW
-six tiles                    11.82 mW        0.021 mW
-===========================  ==============  ==============
+===========================  ==============  ==============  ==============
+idle, 25 us after an update  release 1.4     release 1.5     release 1.5.1
+===========================  ==============  ==============  ==============
+whole block                  30.53 mW        1.015 mW        1.127 mW
+top's clock tree             8.20 mW         0.531 mW        0.580 mW
+top's registers              10.41 mW        0.458 mW        0.522 mW
+top's logic and SRAMs        0.10 mW         0.003 mW        0.003 mW
+six tiles                    11.82 mW        0.021 mW        0.021 mW
+===========================  ==============  ==============  ==============
 
 Release 1.4's figure (run 33) counts each tile at 1.97 mW, its power with
 its clock running and no row entering, from the idle run of the tile
 bench. In release 1.5 (run 34) the clock tree that still runs is the feed
 from the port to the gate, the wake branch and the ``hclk`` tree. The
-slave's registers draw 0.34 mW and the wake set 0.11 mW.
+slave's registers draw 0.34 mW and the wake set 0.11 mW. Release 1.5.1
+(run 37) adds the slave's sizes copy and ``compute_held``, and its slave
+draws 0.39 mW.
 
 The workload, the update of the bench's run ``workload``, reads 126.0 mW
-(run 34) against 126.4 mW in release 1.4, with each tile at 17.24 mW from
+(run 34; 126.5 mW in release 1.5.1, run 37) against 126.4 mW in release
+1.4, with each tile at 17.24 mW from
 the tile's own workload run. The gate opens at the update's start and
 closes 16 edges after its end, so inside an update the block draws what it
 drew before, less the spare flops of the top, which no longer clock while
@@ -914,12 +917,12 @@ Power states
   ==========  ===================================  ============================
   reset       ``rst_n`` low                        not measured; the gate is
                                                    closed as in idle
-  idle        no update or test, 16 edges after    1.0 mW with both clocks
-              the last one ended                   running (run 34)
-  update      from START to 16 edges after the     126.0 mW in the workload
-              last prior beat is taken             (run 34)
-  test        from a BIST start to 16 edges after  152.8 mW in a March
-              ``mbist_done`` rises                 element (release 1.4, run 32)
+  idle        no update or test, 16 edges after    1.1 mW with both clocks
+              the last one ended                   running (run 37)
+  update      from START to 16 edges after the     126.5 mW in the workload
+              last prior beat is taken             (run 37)
+  test        from a BIST start to 16 edges after  153.0 mW in a March
+              ``mbist_done`` rises                 element (run 37)
   ==========  ===================================  ============================
 
 Power grid

@@ -61,6 +61,10 @@ run  level     stage      WNS (ns)    TNS (ns)    hold     overflow    DRC    ar
                                                                        run
 35   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
 35   qra_top   sign-off   +0.455      0           +0.158   0           0      3,475,101 (2)
+36   qra_top   sign-off   +0.522      0           +0.157   0           not    3,477,333 (2)
+               (12)                                                    run
+37   qra_tile  sign-off   0 (1)       0           +0.109   0           0      278,848
+37   qra_top   sign-off   +0.522      0           +0.157   0           0      3,477,333 (2)
 ===  ========  =========  ==========  ==========  =======  ==========  =====  ==============
 
 (1) worst flop path; the sign-off figure reads 0 because the lockup latches
@@ -90,6 +94,9 @@ with the error interrupt in metal only.
 
 (11) router violations of the incremental routing; the ECO routes only the
 nets it changes.
+
+(12) every sign-off group but DRC, LVS and those that need the bench's
+figures or the tile's run; the same layout as run 37.
 
 Records:
 
@@ -129,3 +136,5 @@ Records:
 - `33_idle_baseline.rst`: idle power of release 1.4's top, 30.5 mW against 126.4 mW in the workload, split by kind of cell and by unit, and what still toggles
 - `34_run_gate_layout.rst`: the run gate and the wake set in the top's layout, judged at the clock stage and after routing, with idle power, workload power and the fill tolerance
 - `35_release.rst`: release 1.5, `make signoff` from a clean clone and `--release` at both levels
+- `36_reset_crossings.rst`: the reset crossings' fault shown by a bench with a late reset on one flop of each pair, the mend and its review, and the rebuilt top under every sign-off group but DRC and LVS
+- `37_release.rst`: release 1.5.1, `make signoff` from a clean clone and `--release` at both levels

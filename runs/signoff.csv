@@ -13,17 +13,17 @@ qra_tile,timed_endpoints,10278
 qra_tile,wire_length_um,500290
 qra_top,bench_tiles,6
 qra_top,bench_update_cycles,17762
-qra_top,cell_area_um2,219836
+qra_top,cell_area_um2,222068
 qra_top,core_area_um2,6.59106e+06
 qra_top,die_area_um2,6.68387e+06
 qra_top,excepted_endpoints,318
 qra_top,exceptions,10
-qra_top,hold_slack_ns,0.158056
-qra_top,max_delays_ns,22.5
+qra_top,hold_slack_ns,0.156769
+qra_top,max_delays_ns,19.3
 qra_top,period_ns,7.5
-qra_top,power_mw,126.001
-qra_top,setup_slack_ns,0.455263
-qra_top,synth_cells,7628
-qra_top,timed_endpoints,10792
+qra_top,power_mw,126.506
+qra_top,setup_slack_ns,0.521853
+qra_top,synth_cells,7689
+qra_top,timed_endpoints,10841
 qra_top,update_cycles_at_six_tiles,17762
-qra_top,wire_length_um,1.00552e+06
+qra_top,wire_length_um,999576
