@@ -9,9 +9,10 @@ Release 1.5.1 hands over release 1.3's tile and a new spin of the top.
 Release 1.5.1
 =============
 
-Release 1.5.1 mends the reset crossings of release 1.5. Either reset could
-clear the two flops of an edge detector some picoseconds apart, and an edge
-of the other clock inside that skew took the pulse: ``rst_n`` alone could
+Release 1.5.1 is commit aea31bf on main. It mends the reset crossings of
+release 1.5. Either reset could clear the two flops of an edge detector
+some picoseconds apart, and an edge of the other clock inside that skew
+took the pulse: ``rst_n`` alone could
 set DONE, UPDATE and ``CYCLES`` or BIST, and ``hresetn`` alone could start
 an update or a memory test that nobody wrote. Nothing else changes at the
 ports, and every acceptance edge of the locked bench is kept

@@ -202,8 +202,8 @@ reason from a report, a review or a failing test.
 
 ## Release
 
-Release 1.5.1 is the commit on main that adds run 37 in `runs/`,
-its release run. It hands over release 1.3's tile and release 1.5.1's top.
+Release 1.5.1 is commit aea31bf on main, and run 37 in `runs/` is its
+release run. It hands over release 1.3's tile and release 1.5.1's top.
 Release 1.5 stays commit 4e14471 (run 35), and release 1.4 commit b35e2a7
 (run 32). Release 1.4's change in metal, its patches, scripts and
 configuration, stands in `eco/error_irq/`, outside the build and CI, and
